@@ -1,0 +1,187 @@
+Tomato-SRA design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, covering ordinary traffic, limits, errors and
+mode changes, and the area, pin, timing, latency, scan and power budgets, and
+reported only faults that they could show with a failing case. Each finding
+was fixed in the plan before design work started, and none eases a
+requirement. A second reading of the plan, made while this specification was
+written, found five more cases (rows 9 to 13), which are fixed in Tomato-SRA
+interface and Tomato-SRA design.
+
+The reviewers recomputed and found sound the forward of depth one, the
+alternating read and write cycles on single-port macros, the word budgets,
+the macro area of 12,488 um2 with 50.0% utilization in the 250 x 156 um core
+and 52.6% in the revision, the tag and connection stack against the core
+height, signal routing over the macros on M5 to M7, the port budgets that
+leave 501 to 671 ps inside the block, the derated SRAM read in M7, 16 scan
+chains of 500 at 100 MHz, and the ring handshake at a reset of one side.
+
+Runs of the testbench are named by their plusargs in the last column. Later
+work that changes the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Frame B (bytes 1000 to 1999) arrives before frame A (bytes 0 to 999),
+       then a retransmitted copy of A. The planned release descriptor was
+       sent only when the delivered point moved and had no payload handle,
+       so DMA placement could neither place B nor free the handle of the
+       copy. A handle field did not fit in 128 bits beside the other fields.
+     - high
+     - One release descriptor for every merged frame, with handle, slot,
+       context, signed 22-bit position, length, new delivered point, FIN
+       reached and duplicate (127 bits). Every accepted frame leaves exactly
+       once, on the release port or the slow path.
+     - exactly-once scoreboard in every run, ``+test=review`` (B, A, copy
+       of A), ``+test=paced``
+   * - 2
+     - Seven disjoint frames of one stream at ``RANGES`` = 6. The seventh
+       went to the slow path with no way back, so the delivered point stayed
+       at its gap and a later FIN below bytes already received was accepted.
+       A frame that missed the tag just before its context was installed
+       left the same gap.
+     - high
+     - A range overflow frame still raises the highest received end and the
+       connection total. The ring's inject operation issues a descriptor as
+       a frame, and software returns overflow frames and early misses
+       through it.
+     - ``+test=overflow`` at ``RANGES`` 4 and 6 (holes filled by inject up to
+       FIN reached, install with frames of the stream in the FIFO),
+       ``+test=errors`` (FIN below the highest received end)
+   * - 3
+     - A FIN-only frame at the delivered point gave last = first - 1, which
+       wrapped to 0xFFFFF in 20 bits. The delivered point then moved by
+       1,048,576 bytes that were never received. A FIN-only frame at a limit
+       exactly 2^20 past the delivered point truncated to 0 the same way.
+     - high
+     - Offsets past the delivered point are held 21 bits wide, a frame of
+       length 0 never enters the range list, and a FIN-only frame sets the
+       final size and is released with FIN reached when the delivered point
+       equals it.
+     - ``+test=zero_fin`` (FIN-only at the delivered point, at the 2^20
+       limit and inside the list, length 0 without FIN, both orders of
+       [0,1000) and a FIN-only frame at 1000)
+   * - 4
+     - A frame accepted between slots lost the next slot to a host return on
+       its round-robin turn or to a ring access with priority, and was
+       released in cycle 13 or 14 with every output ready. At full load one
+       ring access left a standing backlog, and every later frame took 12 or
+       13 cycles.
+     - high
+     - The FIFO is bypassed while empty. A waiting frame always takes the
+       next slot, and other operations take only slots that no frame claims.
+       One operation ahead then gives at most 12 cycles.
+     - ``+test=paced`` (``release_latency_cycles``), ``+test=review`` (frame
+       and host return meeting in an odd cycle)
+   * - 5
+     - ``rel_ready`` low in one cycle and high in the next two, with the
+       first descriptor shown. With ready registered at the boundary, the
+       queue learned of the transfer a cycle late and sent the descriptor
+       twice. Popping on the registered copy instead lost a descriptor when
+       ready fell. The other three outputs failed the same way.
+     - high
+     - The ready input of each output interface drives its output register's
+       load enable and its queue's pop directly, a port path of about
+       500 ps into about 130 loads within the budgets.
+     - ``+test=backpressure`` with the exactly-once scoreboard, the port
+       paths in the sign-off timing reports
+   * - 6
+     - Frames and host returns offered at one every two cycles, with a ring
+       read every microsecond. Each ring access took a slot, so the FIFO
+       gained an entry that never drained. After about 128 accesses the FIFO
+       was full and the block fell to about 424 M operations a second, while
+       the planned figure counted ring operations and hid the loss.
+     - medium
+     - Ring table operations take only slots that no frame or host return
+       claims (see row 11 for the bound on their wait). The throughput figure
+       counts frames and host returns alone.
+     - ``+test=workload`` with periodic ring reads, ``mops`` at least 425
+   * - 7
+     - North pins were allowed up to 90% of the 250 um base width. The
+       revision is 237.5 um wide and keeps north and south coordinates, so
+       its east tenth starts at 213.75 um. A slow path pin at 220 um was
+       legal in the base outline but not in the revision.
+     - medium
+     - North and south pins lie within 85.5% of the base width (213.75 um)
+       in both outlines.
+     - pin and keep-out check script on the placed database of each outline
+   * - 8
+     - The planned 50 ps lead of the SRAM clocks was made of buffer delay,
+       which at FF is about 0.54 of its SS value. The lead fell to about
+       27 ps, and flip-flops launching into the macros' 50 ps hold missed it
+       by 3 to 15 ps, which needed delay cells in channels sized for wires.
+     - low
+     - The lead is sized at FF (about 50 ps there). Its setup cost of about
+       90 ps on the short write paths is budgeted at SS, and rows beside the
+       macro pins keep room for the hold cells that remain.
+     - FF hold report on the macro input pins after clock tree synthesis
+   * - 9
+     - Delivered point at 3 MiB. A late retransmission of bytes at 1 MiB,
+       2 MiB below it, gave a 21-bit difference of 0 and was merged as new
+       data at the delivered point. A frame starting 2 MiB past the
+       delivered point wrapped into the window the same way and escaped the
+       stream flow-control check.
+     - high
+     - The differences of start and end from the delivered point are formed
+       49 bits wide with sign and narrowed to 21 bits only inside the
+       window.
+     - ``+test=errors`` (frame 2 MiB past the delivered point),
+       ``+test=review`` (retransmission 2 MiB below it, released as a
+       duplicate)
+   * - 10
+     - A connection with one stream that has a context and one that has
+       none. Data of the second stream took the slow path and was delivered
+       by software, but neither the connection total nor the data limit
+       counted it. The peer's connection credit ran out, no connection
+       window update followed, and the connection stalled.
+     - high
+     - The ring's ``CONNECTION_ADD`` operation adds to the connection total
+       and data limit in one slot, sends a connection window update and
+       checks the new total against the new limit.
+     - ``+test=ring`` (connection add with and without the flow-control
+       event)
+   * - 11
+     - At line rate frames take 391 M of the 425 M slots a second, and host
+       returns can claim every one of the 34 M that remain. A ring table
+       operation waiting for a slot that neither claims never got one, so
+       software could not read or install a table while returns kept
+       coming.
+     - medium
+     - A table operation that has lost 8 slots to host returns takes the
+       next slot that no frame claims.
+     - ``+test=ring`` (table operations under host returns at the full rate)
+   * - 12
+     - Software writes ``COMMAND`` and a ring reset arrives while the request
+       is crossing into ``clk``. The reset cleared the ring node's command
+       registers while the request was still in the synchronizer, and the
+       core executed the cleared or half-changed command, for example a
+       write to word 0 of another table.
+     - high
+     - The core copies the command into ``clk`` registers when it first
+       sees the request, finishes from the copy and discards a result that
+       is no longer awaited. The ring node's command registers are kept out
+       of reset.
+     - ``+test=ring_reset`` (ring reset at each step of the handshake)
+   * - 13
+     - After a core reset the init sweep cleared the tag and connection valid
+       bits but left stale context state words valid. Software reinstalled
+       a connection, and a host return naming one of its old contexts raised
+       that context's limit and sent window updates for a stream that no
+       longer existed.
+     - high
+     - The sweep clears the valid bit of all 512 context state words. A host
+       return to an invalid context, to a context of another slot or to an
+       invalid connection changes nothing and gives a ``STALE_RETURN``
+       event.
+     - ``+test=core_reset`` (host returns to contexts valid before the
+       reset)

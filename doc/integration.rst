@@ -1,0 +1,214 @@
+Tomato-SRA integration notes
+============================
+
+Tomato-SRA is delivered as a hardened flat block, ``tomato_sra``, in two
+outlines built from one frozen netlist. The DPU holds four copies, one for
+each 200 Gb/s transport pipe. The behaviour at the ports is specified in
+Tomato-SRA interface and the implementation in Tomato-SRA design.
+
+Views
+-----
+
+Every view is delivered for the base outline and for the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout with the macros merged
+   * - LEF abstract
+     - outline, pins and their layers, obstructions on M1 to M7, supply pins
+       on M9
+   * - Liberty timing model
+     - one for each corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - Netlist
+     - Verilog of the routed block, with the macros as instances
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - constraints of the functional and shift modes
+
+The SRAM macros have typical views only. Their timing in the SS and FF
+models carries a 10% derate, and every timing and power figure that rests on
+them is an estimate.
+
+Outlines and pins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Outline
+     - Core (um)
+     - Core area (um2)
+     - Utilization
+   * - Base
+     - 250 x 156
+     - 39,000
+     - about 50%
+   * - Revision
+     - 237.5 x 156
+     - 37,050
+     - about 53%
+
+The block boundary of each outline is given by its LEF abstract. The revision
+moves the east edge in by 12.5 um. West, north and south pins keep their
+coordinates, and east pins keep their order and spacing on the moved edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Side
+     - Ports
+     - Pins
+   * - West
+     - ``frm_valid``, ``frm_ready``, ``frm_desc``, ``hret_valid``,
+       ``hret_ready``, ``hret_data``
+     - 196
+   * - East
+     - ``rel_valid``, ``rel_ready``, ``rel_desc``, ``wup_valid``,
+       ``wup_ready``, ``wup_data``
+     - 196
+   * - North
+     - ``slow_valid``, ``slow_ready``, ``slow_desc``, ``evt_valid``,
+       ``evt_ready``, ``evt_data``
+     - 164
+   * - South
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 57
+
+North and south pins lie within the west 213.75 um of the block in both
+outlines, so none lies in the east tenth of either width. Signals use M1 to
+M7. M8 and M9 over the block carry only the top grid, and no top-level signal
+may be routed over it.
+
+Port budgets and loads
+----------------------
+
+A budget is the time that the top may use outside the block, counted from the
+mean clock arrival at the block's registers. It applies to both directions of
+its interface, the ready signal included. The top must drive each input with
+a cell no weaker than ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` for the
+clocks) and load each output with no more than the load given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 24 22
+
+   * - Interface
+     - Side
+     - Budget (func)
+     - Neighbour
+     - Load (fF)
+   * - ``frm_``
+     - west
+     - 530 ps
+     - decryption pipe, abutting
+     - 5
+   * - ``hret_``
+     - west
+     - 590 ps
+     - host interface
+     - 5
+   * - ``rel_``
+     - east
+     - 640 ps
+     - DMA placement, across the spine
+     - 10
+   * - ``wup_``
+     - east
+     - 590 ps
+     - transmit side
+     - 5
+   * - ``slow_``, ``evt_``
+     - north
+     - 470 ps
+     - slow path, events
+     - 5
+   * - ``ring_in_``, ``ring_out_``
+     - south
+     - 4 ns of ``ring_clk``
+     - register ring
+     - 5
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 4 ns (shift mode)
+     - test
+     - 5
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. ``scan_en`` must be 0 in the
+functional mode. The 17 scan chains shift at 100 MHz, chains 0 to 15 on
+``clk`` and chain 16 on ``ring_clk``.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1.176 ns) in the functional mode and at 100 MHz in
+the shift mode. ``ring_clk`` runs at 100 MHz in both and is asynchronous to
+``clk``. The block's insertion delay is at most 350 ps (planned at about
+250 ps) and its skew at most 80 ps. The top must balance the block's
+insertion delay against the decryption pipe and DMA placement, because the
+port budgets count from the block's mean clock arrival.
+
+Power
+-----
+
+The block has its VDD and VSS pins on M9, on the top grid's straps. Static
+drop inside the block, from its M9 pins to every cell and macro, is within 2%
+of the supply on each rail. The drop of the top grid and the package adds to
+it, so the top must fit its own share into the rest of the chip's budget.
+
+The block's drop is computed with the supply fed at assumed bump sites on a
+50 um pitch for each rail, about 15 sites a rail over the base outline. If
+the chip's bump sites differ, the block's drop must be computed again on
+them. The macros are counted at 3 mW for each 256x256 macro, 2 mW for each
+256x128 macro and 1 mW for each 128x64 macro, 18 mW in total. The cells'
+power comes from the sustained workload run.
+
+Register ring
+-------------
+
+The block holds one ring node on ``ring_clk``. The ring master addresses it
+by the ``hops`` byte of a request, which must equal the number of nodes ahead
+of it on the chain, so each of the four copies is reached with the hops count
+of its own place in the chain. Packets for other nodes are forwarded one
+``ring_clk`` cycle later, requests with ``hops`` reduced by one. The packet
+format and the register map are given in Tomato-SRA interface, sections
+"Register ring" and "Registers".
+
+Reset sequencing
+----------------
+
+Both resets are asynchronous and active low, and each is synchronized inside
+the block by two flip-flops of its own clock. The chip must:
+
+1. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running for at least
+   four cycles of each.
+2. Release them in either order.
+3. Wait for the init sweep, which takes 512 ``clk`` cycles after the
+   internal release of ``rst_n``. Ring accesses are answered ``BUSY`` until
+   it has finished, and ``frm_ready`` and ``hret_ready`` stay low. Software
+   can read ``ID`` until the response is ``OK``.
+4. Install connections and streams over the ring, in the order given in
+   Tomato-SRA interface, section "Tables".
+
+A core reset alone loses the frames and host returns held inside the block.
+Their payload handles are not returned, so DMA placement must reclaim the
+handles that were outstanding at the reset, and software reinstalls every
+stream. A ring reset alone leaves the core running. Software repeats every
+ring access that had no response.
+
+Sign-off status
+---------------
+
+The design is not signed off until the sign-off command gives SIGNOFF PASS
+for both outlines and the project's own checks pass. Until then the open
+items are listed with their best figures and causes, and the views are
+delivered from the best routed database.

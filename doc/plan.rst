@@ -1,0 +1,750 @@
+Tomato-SRA design
+=================
+
+Tomato-SRA reassembles QUIC STREAM frames for one 200 Gb/s transport pipe of
+the DPU. Frame descriptors from the decryption pipe enter an intake FIFO and
+are matched to a stream context by a hashed four-way tag lookup. The byte
+range of each frame is checked against the final-size and flow-control rules
+of RFC 9000 and merged into the context's list of received ranges, and a
+release descriptor with the frame's payload handle goes to host DMA
+placement. Host consumption returns raise the stream and connection limits,
+which leave as window updates to the transmit side. Frames that the block
+cannot handle leave on the slow path, and protocol errors leave as events.
+Software reaches the tables and counters over an 8-bit register ring on its
+own clock.
+
+The ports, records, processing rules, registers and reset behaviour seen from
+outside are specified in Tomato-SRA interface and are not repeated here. This
+document specifies the implementation behind them.
+
+The block is implemented flat as ``tomato_sra`` in ASAP7, with about 50,000
+standard cells and ten SRAM macros. It is signed off in two outlines, the base
+outline and the narrowed revision, from one frozen netlist.
+
+Data flow
+---------
+
+Data flows from west to east. Frames and host returns enter on the west edge,
+the lookup and state memories form a row along the south edge, and release
+descriptors and window updates leave on the east edge. Slow path descriptors
+and events leave on the north edge, and the ring and clocks enter on the
+south edge.
+
+Every operation passes through one pipeline. An operation is a frame, a host
+return, a ring table operation or one step of the init sweep, and the core
+issues one every two cycles. Each operation reads the context and connection
+records it needs, computes the new records and its results, writes the
+records back and puts its results into the output queues. Register accesses
+from the ring that are not table operations are served by the register block
+and take no pipeline slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``sra_intake``
+     - ``clk``
+     - ``frm_`` and ``hret_`` port registers, intake FIFO control and
+       bypass, ``frm_ready`` and ``hret_ready``
+   * - ``sra_issue``
+     - ``clk``
+     - slot counter, arbitration, output queue reservations, init sweep
+   * - ``sra_parse``
+     - ``clk``
+     - field extraction, stream ID and end-offset checks, tag set hash
+   * - ``sra_lookup``
+     - ``clk``
+     - tag memories, four-way compare, context index, tag writes
+   * - ``sra_state``
+     - ``clk``
+     - connection, context state and range memories, forward from W9
+   * - ``sra_merge``
+     - ``clk``
+     - offset differences, final-size and flow-control checks, range merge,
+       delivered point advance, connection total and credit, result records
+   * - ``sra_release``
+     - ``clk``
+     - output queues and port registers of ``rel_``, ``wup_``, ``slow_`` and
+       ``evt_``
+   * - ``sra_ring``
+     - ``ring_clk``
+     - ring node, packet forwarding and responses
+   * - ``sra_ring_cdc``
+     - both
+     - four-phase request and acknowledge, command copy in ``clk``
+   * - ``sra_csr``
+     - ``clk``
+     - registers, counters, event mask, staging word, table operation
+       requests
+
+Each macro stands behind a wrapper (``sram_2p_128x64``, ``sram_1rw_128x64``,
+``sram_1rw_256x128``, ``sram_1rw_256x256``), and so do the clock gates and the
+synchronizers.
+
+The sizing parameter is ``RANGES``, the number of ranges held for each
+context. It is 6, as in Tomato-SRA interface, section "Tables". If the first
+synthesis lands well above 50,000 cells it is lowered to 5 or 4. That changes
+only the range word and the merge logic, leaves the throughput unchanged, and
+is made in Tomato-SRA interface as well.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 20 25
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Relation
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns (100 MHz)
+     -
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - asynchronous to ``clk``
+
+The functional mode has ``scan_en`` at 0 and the shift mode has it at 1.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps for both clocks in both
+modes. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
+0 C), with 5% OCV on cells and nets. The SRAM macros have typical views only
+and carry a 10% derate, so every figure that rests on them is an estimate.
+
+The ring crosses into ``clk`` by a four-phase request and acknowledge, each
+through a two-flop synchronizer. The command travels with the request and the
+result with the acknowledge, and each is held stable while its signal is
+high. The receiving side samples them at least two of its own cycles after
+the signal changes, so paths of the command and result buses are bounded by a
+maximum delay of one ``clk`` period (1.176 ns) and have no hold check.
+
+Pipeline
+--------
+
+Slots are two cycles long. The state memories capture read addresses at the
+end of one cycle of every slot and write data at the end of the other, so
+each single-port macro sees at most one read and one write in every slot and
+never both at one edge.
+
+A waiting frame always takes the next slot. A host return takes a slot that
+no frame claims, and a ring table operation or sweep step a slot that neither
+claims. A table operation that has lost 8 slots to host returns takes the
+next slot that no frame claims. Before an operation is issued, every output
+queue that it may write reserves an entry for it, so the pipeline never
+stalls after issue and back-pressure reaches only the intake FIFO and
+``hret_ready``.
+
+Cycles are counted from the frame's acceptance as in Tomato-SRA interface,
+section "Operation order".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - frame in the ``frm_`` input register
+   * - 1
+     - F1
+     - FIFO write
+   * - 2
+     - F2
+     - FIFO read, arbitration, queue reservations, issue
+   * - 3
+     - P3
+     - field extraction, stream ID and end-offset checks, tag set hash
+   * - 4
+     - T4
+     - set address to both tag macros
+   * - 5
+     - T5
+     - tag data, four-way compare, context index, slow path decision
+   * - 6
+     - R6
+     - addresses to the connection, context state and range banks
+   * - 7
+     - M7
+     - read data or forwarded records, 49-bit offset differences, range
+       compares, final-size and flow-control checks
+   * - 8
+     - M8
+     - merge, delivered point advance and re-basing, connection total,
+       error decision
+   * - 9
+     - W9
+     - write back, output queue write
+   * - 10
+     - out
+     - output registers, ``rel_valid``
+
+A frame that finds the FIFO empty skips F1 and F2. It is issued from the
+input register in cycle 1 and enters P3 in cycle 2, or in cycle 3 when cycle 1
+is not the start of a slot. Host returns, table operations and sweep steps
+are issued in the F2 position and follow the same stages. An entry written
+into an empty output queue loads the output register at the same edge.
+
+Read-modify-write hazard
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Operation N captures its read addresses at the end of cycle 6 and writes its
+records at the end of cycle 9. Operation N+1 captures its addresses at the end
+of cycle 8, before that write, and would read stale data. The W9 register
+therefore holds the whole context record (the 128-bit state word and the
+256-bit range word, 384 bits) and the 128-bit connection record with their
+indices. In M7 of operation N+1, which is cycle 9 of operation N, each record
+is taken from W9 instead of the macro when its context index or connection
+slot matches. Operation N+2 captures its addresses at the end of cycle 10,
+after the write, so a forward of depth one is enough.
+
+The context and connection forwards are independent, because frames of
+different streams of one connection share only the connection record. The
+loop from W9 through M7 and M8 back to W9 has two register stages for two
+cycles, and no path in it is multicycle.
+
+The tag macros are not written in W9. A table operation or sweep step that
+changes a tag way reads the set in T4 and writes the changed set at the end
+of T5, because the macros have no write mask and one set holds two ways.
+The next operation reads the tags two cycles later and sees the change.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 14 36
+
+   * - Function
+     - Master
+     - Count
+     - Words x bits
+     - Organisation
+   * - Intake FIFO
+     - ``fakeregfile_128x64``
+     - 2
+     - 128 x 64
+     - descriptor bits 63:0 and 127:64, one write and one read port
+   * - Stream tags
+     - ``fakeram7_128x64``
+     - 2
+     - 128 x 64
+     - set from the hash, ways 0 and 1 in the first, ways 2 and 3 in the
+       second
+   * - Connection table
+     - ``fakeram_256x128``
+     - 2
+     - 256 x 128
+     - bank by slot bit 0
+   * - Context state
+     - ``fakeram_256x128``
+     - 2
+     - 256 x 128
+     - bank by context bit 0
+   * - Ranges
+     - ``fakeram7_256x256``
+     - 2
+     - 256 x 256
+     - bank by context bit 0
+
+An operation enables only the bank that holds its word. The project writes
+its own simulation models for ``fakeram7_128x64`` and ``fakeregfile_128x64``.
+
+Word budgets
+~~~~~~~~~~~~
+
+The field layouts are given in Tomato-SRA interface, section "Tables". A
+stream window is at most 2^20 bytes and no accepted byte lies past the stream
+limit, so every offset past the delivered point fits in 21 bits, and a range
+byte, which lies below 2^20 past it, fits in 20 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Word
+     - Fields
+     - Bits used
+     - Width
+   * - Tag way
+     - valid 1, stream ID 22, slot 9
+     - 32
+     - 32
+   * - Connection
+     - valid 1, limit 48, total 48
+     - 97
+     - 128
+   * - Context state
+     - delivered 48, final size 21, known 1, limit 21, highest 21, slot 9,
+       valid 1
+     - 122
+     - 128
+   * - Ranges, ``RANGES`` = 4
+     - 4 x (first 20, last 20), valid 4
+     - 164
+     - 256
+   * - Ranges, ``RANGES`` = 5
+     - 5 x (first 20, last 20), valid 5
+     - 205
+     - 256
+   * - Ranges, ``RANGES`` = 6
+     - 6 x (first 20, last 20), valid 6
+     - 246
+     - 256
+
+Each range takes 40 bits below bit 240 and its valid bit lies at 240 + i, so
+the word holds at most six ranges.
+
+Offsets are handled at two widths. The differences ``start - D`` and
+``end - D`` between a frame and the delivered point are formed 49 bits wide
+with sign in M7 and narrowed to 21 bits only when the frame lies inside the
+window. Stored offsets and range bytes keep the widths above.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+One operation every two cycles of 1.176 ns gives 1 / 2.352 ns = 425.2 M
+operations a second. At 200 Gb/s, frames of 64 bytes (512 bits) arrive at
+200 x 10^9 / 512 = 390.6 M a second. The difference of 34.5 M slots a second
+(8.1% of the slots) is left at line rate for host returns and table
+operations.
+
+The throughput goal of at least 425 frames and host returns a
+microsecond leaves 0.04% of the slots, so a sustained workload run may lose at
+most one slot in 2,500. Once a table operation has lost 8 slots it takes
+one from the host returns, so that run uses register reads, which take no
+slot, and few table operations.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The bound follows from the pipeline table. A frame that passes through the
+FIFO is issued in cycle 2 and shows its release descriptor in cycle 10. A
+frame that bypasses the FIFO shows it in cycle 9, or in cycle 10 when it waits
+one cycle for the slot boundary. Because a waiting frame always takes the
+next slot, at most one other operation, issued just before the frame arrived,
+stands ahead of it, and that operation costs one slot of two cycles. The
+latency is therefore at most 12 cycles with every output ready and frames
+arriving at most one every two cycles. Frames that arrive faster queue in the
+FIFO and add two cycles for each frame ahead.
+
+Intake FIFO
+~~~~~~~~~~~
+
+The FIFO has 128 entries, the depth of its macros. ``frm_ready`` is
+registered, so the value that governs a transfer is computed two edges
+earlier, before it is known whether a frame transfers at the edge in between.
+It is therefore set only while at least two entries are free, counting the
+frame in the input register as stored. All 128 entries are usable, and a
+transferred frame always has an entry. A burst at
+one frame a cycle fills the FIFO by one entry every two cycles, so about 256
+back-to-back frames are taken before ``frm_ready`` falls.
+
+Host returns have no FIFO. Because ``hret_ready`` is registered in the same
+way, the host return input holds two entries, the input register and one
+more.
+
+Output queues
+~~~~~~~~~~~~~
+
+Each output queue has 8 entries. An operation reserves its entries at issue
+and an entry is freed when it loads the output register, at the end of cycle
+9 at the earliest. The freed count is seen at issue one cycle later, so an
+operation holds its reservations for four slots and at most four operations
+hold reservations at once. A host return writes two entries to the
+window-update queue (the stream's update and then the connection's), in one
+cycle. Four operations with up to two entries each need 8 entries, so a queue
+whose output is ready never delays issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Operation
+     - ``rel_``
+     - ``wup_``
+     - ``slow_``
+     - ``evt_``
+   * - frame or inject
+     - 1
+     - 0
+     - 1
+     - 1
+   * - host return
+     - 0
+     - 2
+     - 0
+     - 1
+   * - connection add
+     - 0
+     - 1
+     - 0
+     - 1
+   * - other table operation, sweep step
+     - 0
+     - 0
+     - 0
+     - 0
+
+The table gives the entries reserved. Entries that the result does not use
+are released in W9.
+
+Macro area and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 10 20
+
+   * - Master
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 2
+     - 561.8
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 2
+     - 722.3
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.00
+     - 2
+     - 5,586.0
+   * - Total
+     -
+     - 10
+     - 12,488.0
+
+About 7,000 um2 of standard cells and 12,488 um2 of macros at 50%
+utilization need 38,976 um2. At a ratio of 1.6 to 1 this gives a core of
+249.7 x 156.1 um, taken as 250 x 156 um (39,000 um2, 50.0%). The revision is
+237.5 um wide, 37,050 um2, which gives 52.6%. The cell area is an estimate,
+and the outline is fixed at RTL freeze from the measured cell area.
+
+A tag macro stacked on a connection macro is 105.6 um high and leaves 50.4 um
+of the core height above it. The other macros leave 72 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is counted from the mean clock arrival at the block's registers
+and applies to both directions of its interface, the ready signal included.
+The time left inside the block is the period less the budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Interface
+     - Budget (ps)
+     - Inside (ps)
+     - Output load (fF)
+   * - ``frm_``
+     - 530
+     - 611
+     - 5
+   * - ``hret_``
+     - 590
+     - 551
+     - 5
+   * - ``rel_``
+     - 640
+     - 501
+     - 10
+   * - ``wup_``
+     - 590
+     - 551
+     - 5
+   * - ``slow_``
+     - 470
+     - 671
+     - 5
+   * - ``evt_``
+     - 470
+     - 671
+     - 5
+   * - ``ring_in_``, ``ring_out_``
+     - 4,000 of 10,000
+     - 5,965
+     - 5
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 4,000 of 10,000
+     - 5,965
+     - 5
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and the clocks by
+``BUFx4_ASAP7_75t_R``. The ready input of each output interface drives the
+load enable of its output register and the pop of its queue directly, so that
+a transfer is seen in the cycle in which it happens. The tightest path is
+``rel_ready``, with 501 ps for about 130 loads, and the ``rel_`` port
+registers are placed at the east edge next to their pins.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The macros have a 50 ps hold time. The SRAM clock pins are taken from the tree
+ahead of the flip-flops' mean arrival, so that data launched by a nearby
+flip-flop reaches the macro late enough. The lead is made of buffer delay,
+which at FF is about 0.54 of its SS value, so it is sized at FF. A lead of
+about 50 ps at FF covers the hold time and the 8 ps hold uncertainty with few
+delay cells. At SS the same lead is about 93 ps. It gives the read paths into
+M7 and T5 that much more time and takes about 90 ps of setup from the write
+paths, which are short. Rows beside the macro pins keep room for the hold
+cells that remain.
+
+Scan
+~~~~
+
+The core domain has 16 chains of at most 500 flip-flops, which allows up to
+8,000 flip-flops on ``clk``. At 100 MHz a chain of 500 loads in 5 us. The
+``ring_clk`` domain has its own chain, chain 16, so that no chain mixes
+clocks.
+
+IR drop
+~~~~~~~
+
+Static drop is allowed 2% of the supply on each rail, 14 mV at the nominal
+0.7 V, from the M9 supply pins to every cell and macro. It is taken at the
+sustained workload's power, with each macro counted at its planning value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Master
+     - Count
+     - Power each (mW)
+     - Power (mW)
+     - Current at 0.7 V (mA)
+   * - ``fakeram7_256x256``
+     - 2
+     - 3
+     - 6
+     - 8.6
+   * - ``fakeram_256x128``
+     - 4
+     - 2
+     - 8
+     - 11.4
+   * - ``fakeram7_128x64``
+     - 2
+     - 1
+     - 2
+     - 2.9
+   * - ``fakeregfile_128x64``
+     - 2
+     - 1
+     - 2
+     - 2.9
+   * - Total
+     - 10
+     -
+     - 18
+     - 25.7
+
+The grid is fed at the top grid's bump sites, assumed on a 50 um pitch for
+each rail, which gives about 15 sites a rail over the base core and about
+1.7 mA of macro current for each site. The cells' share comes from the
+workload's activity and is measured. The heaviest single load is a 256x256
+macro at 4.3 mA, fed through its own M5 straps. The drop is planned as about a
+third in the M8 and M9 straps and their vias down to M7, a third in the M5 to
+M7 straps, and a third in the M2 rails and the macros' M4 stripes.
+
+Floorplan
+---------
+
+The base core is 250 x 156 um, as derived above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West strip
+     - ``frm_`` and ``hret_`` port registers, the two FIFO macros with their
+       pins facing east, intake and issue logic
+   * - South row, west to east
+     - connection A and B with tags A and B stacked on them, facing one
+       channel, then ranges A and context A facing a second, then context B
+       and ranges B facing a third
+   * - North band
+     - parse, lookup control, M7 and M8 logic over the channels of their
+       macros, slow path and event queues under their pins
+   * - East strip
+     - release and window-update queues and port registers
+   * - South-west corner
+     - ring node, its synchronizers and the ring chain, next to the ring pins
+
+All macro pins are on one edge, on M4. Macros are placed in R0 or MY so that
+their pins face their channel, flush with the south core edge. The pairs
+turn their backs to each other at the two seams between channels, so the row
+has three channels, one for each pair of facing macros. The channels carry
+the macro pin connections, the stage registers next to them and the clock
+trunk, and signals cross over the macros on M5 to M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Side
+     - Ports
+     - Pins
+   * - West
+     - ``frm_``, ``hret_``
+     - 196
+   * - East
+     - ``rel_``, ``wup_``
+     - 196
+   * - North
+     - ``slow_``, ``evt_``
+     - 164
+   * - South
+     - clocks, resets, ring, ``scan_en``, ``scan_in``, ``scan_out``
+     - 57
+
+No north or south pin lies in the east tenth of the width. The revision keeps
+the north and south pin coordinates, and its east tenth starts at
+0.9 x 237.5 = 213.75 um, which is 85.5% of the base width. North and south
+pins therefore lie within the west 213.75 um in both outlines. South pins lie
+only in the west strip and at the channel mouths, because the macros sit on
+the rest of the south edge. The ``clk`` pin lies at the mouth of the central
+channel.
+
+Revision
+~~~~~~~~
+
+The revision moves the east edge in by 5% of the width, 12.5 um, to an
+outline of 237.5 x 156 um at about 53% utilization. The RTL and the netlist
+logic stay frozen. Sizing, buffering, threshold-voltage swaps and scan
+reordering are allowed, and placement, clock tree, routing and macro
+positions are redone. West, north and south pins keep their coordinates, and
+east pins keep their order and spacing on the moved edge. Every target holds
+in both outlines.
+
+Clock tree
+----------
+
+The ``clk`` tree is built from its south pin with a trunk up the central
+channel and branches along the north band. Insertion delay is planned at
+about 250 ps and must not exceed 350 ps, and skew over the flip-flops must
+not exceed 80 ps. The top balances the block's insertion delay against the
+decryption pipe and DMA placement, so little skew can be borrowed. Port
+registers are kept within 30 ps of the mean arrival, because the port budgets
+count from it. The SRAM clock pins are taken ahead of the mean by the lead
+given above. The ``ring_clk`` tree is local to the south-west corner.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard cell rails
+   * - M4
+     - macro supply stripes, inside the macros
+   * - M5, M6
+     - straps over the core, and each macro's own M5 straps over its M4
+       stripes
+   * - M7
+     - straps joining M5 and M6 to the top grid
+   * - M8, M9
+     - top grid straps, supply pins on M9
+
+Signals stay on M1 to M7. M8 and M9 over the block carry only the top grid.
+
+Test and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop, and the chains are stitched in placement
+order. No ASAP7 scan flip-flop has an asynchronous reset, so resets are used
+synchronously and the reset synchronizers are scan flip-flops too. Clock gates
+are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``scan_en`` as the test
+enable, and gate wide register groups that load only in some cycles (stage
+records, queue entries, the staging word). SLVT cells are used only on paths
+that need them, and at most 35% of the cells are SLVT.
+
+Resets
+------
+
+Each domain has its own reset, asynchronous and active low at the pin. It
+passes two flip-flops in its own domain and is used synchronously. The
+internal reset therefore follows the pin by two rising edges when it is
+asserted and when it is released, and every register under it is reset at
+the next edge. In this document a reset lasts until the internal reset is
+released. The behaviour at the ports is given in Tomato-SRA interface,
+section "Resets".
+
+A core reset clears the intake FIFO pointers, the host return input, the
+pipeline's valid bits, the output queues and the registers of ``sra_csr``.
+``frm_ready``, ``hret_ready`` and every output valid are low from the third
+rising edge of ``clk`` after ``rst_n`` falls. The internal reset is also
+synchronized into ``ring_clk``, and from then the ring node answers every
+register access ``BUSY`` without raising a request. After the release,
+``sra_issue`` runs the init sweep, 256 steps in 256 slots (512 cycles). Each
+step reads and writes back word ``w`` of every connection and context state
+macro, and of the tag macros in the first 128 steps, with its valid bits
+cleared. The 512 context state words therefore lose their valid bits with the
+rest. Range words and the other fields are kept. ``frm_ready`` and
+``hret_ready`` rise and the ring node stops answering ``BUSY`` after the last
+step has been written. A request that the ring node had raised before the core
+reset is answered ``BUSY``, and the node lowers it before the sweep ends, so
+the core never sees it after the sweep.
+
+A ring reset clears the ring node and the ring side of the crossing. The core
+keeps running. When the core first sees a request, it copies the command into
+``clk`` registers and finishes the operation from that copy. The ring node's
+command registers are not reset, so a request that is still in the
+synchronizer when the ring reset arrives keeps the command it was raised with.
+The result of an operation whose request has fallen is discarded. The ring
+side raises a new request only while the acknowledge is low, and the core
+lowers the acknowledge only after the request has fallen, so both sides
+return to idle without a spurious request. Bytes on ``ring_in_data`` during
+the ring reset are ignored, and ``ring_out_valid`` is low.
+
+Every reset is tested alone in mid-traffic, with an access in the first
+cycle after the reset ends.
+
+Verification figures
+--------------------
+
+The sustained workload run offers frames and host returns at the full rate
+and prints ``FIGURE mops``, the frames and host returns a microsecond at the
+run's clock period. The paced run offers frames at the line rate with host
+returns and table operations in the free slots and every output ready, and
+prints ``FIGURE release_latency_cycles``, the longest time from acceptance to
+release. The goals are at least 425 and at most 12. The
+workload run also gives the activity for power and IR drop.
+
+Two small models check the stream ordering rules and the two-slot pipeline
+with its forward at the smallest size at which operations collide, before
+the merge RTL is written.
