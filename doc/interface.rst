@@ -320,9 +320,9 @@ Tables
 ------
 
 Software installs and removes contexts by writing the tables over the ring.
-After a core reset the init sweep writes zeros to every word of the tag,
-connection and context state tables, so every tag way, connection and context
-is invalid.
+After a core reset the init sweep clears the valid bit of every tag way,
+connection word and context state word, and leaves their other fields as they
+were.
 
 Tag way, 32 bits. Each of the 128 sets holds four ways. The context index of a
 way is ``{set, way}``.
@@ -460,7 +460,8 @@ correctly, and are narrowed to 21 bits only inside the window.
    flow-control error.
 4. Connection flow control. The frame raises the connection total by
    ``max(0, end - (D + highest))``. If the new total exceeds the connection
-   limit, the frame is a connection flow-control error.
+   limit, the frame is a connection flow-control error. This includes a frame
+   that adds nothing to a total that already exceeds the limit.
 5. A frame that fails 2, 3 or 4 leaves on the slow path with
    ``PROTOCOL_ERROR`` and gives one event with the code of the first failing
    check. It changes no state.
@@ -489,7 +490,8 @@ A host return raises the stream limit of ``context`` by ``consumed`` and the
 data limit of ``slot`` by the same amount, and sends two window updates, the
 stream's first and then the connection's, each with the new absolute limit.
 The stream limit is clamped to 2^20 bytes past the delivered point, with a
-``RETURN_CLAMPED`` event. A return whose context is not valid, whose context
+``RETURN_CLAMPED`` event, and the connection limit is still raised by the
+whole amount. A return whose context is not valid, whose context
 belongs to another slot, or whose connection is not valid has no effect on
 any table and gives only a ``STALE_RETURN`` event.
 
@@ -500,7 +502,9 @@ The core accepts one operation every two cycles: a frame, a host return, a
 ring table operation or one step of the init sweep. A waiting frame always
 takes the next slot. A host return takes a slot that no frame claims. A ring
 table operation takes a slot that neither claims, and after it has lost 8
-such slots to host returns it takes the next slot that no frame claims.
+such slots to host returns it takes the next slot that no frame claims. A
+frame or host return claims a slot only when every output queue that it may
+write has a free entry, so a blocked output never holds up the others.
 
 Operations take effect in the order in which they take slots, and each one
 sees every table change of the operations before it. This settles every case
@@ -701,9 +705,10 @@ write to ``COMMAND`` or ``DATA0`` to ``DATA7`` while one runs is answered
    * - 3
      - ``CONNECTION_ADD``
      - adds ``DATA0`` to the connection total and ``DATA1`` to the data
-       limit of the slot at the index, in one slot; sends a connection window
-       update with the new limit, and a ``CONNECTION_FLOW_CONTROL_ERROR``
-       event if the new total exceeds the new limit
+       limit of the slot at the index, in one slot, whether or not the
+       connection is valid; sends a connection window update with the new
+       limit, and a ``CONNECTION_FLOW_CONTROL_ERROR`` event if the new total
+       exceeds the new limit
 
 .. list-table::
    :header-rows: 1
@@ -725,8 +730,9 @@ write to ``COMMAND`` or ``DATA0`` to ``DATA7`` while one runs is answered
      - ``RANGES``
      - range word of context ``index``, staging bits 255:0
 
-An unknown operation or table finishes at once with status ``ERROR``. A read
-leaves staging bits above the word's width at 0.
+An unknown operation or table finishes at once with status ``ERROR``, and
+every other operation finishes with ``OK``. A read leaves staging bits above
+the word's width at 0.
 
 Connection add exists for streams that have no context. Their data takes the
 slow path and is delivered by software, which then credits the connection
@@ -742,8 +748,8 @@ for at least four of their cycles while their reset is asserted.
 
 A core reset (``rst_n`` low) stops all frame, host return and table traffic
 and empties the intake FIFO and every output queue. While it is asserted and
-until the init sweep has written zeros to the tag, connection and context
-state tables (256 steps, 512 cycles), ``frm_ready`` and ``hret_ready`` are low
+until the init sweep has cleared the valid bits of the tag, connection and
+context state tables (256 steps, 512 cycles), ``frm_ready`` and ``hret_ready`` are low
 and every output valid is low. The reset is synchronized by two flip-flops, so
 these outputs fall at the third rising edge of ``clk`` after ``rst_n`` falls.
 Frames and returns held inside the block are lost. Ring accesses are answered

@@ -711,9 +711,10 @@ rising edge of ``clk`` after ``rst_n`` falls. The internal reset is also
 synchronized into ``ring_clk``, and from then the ring node answers every
 register access ``BUSY`` without raising a request. After the release,
 ``sra_issue`` runs the init sweep, 256 steps in 256 slots (512 cycles). Each
-step writes zeros to word ``w`` of every connection and context state macro,
-and of the tag macros in the first 128 steps. The 512 context state words
-therefore lose their valid bits with the rest. Range words are kept. ``frm_ready`` and
+step reads word ``w`` of every connection and context state macro, and of
+the tag macros in the first 128 steps, and writes it back with its valid bits
+cleared. The 512 context state words therefore lose their valid bits with the
+rest. Range words and the other fields are kept. ``frm_ready`` and
 ``hret_ready`` rise and the ring node stops answering ``BUSY`` after the last
 step has been written. A request that the ring node had raised before the core
 reset is answered ``BUSY``, and the node lowers it before the sweep ends, so
