@@ -1,0 +1,95 @@
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# propagated once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan_en selects the mode: 0 times the functional paths, 1 the shift paths
+set_case_analysis $scan_shift [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have typical views only, so they carry a wider derate
+foreach master {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {rel_valid rel_desc*}]
+
+# budgets count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# frames, west
+set_input_delay {*}$core_clock -max 530 [get_ports {frm_valid frm_desc*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {frm_valid frm_desc*}]
+set_output_delay {*}$core_clock -max 530 [get_ports frm_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports frm_ready]
+
+# host returns, west
+set_input_delay {*}$core_clock -max 590 [get_ports {hret_valid hret_data*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {hret_valid hret_data*}]
+set_output_delay {*}$core_clock -max 590 [get_ports hret_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports hret_ready]
+
+# release, east
+set_output_delay {*}$core_clock -max 640 [get_ports {rel_valid rel_desc*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {rel_valid rel_desc*}]
+set_input_delay {*}$core_clock -max 640 [get_ports rel_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports rel_ready]
+
+# window updates, east
+set_output_delay {*}$core_clock -max 590 [get_ports {wup_valid wup_data*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {wup_valid wup_data*}]
+set_input_delay {*}$core_clock -max 590 [get_ports wup_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports wup_ready]
+
+# slow path, north
+set_output_delay {*}$core_clock -max 470 [get_ports {slow_valid slow_desc*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {slow_valid slow_desc*}]
+set_input_delay {*}$core_clock -max 470 [get_ports slow_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports slow_ready]
+
+# events, north
+set_output_delay {*}$core_clock -max 470 [get_ports {evt_valid evt_data*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {evt_valid evt_data*}]
+set_input_delay {*}$core_clock -max 470 [get_ports evt_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports evt_ready]
+
+# register ring, south
+set_input_delay {*}$ring_clock -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# the ring and core clocks are asynchronous: ring commands and core results are held while the
+# four-phase handshake crosses, so every path between them is bounded by one functional core period
+# and has no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# the resets are asynchronous and enter two-flip-flop synchronizers of their own domain, so they
+# get the same bound and no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
