@@ -1,0 +1,26 @@
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_RANGES ?=
+SYNTH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null || ls rtl/*.sv)
+
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS := RVT LVT SLVT
+SYNTH_MACROS := fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/tomato_sra.v
+
+$(SYNTH_DIR)/tomato_sra.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc $(SYNTH_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_RANGES)" $(SYNTH_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/threshold.rpt
