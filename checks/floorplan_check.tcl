@@ -1,0 +1,307 @@
+set platform $::env(PLATFORM_DIR)
+set outline base
+if {[info exists ::env(OUTLINE)]} { set outline $::env(OUTLINE) }
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+set failures 0
+proc verdict {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+proc um {value} { expr {$value / double($::dbu)} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# outline: 1.6 to 1 in the base, the east edge 5% of the width further in for the revision
+set site_width 0.054
+set base_width [expr {round(1.6 * $die_height / $site_width) * $site_width}]
+set expected_width [expr {$outline eq "narrow" ? $base_width - round(0.05 * $base_width / $site_width) * $site_width : $base_width}]
+verdict outline [expr {abs($die_width - $expected_width) < 0.01}] \
+  [format "%.2f x %.2f um, %s outline of %.2f um" $die_width $die_height $outline $expected_width]
+
+# utilization of cells and macros over the core
+set physical {^(TAPCELL|FILLER|DECAP)}
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![regexp $physical [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set utilization_limit [expr {$outline eq "narrow" ? 0.66 : 0.62}]
+verdict utilization [expr {$utilization <= $utilization_limit}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2), at most %.0f%%" [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_limit}]]
+
+# macros: R0 or MY, on the M4 track step, the row flush with the south core edge, pins facing a channel
+set channel_width 10.0
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getOrient] ni {R0 MY}} { lappend bad "$name [$inst getOrient]" }
+  if {[$box yMin] % 48} { lappend bad "$name off the M4 tracks" }
+  if {[[$inst getMaster] getHeight] > 80 * $dbu && [$box yMin] != [$core yMin]} { lappend bad "$name not on the south core edge" }
+
+  # the pin edge must see at least a channel's width of free core before the next macro
+  set facing [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
+  set free [expr {$facing eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {$facing eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set free [expr {min($free, [$box xMin] - [$other_box xMax])}]
+    }
+    if {$facing eq "east" && [$other_box xMin] >= [$box xMax]} {
+      set free [expr {min($free, [$other_box xMin] - [$box xMax])}]
+    }
+  }
+  if {[um $free] < $channel_width} { lappend bad "$name faces [format %.1f [um $free]] um to the $facing" }
+}
+verdict macros [expr {[llength $bad] == 0}] "[llength $macros] macros; [join $bad {, }]"
+
+# keep-outs: nothing in a macro's halo; the channels keep their blockages and stay mostly free of logic, which
+# the placer may still pull to a channel's edge
+set halo [expr {round(1.0 * $dbu)}]
+set channel_logic_limit 0.10
+set in_halo {}
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
+}
+set channel_area 0.0
+foreach area $soft {
+  set channel_area [expr {$channel_area + [um [$area getDX]] * [um [$area getDY]]}]
+}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
+        [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo &&
+        ![regexp {^TAPCELL} [$master getName]]} {
+      lappend in_halo [$inst getName]
+    }
+  }
+  if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $soft {
+    if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+      set logic_area [expr {$logic_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+  }
+}
+set channel_density [expr {$channel_area > 0 ? $logic_area / $channel_area : 1.0}]
+verdict halos [expr {[llength $in_halo] == 0}] "[llength $in_halo] cells inside a macro's halo [lrange $in_halo 0 4]"
+verdict channels [expr {[llength $soft] >= 3 && $channel_density <= $channel_logic_limit}] \
+  [format "%d channel blockages, logic covers %.1f%% of them, at most %.0f%%" [llength $soft] [expr {100 * $channel_density}] [expr {100 * $channel_logic_limit}]]
+
+# pins by side; north and south pins within 85.5% of the base width; south pins at the west strip and the
+# channel mouths, the clock at the mouth nearest the middle
+set pin_limit [expr {0.855 * $base_width}]
+set south_row {}
+foreach macro $macros {
+  if {[[$macro getBBox] yMin] == [$core yMin]} { lappend south_row [$macro getBBox] }
+}
+set row_start [tcl::mathfunc::min {*}[lmap box $south_row {$box xMin}]]
+set wrong {}
+set signal_layers {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} { lappend wrong "$name unplaced"; continue }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supply_layers $layer
+    continue
+  }
+  lappend signal_layers $layer
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } else {
+    set side south
+  }
+  switch -regexp $name {
+    {^(frm|hret)_} { set want west }
+    {^(rel|wup)_} { set want east }
+    {^(slow|evt)_} { set want north }
+    default { set want south }
+  }
+  if {$side ne $want} { lappend wrong "$name on the $side edge" }
+  if {$side in {north south} && [um $x] > $pin_limit} {
+    lappend wrong "$name at [format %.1f [um $x]] um, past [format %.1f $pin_limit]"
+  }
+  if {$side eq "south" && $x >= $row_start} {
+    foreach box $south_row {
+      if {$x > [$box xMin] && $x < [$box xMax]} { lappend wrong "$name under a macro" }
+    }
+  }
+  if {$name eq "clk"} { set clock_x $x }
+}
+
+# the clock's mouth: the gap between south-row macros that holds the middle of the die, or the nearest one
+set gaps {}
+set sorted [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $south_row]
+for {set index 1} {$index < [llength $sorted]} {incr index} {
+  set left [[lindex $sorted [expr {$index - 1}]] xMax]
+  set right [[lindex $sorted $index] xMin]
+  if {$right - $left >= $channel_width * $dbu} { lappend gaps [list $left $right] }
+}
+set middle [expr {[$die xMax] / 2}]
+set central [lindex [lsort -real -index 0 [lmap gap $gaps {
+  list [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $middle)}] $gap
+}]] 0 1]
+if {![info exists clock_x] || $clock_x < [lindex $central 0] || $clock_x > [lindex $central 1]} {
+  lappend wrong "clk outside the central channel mouth"
+}
+verdict pins [expr {[llength $wrong] == 0}] "[llength [$block getBTerms]] ports; [join [lrange $wrong 0 9] {, }]"
+
+# layers: signal pins and the router's signal layers up to M7, supply pins on M9
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set top_signal [lindex [lsort -command {apply {{a b} {expr {[lsearch $::layer_order $a] - [lsearch $::layer_order $b]}}}} [lsort -unique $signal_layers]] end]
+set route_script [read [open [file join $flow_dir route.tcl]]]
+set routed_top ""
+regexp {set_routing_layers[^\n]*-signal\s+M\d+-(M\d+)} $route_script -> routed_top
+verdict layers [expr {[lsearch $layer_order $top_signal] <= [lsearch $layer_order M7] && $routed_top ne "" &&
+                      [lsearch $layer_order $routed_top] <= [lsearch $layer_order M7] && [lsort -unique $supply_layers] eq "M9"}] \
+  "signal pins up to $top_signal, signals routed up to $routed_top, supply pins on [lsort -unique $supply_layers]"
+
+# scan chains: every flip-flop a scan flip-flop, 16 core chains and one ring chain of at most 500, each on one
+# clock and none ending on a synchronizer's first stage
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+# the scan inputs and the port reached from a net through repeaters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $found
+}
+
+set plain {}
+set scan_total 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} { lappend plain [$inst getName] }
+  if {[regexp {^SDFH} $master]} { incr scan_total }
+}
+set chain_faults {}
+set chained 0
+set lengths {}
+for {set chain 0} {$chain <= 16} {incr chain} {
+  set want_clock [expr {$chain == 16 ? "ring_clk" : "clk"}]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_in\[$chain\] drives nothing"; continue }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set end ""
+  while {1} {
+    set loads [scan_loads $net]
+    set next [lsearch -inline -index 0 $loads flop]
+    if {$next eq ""} {
+      set end [lindex [lsearch -inline -regexp -index 1 [lsearch -all -inline -index 0 $loads port] {^scan_out}] 1]
+      if {$end eq "" && [info exists ::env(CHECK_DEBUG)]} {
+        puts "chain $chain stops at net [$net getName]: [lmap i [$net getITerms] {list [[$i getInst] getName] [[[$i getInst] getMaster] getName] [[$i getMTerm] getName]}]"
+      }
+      break
+    }
+    set last [lindex $next 1]
+    incr length
+    lappend clocks [clock_port [$last findITerm CLK]]
+    set net [[$last findITerm QN] getNet]
+    if {$net eq "NULL" || $length > 2000} break
+  }
+  incr chained $length
+  lappend lengths $length
+  if {$end ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at '$end'" }
+  if {$length > 500 || $length == 0} { lappend chain_faults "chain $chain has $length flip-flops" }
+  if {[lsort -unique $clocks] ne $want_clock} { lappend chain_faults "chain $chain on [lsort -unique $clocks]" }
+  if {$last ne "" && [regexp {first_stage} [$last getName]]} { lappend chain_faults "chain $chain ends on [$last getName]" }
+}
+if {$chained != $scan_total} { lappend chain_faults "$chained of $scan_total scan flip-flops on chains" }
+if {[llength $plain]} { lappend chain_faults "[llength $plain] flip-flops without scan" }
+verdict scan [expr {[llength $chain_faults] == 0}] "lengths $lengths; [join [lrange $chain_faults 0 9] {, }]"
+
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

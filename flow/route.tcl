@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 3_cts
+
+# signals on M2 to M7, tree trunks from M5 up; M8 and M9 carry the top grid alone
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_report_file $reports/4_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/4_groute_wns.rpt
+report_tns -max -digits 1 > $reports/4_groute_tns.rpt
+
+# repair on global routes
+repair_timing -setup -setup_margin 5
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/4_route_congestion.rpt
+
+# decap and filler cells before routing, so that the router sees them
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_supplies
+
+detailed_route -output_drc $reports/4_route_drc.rpt -verbose 0
+check_placement
+write_db $results/4_route.odb
+
+# routed timing on extracted wires
+extract_wires
+report_worst_slack -max -digits 1 > $reports/4_route_wns.rpt
+report_tns -max -digits 1 > $reports/4_route_tns.rpt
+report_worst_slack -min -digits 1 > $reports/4_route_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $reports/4_route_endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $reports/4_route_hold_endpoints.rpt
+report_wire_length -summary > $reports/4_route_wires.rpt
