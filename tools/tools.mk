@@ -1,0 +1,116 @@
+# Layout flow: laypnr runs the scripts in flow/, openroad draws the picture and KLayout merges the GDS.
+# Each stage is redone only when the content of one of its inputs changes: inputs are seen through md5 stamps,
+# which are rewritten only when a checksum differs.
+
+PNR ?= laypnr
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES := 8
+
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+FLOW_RESULTS := build/flow
+else
+FLOW_RESULTS := build/flow-$(OUTLINE)
+endif
+FLOW_REPORTS := $(FLOW_RESULTS)/reports
+FLOW_LOGS := $(FLOW_RESULTS)/logs
+FLOW_STAMPS := $(FLOW_RESULTS)/stamps
+
+NETLIST ?= build/synth/tomato_sra.v
+SDC_FILE ?= constraints/func.sdc
+SDC_INPUTS := $(wildcard constraints/*.sdc)
+
+# laypnr's tree builder spends skew on timing unless it is bounded
+CTS_ARGS ?= -max_skew 60
+
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+  NUM_CORES=$(NUM_CORES) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE) CTS_ARGS="$(CTS_ARGS)"
+
+stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
+
+.DELETE_ON_ERROR:
+.PHONY: floorplan place cts route eco finish picture flow-clean check-floorplan check-floorplan-cases FORCE
+
+$(FLOW_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run one stage of the flow into its log, and show the end of the log if it fails
+define run_stage
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: $(1) ($(OUTLINE) outline)"
+	@$(FLOW_ENV) /usr/bin/time -f "flow: $(1) took %e s, %M kB" $(PNR) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || (grep -v -e '^read ' -e 'STA-11[24][02]' $(FLOW_LOGS)/$(1).log | tail -40; false)
+	@tail -1 $(FLOW_LOGS)/$(1).log
+endef
+
+SETUP_INPUTS := $(NETLIST) flow/setup.tcl $(SDC_INPUTS)
+
+$(FLOW_RESULTS)/1_floorplan.odb: $(call stamp,$(SETUP_INPUTS) flow/floorplan.tcl flow/pdn.tcl)
+	$(call run_stage,floorplan)
+
+$(FLOW_RESULTS)/2_place.odb: $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb)
+	$(call run_stage,place)
+
+$(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl $(FLOW_RESULTS)/2_place.odb)
+	$(call run_stage,cts)
+
+$(FLOW_RESULTS)/4_route.odb: $(call stamp,$(SETUP_INPUTS) flow/route.tcl $(FLOW_RESULTS)/3_cts.odb)
+	$(call run_stage,route)
+
+$(FLOW_RESULTS)/5_eco.odb: $(call stamp,$(SETUP_INPUTS) flow/eco.tcl $(FLOW_RESULTS)/4_route.odb)
+	$(call run_stage,eco)
+
+$(FLOW_RESULTS)/6_final.odb: $(call stamp,$(SETUP_INPUTS) flow/finish.tcl $(FLOW_RESULTS)/5_eco.odb)
+	$(call run_stage,finish)
+
+$(FLOW_RESULTS)/2_place.def $(FLOW_RESULTS)/2_place.v: $(FLOW_RESULTS)/2_place.odb
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the SRAM abstracts have no layout
+$(FLOW_RESULTS)/6_final.gds: $(call stamp,$(FLOW_RESULTS)/6_final.def flow/gds_merge.py)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(FLOW_RESULTS)/6_final.def -rd out_file=$@ -rd "lef_files=$(GDS_LEFS)" \
+	  -rd "gds_files=$(GDS_CELLS)" -rd "allow_empty=fake.*" > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/gds.log; false)
+
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+$(FLOW_RESULTS)/layout.png: $(call stamp,$(PICTURE_DEF) flow/picture.tcl)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/picture.log; false)
+
+floorplan: $(FLOW_RESULTS)/1_floorplan.odb
+place: $(FLOW_RESULTS)/2_place.odb
+cts: $(FLOW_RESULTS)/3_cts.odb
+route: $(FLOW_RESULTS)/4_route.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
+finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+picture: $(FLOW_RESULTS)/layout.png
+
+# floorplan and scan targets on the placed design, and the cases that must fail them
+FLOORPLAN_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(OPENROAD) -exit -no_splash checks/floorplan_check.tcl
+check-floorplan: $(FLOW_RESULTS)/2_place.odb
+	CHECK_DEF=$(FLOW_RESULTS)/2_place.def $(FLOORPLAN_CHECK)
+
+check-floorplan-cases: $(FLOW_RESULTS)/2_place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  CHECK_DEF=$(FLOW_RESULTS)/2_place.def CHECK_CASE=$$case $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/case.log 2>&1; \
+	  if grep -q '^FAIL' $(FLOW_LOGS)/case.log && grep -q 'floorplan check: [0-9]* failed' $(FLOW_LOGS)/case.log; then \
+	    echo "$$case: rejected: $$(grep -m1 '^FAIL' $(FLOW_LOGS)/case.log)"; \
+	  else \
+	    tail -5 $(FLOW_LOGS)/case.log; echo "$$case: not rejected by the check"; exit 1; \
+	  fi; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS)
