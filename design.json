@@ -55,11 +55,12 @@
       "tb/macros/fakeram7_256x256.sv",
       "model/sra_ref_pkg.sv",
       "tb/sra_tb_pkg.sv",
+      "tb/sra_tb_if.sv",
+      "tb/sra_bench_pkg.sv",
+      "tb/sra_cases_pkg.sv",
       "tb/tomato_sra_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1,6 +1,6 @@
 set core_period 1176
 set scan_shift 0
+# the tester drives the chains only in shift mode; outside it the scan ports are held at the top and
+# timed like the other core ports
+set scan_delay 400
 source [file join [file dirname [info script]] tomato_sra.sdc]
-
-# scan chains end on functional flip-flops, but the tester reads scan_out only while shifting
-set_false_path -to [get_ports scan_out*]

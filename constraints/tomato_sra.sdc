@@ -81,15 +81,36 @@ set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
-# the ring and core clocks are asynchronous: ring commands and core results are held while the
-# four-phase handshake crosses, so every path between them is bounded by one functional core period
-# and has no hold check
+# the ring and core clocks are asynchronous; ring commands and core results are held while the
+# four-phase handshake crosses, so every path from the ring clock to the core clock is bounded by one
+# functional core period
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# the held command is sampled only after its synchronized request, so this crossing has no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the result and acknowledge back to the ring node get the same bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# the held result is sampled only after its synchronized acknowledge, so it has no hold check either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# the resets are asynchronous and enter two-flip-flop synchronizers of their own domain, so they
-# get the same bound and no hold check
+# resets, south
+# each reset pin is asynchronous and enters a two-flip-flop synchronizer of its own domain, so its path
+# is bounded by one core period from the pin
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the synchronizer's first stage takes the reset at any time, so the pins have no hold check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# scan chains, south; chains 0 to 15 on the core clock, chain 16 on the ring clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max $scan_delay [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $scan_delay [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_clock -max $scan_delay [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_clock -max $scan_delay [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[16]}]

@@ -639,8 +639,8 @@ registers are answered ``ERROR``.
    * - 0x003
      - ``EVENT_MASK``
      - RW
-     - bit n set suppresses events of code n on ``evt_data``; they are still
-       counted
+     - bit n (15 to 0) set suppresses events of code n on ``evt_data``;
+       they are still counted; bits 31:16 read as 0
    * - 0x010 to 0x017
      - ``DATA0`` to ``DATA7``
      - RW
@@ -744,7 +744,9 @@ Resets
 
 Each clock domain has its own reset, asynchronous and active low at the pin,
 synchronized by two flip-flops and used synchronously. Both clocks must run
-for at least four of their cycles while their reset is asserted.
+for at least four of their cycles while their reset is asserted. At power-up
+both resets must be asserted together, since the ring crossing starts from an
+unknown state until both of its sides have been reset once.
 
 A core reset (``rst_n`` low) stops all frame, host return and table traffic
 and empties the intake FIFO and every output queue. While it is asserted and

@@ -30,6 +30,17 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
 
+# scan ports outside shift: held by the top, timed like the other core ports
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 # structure
 [[allow]]
 what = "unread_input"
@@ -74,19 +85,6 @@ reason = "the command is held while the request is high and copied once the sync
 scheme = "qualified"
 from = ["u_ring_cdc.response_status", "u_ring_cdc.response_read_data"]
 reason = "the result is held while the acknowledge is high and read once the synchronized acknowledge is seen"
-
-# shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, scan_en selects the scan input of every synchronizer stage, so the reset pins are not sampled"
-
-[[crossing]]
-scheme = "other"
-from = ["frm_valid", "frm_desc", "hret_valid", "hret_data", "rel_ready", "wup_ready", "slow_ready", "evt_ready", "ring_in_valid", "ring_in_data"]
-modes = ["shift"]
-reason = "the functional inputs are not sampled while the chains shift: scan_en holds every clock gate open and selects the scan input of every flip-flop"
 
 # scan
 [[inserted]]
