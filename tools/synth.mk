@@ -14,10 +14,21 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
 	$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
 
-.PHONY: synth
+# synthesis is redone only when an input's checksum changes, not its date
+SYNTH_STAMPS := build/stamps
+synth_stamp = $(addprefix $(SYNTH_STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(SYNTH_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth FORCE
+FORCE:
+
 synth: $(SYNTH_DIR)/tomato_sra.v
 
-$(SYNTH_DIR)/tomato_sra.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc $(SYNTH_FILES)
+$(SYNTH_DIR)/tomato_sra.v: $(call synth_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc design.json $(SYNTH_FILES))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_RANGES)" $(SYNTH_FILES) \
