@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner in
+the functional mode, hold at the fast corner, both in ps. Area is the
+standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 9 9 9 10 9 12 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis, ``RANGES`` 4 to 6
+     - netlist
+     - -58
+     - -1,212
+     - n/a
+     - n/a
+     - n/a
+     - 3,650 to 3,900
+     - Synthesis of the first complete RTL
+   * - base outline, first layout
+     - GDS, sign-off
+     - +90
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,922
+     - First whole sign-off of the base outline
