@@ -1,0 +1,113 @@
+CHECK_DIR ?= build/checks
+CHECK_TOP := tomato_sra
+OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
+
+SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_DIR ?= $(CHECK_DIR)/scan
+SCAN_MAX_LENGTH ?= 500
+
+RESET_NETLISTS ?= build/synth/tomato_sra.v build/flow/6_final.v
+RESET_ORDERS ?= core ring
+RESET_DIR ?= $(CHECK_DIR)/reset_x
+
+VT_DESIGN ?= build/flow/6_final.v
+VT_SLVT_LIMIT ?= 35
+
+CLOCK_DESIGN ?= build/flow/6_final.def
+CLOCK_PARASITICS ?= build/flow/extracted.spef
+CLOCK_CTS_DB ?= build/flow/3_cts.odb
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+CLOCK_ENV = CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+
+CELL_MODEL_DIR := $(CHECK_DIR)/models
+CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+CASES := tests/cases
+EXPECT_FAILURE := bash checks/expect_failure.sh
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+include tools/checks.mk
+
+.PHONY: check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
+	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest
+
+check-all: check-scan check-reset-x check-slvt check-clock-tree
+
+# scan chains traced, then shifted
+check-scan: check-scan-flush
+
+check-scan-trace:
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@SCAN_NETLIST=$(SCAN_NETLIST) SCAN_TOP=$(CHECK_TOP) SCAN_DIR=$(SCAN_DIR) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) \
+		$(OPENROAD_SCRIPT) checks/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1; status=$$?; \
+		grep -E "^scan:|^chain |^[0-9]+ " $(SCAN_DIR)/trace.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^scan: structure passes" $(SCAN_DIR)/trace.log; then \
+			tail -5 $(SCAN_DIR)/trace.log; echo "scan: FAIL, see $(SCAN_DIR)/trace.log"; exit 1; fi
+
+# cell models for every threshold, from the kit's RVT models
+$(CELL_MODEL_DIR)/cells.f: checks/checks.mk
+	@test -n "$(CELL_MODEL_SOURCES)" || { echo "no cell models under $(FLOW_HOME)"; exit 1; }
+	rm -rf $(CELL_MODEL_DIR)
+	mkdir -p $(CELL_MODEL_DIR)
+	for source in $(CELL_MODEL_SOURCES); do \
+		echo $$source >> $@.new; \
+		for vt in L SL; do \
+			target=$(CELL_MODEL_DIR)/$$(basename $$source .v)_$$vt.v; \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $$target; \
+			echo $$target >> $@.new; \
+		done; \
+	done
+	ls tb/macros/*.sv >> $@.new
+	mv $@.new $@
+
+# threshold mix
+check-slvt:
+	@mkdir -p $(CHECK_DIR)
+	@VT_DESIGN=$(VT_DESIGN) VT_TOP=$(CHECK_TOP) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
+		$(OPENROAD_SCRIPT) checks/threshold_share.tcl > $(CHECK_DIR)/threshold.log 2>&1 || status=$$?; \
+		grep "^threshold:" $(CHECK_DIR)/threshold.log || tail -5 $(CHECK_DIR)/threshold.log; \
+		[ -z "$$status" ] && grep -q "^threshold: PASS" $(CHECK_DIR)/threshold.log
+
+# clock tree on the routed layout, one corner a run
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		log=$(CHECK_DIR)/clock_tree/routed_$$corner.log; \
+		$(CLOCK_ENV) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner \
+			$(OPENROAD_SCRIPT) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+		grep "^clock tree:" $$log || { grep -v STA-1212 $$log | tail -3; status=1; }; \
+		grep -q "^clock tree: $$corner " $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock tree: FAIL, logs in $(CHECK_DIR)/clock_tree"; fi; exit $$status
+
+# each check seen to fail on a bad input of its own
+check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest
+
+check-scan-selftest:
+	$(EXPECT_FAILURE) "ends on the synchronizer first stage u_core_reset.first_stage" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_synchronizer_end.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_end
+	$(EXPECT_FAILURE) "chain 0 mixes clocks clk, ring_clk" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_mixed_clocks.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_mixed
+	$(EXPECT_FAILURE) "chain 0 is broken after second_word" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_broken.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_broken
+	$(EXPECT_FAILURE) "chain 0 (clk) FAILS" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_gated.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_gated
+
+check-reset-x-selftest:
+	$(EXPECT_FAILURE) "reset X: hret_ready is x" \
+		$(CHECK_MAKE) check-reset-x RESET_NETLISTS=$(CASES)/reset_x_hold.v RESET_DIR=$(CHECK_DIR)/selftest/reset_x
+
+check-slvt-selftest:
+	$(EXPECT_FAILURE) "SLVT share 40.0% is above 35%" \
+		$(CHECK_MAKE) check-slvt VT_DESIGN=$(CASES)/slvt_heavy.v CHECK_DIR=$(CHECK_DIR)/selftest
+
+check-clock-tree-selftest:
+	$(EXPECT_FAILURE) "FAIL, clk skew" \
+		$(CHECK_MAKE) check-clock-tree CLOCK_DESIGN=$(CASES)/clock_skew.def \
+		CLOCK_PARASITICS=$(CASES)/clock_skew.spef CLOCK_SDC=$(CASES)/clock_skew.sdc CLOCK_CORNERS=TT \
+		CHECK_DIR=$(CHECK_DIR)/selftest
