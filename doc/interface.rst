@@ -730,8 +730,9 @@ write to ``COMMAND`` or ``DATA0`` to ``DATA7`` while one runs is answered
      - ``RANGES``
      - range word of context ``index``, staging bits 255:0
 
-An unknown operation or table finishes at once with status ``ERROR``, and
-every other operation finishes with ``OK``. A read leaves staging bits above
+A ``COMMAND`` write with an unknown operation or table is answered
+``ERROR`` on the ring, starts nothing and sets ``STATUS`` bits 2:1 to
+``ERROR``. Every other operation finishes with ``OK``. A read leaves staging bits above
 the word's width at 0.
 
 Connection add exists for streams that have no context. Their data takes the
@@ -765,8 +766,9 @@ core's own copy of the request, and its response is discarded. Software
 repeats a read that had no response. Before it repeats a ``COMMAND`` write, it
 reads ``STATUS`` and repeats the write only if the count of operations started
 has not moved, since ``INJECT`` and ``CONNECTION_ADD`` must not run twice.
-Packets on the ring during the reset, and for two cycles of ``ring_clk`` after
-``ring_rst_n`` rises, are lost.
+Bytes on the ring during the reset, and in the first two cycles of
+``ring_clk`` after ``ring_rst_n`` rises, are lost, and so is any packet that
+they belong to. A packet whose first byte comes later is taken.
 
 Both handshakes of the ring crossing return to idle after a reset of either
 side without a spurious request.
