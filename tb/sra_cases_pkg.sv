@@ -186,6 +186,9 @@ package sra_cases_pkg;
       expect_slow(id[7], NO_CONTEXT);
       expect_slow(id[8], OFFSET_WIDE);
       expect_slow(id[9], OFFSET_WIDE);
+      table_read(TABLE_CONTEXT, e, 4);
+      table_read(TABLE_CONTEXT, f, 4);
+      table_read(TABLE_CONNECTION, 11, 4);
 
       // a protocol error ranks above a range overflow
       install_stream(3, 140, 0, 1 << 20, u);
@@ -255,7 +258,105 @@ package sra_cases_pkg;
       send_frame(x1, 777, 10, 0, id[1]);
       wait_quiet();
       expect_release(id[1], 787, 0, 0, 0);
+
+      far_offsets();
+      full_sets();
       check_counters();
+    endtask
+
+    // frames 2^22 to 2^47 bytes past and below delivered points far from 0
+    task far_offsets();
+      longint points[4];
+      int contexts[4];
+      int past[4][48];
+      int below[4][48];
+      points = '{(64'd1 << 26) + 77777, 64'h5555_5555_5555, (64'd1 << 47) + (64'd1 << 30) + 4321,
+                 64'h0fff_ffe0_1234};
+      install_connection(13, 64'd1 << 47);
+      foreach (points[i])
+        install_stream(13, 30'(600 + i), points[i], 1 << 20, contexts[i]);
+
+      foreach (points[i]) begin
+        for (int k = 22; k < 48; k++) begin
+          longint distance;
+          distance = (64'd1 << k) + (k * 37) % 1000;
+          past[i][k] = -1;
+          below[i][k] = -1;
+          if (points[i] + distance <= OFFSET_TOP)
+            send_frame(contexts[i], points[i] + distance - 100, 100, 0, past[i][k]);
+          if (points[i] >= distance + 200)
+            send_frame(contexts[i], points[i] - distance - 200, 200, 0, below[i][k]);
+        end
+      end
+      wait_quiet();
+
+      foreach (points[i]) begin
+        for (int k = 22; k < 48; k++) begin
+          if (past[i][k] >= 0) begin
+            expect_slow(past[i][k], PROTOCOL_ERROR);
+            expect_event(STREAM_FLOW_CONTROL_ERROR, contexts[i], past[i][k] % 1024);
+          end
+          if (below[i][k] >= 0)
+            expect_release(below[i][k], points[i], 1, 0, -(64'sd1 << 21));
+        end
+      end
+    endtask
+
+    // two sets that differ only in bit 0, with all four ways of both in use
+    task full_sets();
+      int low_set;
+      int found[2];
+      int contexts[$];
+      longint points[$];
+      int handles[$];
+      int strangers[$];
+      low_set = -1;
+      for (int set = 0; set < 128 && low_set < 0; set += 2)
+        if (ways_used[set] == 0 && ways_used[set + 1] == 0)
+          low_set = set;
+      if (low_set < 0) begin
+        fail("bench found no free pair of sets");
+        return;
+      end
+
+      found = '{0, 0};
+      for (int stream = 2000; found[0] + found[1] < 10; stream++) begin
+        int set;
+        set = tag_set(30'(stream), 9'd3);
+        if (set / 2 == low_set / 2 && found[set % 2] < 5) begin
+          if (found[set % 2] < 4) begin
+            int context_index;
+            install_stream(3, 30'(stream), 64'(stream) * 1000, 1 << 20, context_index);
+            contexts.push_back(context_index);
+            points.push_back(64'(stream) * 1000);
+          end else begin
+            strangers.push_back(stream);
+          end
+          found[set % 2]++;
+        end
+      end
+
+      // a miss in a full set must leave every way's context alone
+      foreach (strangers[i]) begin
+        int handle;
+        send_raw(3, 30'(strangers[i]), 0, 0, 0, handle);
+        handles.push_back(handle);
+      end
+      wait_quiet();
+      foreach (strangers[i])
+        expect_slow(handles[i], NO_CONTEXT);
+      handles.delete();
+
+      foreach (contexts[i]) begin
+        int handle;
+        send_frame(contexts[i], points[i], 100, 0, handle);
+        handles.push_back(handle);
+      end
+      wait_quiet();
+      foreach (contexts[i]) begin
+        expect_release(handles[i], points[i] + 100, 0, 0, 0);
+        table_read(TABLE_TAG, contexts[i], 1);
+      end
     endtask
 
     // zero-length and fin-only frames
@@ -493,7 +594,52 @@ package sra_cases_pkg;
       table_read(TABLE_CONTEXT, w, 4);
       if (context_field(w, 0, 48) != 12000 || context_field(w, 69, 1) != 1)
         fail("stream did not reach its final size after the injects");
+
+      intake_capacity();
       check_counters();
+    endtask
+
+    // with release and slow held, frames go in until frm_ready stays low, and all of them leave once opened
+    task intake_capacity();
+      int stream_context;
+      longint at_start;
+      longint last;
+      int still;
+      install_stream(5, 23, 0, 1 << 20, stream_context);
+      wait_quiet();
+      ready_mode[PORT_REL] = READY_HELD;
+      ready_mode[PORT_SLOW] = READY_HELD;
+      for (int i = 0; i < 400; i++) begin
+        int handle;
+        if (i % 2 == 0)
+          send_frame(stream_context, 100 * (i / 2), 100, 0, handle);
+        else
+          send_raw(5, 30'(9000 + i), 0, 10, 0, handle);
+      end
+
+      at_start = frames_in;
+      last = frames_in;
+      still = 0;
+      for (int waited = 0; still < 300; waited++) begin
+        cycles(1);
+        if (frames_in != last || vif.frm_ready !== 1'b0)
+          still = 0;
+        else
+          still++;
+        last = frames_in;
+        if (waited > 5000) begin
+          fail("frm_ready did not stay low with the release and slow outputs held");
+          break;
+        end
+      end
+      $display("overflow: %0d frames taken with the release and slow outputs held", frames_in - at_start);
+
+      ready_mode[PORT_REL] = READY_ALWAYS;
+      ready_mode[PORT_SLOW] = READY_ALWAYS;
+      wait_quiet();
+      table_read(TABLE_CONTEXT, stream_context, 4);
+      if (context_field(stream_context, 0, 48) != 20000)
+        fail("the held frames did not all reach the stream");
     endtask
 
     // every register, the four tables, statuses and the ring node itself
@@ -826,6 +972,37 @@ package sra_cases_pkg;
       traffic.enabled = 1;
       cycles(2500);
       stop_traffic();
+      check_counters();
+
+      quiet_reset();
+    endtask
+
+    // The sweep ends on connection 510, so it is read first after a quiet reset: every field but
+    // the valid bit must come back as it was written.
+    task quiet_reset();
+      int set;
+      bit [31:0] tags[4];
+      set = -1;
+      for (int i = 127; i >= 0 && set < 0; i--)
+        if (ways_used[i] == 0)
+          set = i;
+      tags = '{make_tag(1, 22'h2a_5a5a, 9'h1c3), make_tag(0, 22'h15_a5a5, 9'h03c), make_tag(1, 22'h3f_0f0f, 9'h0f0),
+               make_tag(1, 22'h00_ff00, 9'h10f)};
+      install_connection(510, 48'h1234_5678_9abc, 48'h0000_0abc_def0);
+      install_connection(511, 48'h0fed_cba9_8765, 48'h0000_0123_4567);
+      foreach (tags[way])
+        table_write(TABLE_TAG, set * 4 + way, 256'(tags[way]));
+      table_write(TABLE_CONTEXT, set * 4, 256'(make_context(1, 9'h1c3, 48'h0765_4321_0fed, 21'h0abcde, 21'h012345)));
+      settle_tables();
+      wait_quiet();
+
+      core_reset(20.0);
+      wait_ready();
+      table_read(TABLE_CONNECTION, 510, 4);
+      table_read(TABLE_CONNECTION, 511, 4);
+      foreach (tags[way])
+        table_read(TABLE_TAG, set * 4 + way, 1);
+      table_read(TABLE_CONTEXT, set * 4, 4);
       check_counters();
     endtask
 
