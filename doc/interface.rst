@@ -438,7 +438,9 @@ Bits from 240 + ``RANGES`` up are written as 0 and read back as written.
 To install a stream, software writes its connection word if the slot is new,
 then the range word (all ranges invalid), then the context state word, and
 the tag way last. To remove it, software clears the tag way first and then the
-context state word.
+context state word, and only after every host return for the stream has been
+processed: a return that arrives later is a ``STALE_RETURN``, and its credit is
+not added to the connection.
 
 Frame processing
 ----------------
@@ -475,7 +477,8 @@ correctly, and are narrowed to 21 bits only inside the window.
    the range is removed, and every other range and the stored final size,
    limit and highest received end are moved down by the same amount.
 9. A frame whose merge would need ``RANGES`` + 1 ranges leaves on the slow
-   path with ``RANGE_OVERFLOW``. Step 6 still applies to it, but the ranges
+   path with ``RANGE_OVERFLOW``. A frame that starts at or below ``D`` never
+   does, because its range is released at once and not held. Step 6 still applies to it, but the ranges
    and ``D`` stay unchanged. Software returns such a frame later with the
    inject operation.
 
