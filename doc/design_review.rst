@@ -18,9 +18,13 @@ and 52.6% in the revision, the tag and connection stack against the core
 height, signal routing over the macros on M5 to M7, the port budgets that
 leave 501 to 671 ps inside the block, the derated SRAM read in M7, 16 scan
 chains of 500 at 100 MHz, and the ring handshake at a reset of one side.
+The outline was later fixed from the measured cell area, and its figures are
+given in Tomato-SRA design, section "Macro area and outline".
 
-Runs of the testbench are named by their plusargs in the last column. Later
-work that changes the architecture is reviewed in the same way.
+Runs of the testbench are named by their plusargs in the last column, and a
+physical check by the floorplan check script or the report of the whole
+sign-off run that shows it. Later work that changes the architecture is
+reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +46,8 @@ work that changes the architecture is reviewed in the same way.
        context, signed 22-bit position, length, new delivered point, FIN
        reached and duplicate (127 bits). Every accepted frame leaves exactly
        once, on the release port or the slow path.
-     - exactly-once scoreboard in every run, ``+test=review`` (B, A, copy
-       of A), ``+test=paced``
+     - exactly-once scoreboard in every run, ``+test=fin`` (B, A, copy of
+       A), ``+test=backpressure`` (reordered and duplicated frames)
    * - 2
      - Seven disjoint frames of one stream at ``RANGES`` = 6. The seventh
        went to the slow path with no way back, so the delivered point stayed
@@ -55,9 +59,11 @@ work that changes the architecture is reviewed in the same way.
        connection total. The ring's inject operation issues a descriptor as
        a frame, and software returns overflow frames and early misses
        through it.
-     - ``+test=overflow`` at ``RANGES`` 4 and 6 (holes filled by inject up to
-       FIN reached, install with frames of the stream in the FIFO),
-       ``+test=errors`` (FIN below the highest received end)
+     - ``+test=overflow`` (seven holes at ``RANGES`` = 6, overflow frames
+       injected up to FIN reached, a later FIN below received bytes refused,
+       install with frames of the stream waiting, five holes at
+       ``RANGES`` = 4 in the reference model only), ``+test=errors`` (FIN
+       below the highest received end)
    * - 3
      - A FIN-only frame at the delivered point gave last = first - 1, which
        wrapped to 0xFFFFF in 20 bits. The delivered point then moved by
@@ -68,9 +74,9 @@ work that changes the architecture is reviewed in the same way.
        length 0 never enters the range list, and a FIN-only frame sets the
        final size and is released with FIN reached when the delivered point
        equals it.
-     - ``+test=zero_fin`` (FIN-only at the delivered point, at the 2^20
-       limit and inside the list, length 0 without FIN, both orders of
-       [0,1000) and a FIN-only frame at 1000)
+     - ``+test=fin`` (FIN-only at the delivered point, at the 2^20 limit
+       and inside the list, length 0 without FIN, both orders of [0,1000)
+       and a FIN-only frame at 1000)
    * - 4
      - A frame accepted between slots lost the next slot to a host return on
        its round-robin turn or to a ring access with priority, and was
@@ -81,8 +87,9 @@ work that changes the architecture is reviewed in the same way.
      - The FIFO is bypassed while empty. A waiting frame always takes the
        next slot, and other operations take only slots that no frame claims.
        One operation ahead then gives at most 12 cycles.
-     - ``+test=paced`` (``release_latency_cycles``), ``+test=review`` (frame
-       and host return meeting in an odd cycle)
+     - ``+test=paced`` (``release_latency_cycles``), ``+test=collide``
+       (frame and host return on one context in every phase of the slot,
+       each released by cycle 12)
    * - 5
      - ``rel_ready`` low in one cycle and high in the next two, with the
        first descriptor shown. With ready registered at the boundary, the
@@ -93,8 +100,10 @@ work that changes the architecture is reviewed in the same way.
      - The ready input of each output interface drives its output register's
        load enable and its queue's pop directly, a port path of about
        500 ps into about 130 loads within the budgets.
-     - ``+test=backpressure`` with the exactly-once scoreboard, the port
-       paths in the sign-off timing reports
+     - ``+test=backpressure`` seeds 1 and 2 (random and patterned ready on
+       all four outputs) and ``+test=collide`` (every ready toggling), each
+       checking that valid and data hold until a transfer, port paths in the
+       SS setup report of the whole sign-off run
    * - 6
      - Frames and host returns offered at one every two cycles, with a ring
        read every microsecond. Each ring access took a slot, so the FIFO
@@ -105,16 +114,19 @@ work that changes the architecture is reviewed in the same way.
      - Ring table operations take only slots that no frame or host return
        claims (see row 11 for the bound on their wait). The throughput figure
        counts frames and host returns alone.
-     - ``+test=workload`` with periodic ring reads, ``mops`` at least 425
+     - ``+test=workload`` (frames and host returns at the full rate with
+       counter reads over the ring throughout, ``mops`` at least 425),
+       ``+test=paced`` (table reads at the line rate)
    * - 7
      - North pins were allowed up to 90% of the 250 um base width. The
        revision is 237.5 um wide and keeps north and south coordinates, so
        its east tenth starts at 213.75 um. A slow path pin at 220 um was
        legal in the base outline but not in the revision.
      - medium
-     - North and south pins lie within 85.5% of the base width (213.75 um)
-       in both outlines.
-     - pin and keep-out check script on the placed database of each outline
+     - North and south pins lie within 85.5% of the base width (207.57 um
+       as built) in both outlines.
+     - floorplan check script (pins) on the placed database of each
+       outline
    * - 8
      - The planned 50 ps lead of the SRAM clocks was made of buffer delay,
        which at FF is about 0.54 of its SS value. The lead fell to about
@@ -124,7 +136,8 @@ work that changes the architecture is reviewed in the same way.
      - The lead is sized at FF (about 50 ps there). Its setup cost of about
        90 ps on the short write paths is budgeted at SS, and rows beside the
        macro pins keep room for the hold cells that remain.
-     - FF hold report on the macro input pins after clock tree synthesis
+     - FF hold report of the whole sign-off run, macro input pins
+       included
    * - 9
      - Delivered point at 3 MiB. A late retransmission of bytes at 1 MiB,
        2 MiB below it, gave a 21-bit difference of 0 and was merged as new
@@ -135,9 +148,9 @@ work that changes the architecture is reviewed in the same way.
      - The differences of start and end from the delivered point are formed
        49 bits wide with sign and narrowed to 21 bits only inside the
        window.
-     - ``+test=errors`` (frame 2 MiB past the delivered point),
-       ``+test=review`` (retransmission 2 MiB below it, released as a
-       duplicate)
+     - ``+test=errors`` (retransmission 2 MiB below the delivered point
+       released as a duplicate, frame 2 MiB past it refused, frames 2^22 to
+       2^47 bytes past and below four delivered points far from 0)
    * - 10
      - A connection with one stream that has a context and one that has
        none. Data of the second stream took the slow path and was delivered
@@ -148,7 +161,9 @@ work that changes the architecture is reviewed in the same way.
      - The ring's ``CONNECTION_ADD`` operation adds to the connection total
        and data limit in one slot, sends a connection window update and
        checks the new total against the new limit.
-     - ``+test=ring`` (connection add with and without the flow-control
+     - ``+test=errors`` (slow path bytes of a stream without a context
+       credited by connection add, then the new limit enforced),
+       ``+test=ring`` (connection add with and without the flow-control
        event)
    * - 11
      - At line rate frames take 391 M of the 425 M slots a second, and host
@@ -159,7 +174,8 @@ work that changes the architecture is reviewed in the same way.
      - medium
      - A table operation that has lost 8 slots to host returns takes the
        next slot that no frame claims.
-     - ``+test=ring`` (table operations under host returns at the full rate)
+     - ``+test=paced`` (30 table reads at the line rate with a host return
+       about every ten frames, each finished within 200 ring cycles)
    * - 12
      - Software writes ``COMMAND`` and a ring reset arrives while the request
        is crossing into ``clk``. The reset cleared the ring node's command
@@ -171,7 +187,9 @@ work that changes the architecture is reviewed in the same way.
        sees the request, finishes from the copy and discards a result that
        is no longer awaited. The ring node's command registers are kept out
        of reset.
-     - ``+test=ring_reset`` (ring reset at each step of the handshake)
+     - ``+test=ring_reset`` (ring reset while a command crosses in, while
+       its answer crosses out, while a table write waits for a slot, and
+       just after an inject command)
    * - 13
      - After a core reset the init sweep cleared the tag and connection valid
        bits but left stale context state words valid. Software reinstalled
@@ -183,5 +201,6 @@ work that changes the architecture is reviewed in the same way.
        return to an invalid context, to a context of another slot or to an
        invalid connection changes nothing and gives a ``STALE_RETURN``
        event.
-     - ``+test=core_reset`` (host returns to contexts valid before the
-       reset)
+     - ``+test=core_reset`` (host return to a context valid before the
+       reset, offered as the reset ends, and the words read back after a
+       quiet reset)

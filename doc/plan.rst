@@ -17,7 +17,7 @@ The ports, records, processing rules, registers and reset behaviour seen from
 outside are specified in Tomato-SRA interface and are not repeated here. This
 document specifies the implementation behind them.
 
-The block is implemented flat as ``tomato_sra`` in ASAP7, with about 50,000
+The block is implemented flat as ``tomato_sra`` in ASAP7, with about 25,000
 standard cells and ten SRAM macros. It is signed off in two outlines, the base
 outline and the narrowed revision, from one frozen netlist.
 
@@ -88,10 +88,12 @@ Each macro stands behind a wrapper (``sram_2p_128x64``, ``sram_1rw_128x64``,
 synchronizers.
 
 The sizing parameter is ``RANGES``, the number of ranges held for each
-context. It is 6, as in Tomato-SRA interface, section "Tables". If the first
-synthesis lands well above 50,000 cells it is lowered to 5 or 4. That changes
-only the range word and the merge logic, leaves the throughput unchanged, and
-is made in Tomato-SRA interface as well.
+context. It is 6, as in Tomato-SRA interface, section "Tables". Synthesis
+gave 24,032, 24,863 and 25,002 cells for 4, 5 and 6 (run record "Synthesis of
+the first complete RTL"), about half of the 50,000 cells planned at every
+value. ``RANGES`` therefore stays at 6, the value nearest the plan. The range
+word is 256 bits wide at every value, so the parameter moves only the merge
+logic, by about 1,000 cells.
 
 Clocks and modes
 ----------------
@@ -121,6 +123,9 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps for both clocks in both
 modes. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
 0 C), with 5% OCV on cells and nets. The SRAM macros have typical views only
 and carry a 10% derate, so every figure that rests on them is an estimate.
+The routed base outline has a setup slack of +90 ps at SS and a hold slack of
++9.3 ps at FF, its worst hold corner (run record "First whole sign-off of the
+base outline").
 
 The ring crosses into ``clk`` by a four-phase request and acknowledge, each
 through a two-flop synchronizer. The command travels with the request and the
@@ -353,7 +358,9 @@ It is therefore set only while at least two entries are free, counting the
 frame in the input register as stored. All 128 entries are usable, and a
 transferred frame always has an entry. A burst at
 one frame a cycle fills the FIFO by one entry every two cycles, so about 256
-back-to-back frames are taken before ``frm_ready`` falls.
+back-to-back frames are taken before ``frm_ready`` falls. With the release
+and slow path outputs held, the intake holds 145 frames before ``frm_ready``
+stays low (testbench run ``+test=overflow``).
 
 Host returns have no FIFO. Because ``hret_ready`` is registered in the same
 way, the host return input holds two entries, the input register and one
@@ -362,14 +369,15 @@ more.
 Output queues
 ~~~~~~~~~~~~~
 
-Each output queue has 8 entries. An operation reserves its entries at issue
-and an entry is freed when it loads the output register, at the end of cycle
-9 at the earliest. The freed count is seen at issue one cycle later, so an
-operation holds its reservations for four slots and at most four operations
-hold reservations at once. A host return writes two entries to the
-window-update queue (the stream's update and then the connection's), in one
-cycle. Four operations with up to two entries each need 8 entries, so a queue
-whose output is ready never delays issue.
+The release, slow path and event queues have 8 entries and the
+window-update queue 16, each behind its output register. An operation
+reserves its entries at issue, and an entry is freed when it loads the output
+register, at the end of cycle 9 at the earliest. The freed count is seen at
+issue one cycle later. A host return writes two entries to the window-update
+queue (the stream's update and then the connection's) in one cycle. These two
+stay reserved for about ten cycles, so host returns at the full rate need more
+than 8 entries in that queue. With these depths a queue whose output is ready
+never delays issue.
 
 .. list-table::
    :header-rows: 1
@@ -436,14 +444,40 @@ Macro area and outline
      - 10
      - 12,488.0
 
-About 7,000 um2 of standard cells and 12,488 um2 of macros at 50%
-utilization need 38,976 um2. At a ratio of 1.6 to 1 this gives a core of
-249.7 x 156.1 um, taken as 250 x 156 um (39,000 um2, 50.0%). The revision is
-237.5 um wide, 37,050 um2, which gives 52.6%. The cell area is an estimate,
-and the outline is fixed at RTL freeze from the measured cell area.
+The outline was first sized for 7,000 um2 of standard cells. Synthesis gave
+about 3,900 um2 (run record "Synthesis of the first complete RTL"), and the
+outline allows for about 5,100 um2 after scan, repair, the clock tree and hold
+cells. With the 12,488 um2 of macros at 50% utilization this needs about
+35,200 um2 of core. The core is 546 rows high, and the die is 1.6 times as
+wide as it is high. Core and die are 2.16 um apart on every side, a multiple
+of both the row height and the M4 track step, so that macros flush with the
+south core edge have their pins on track.
 
-A tag macro stacked on a connection macro is 105.6 um high and leaves 50.4 um
-of the core height above it. The other macros leave 72 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - Base
+     - 242.78 x 151.74
+     - 238.46 x 147.42
+     - 49.98%
+   * - Revision
+     - 230.63 x 151.74
+     - 226.31 x 147.42
+     - about 53%
+
+The base outline replaces the planned 250 x 156 um. Its routed cells take
+4,922 um2, and cells, taps and macros use 49.98% of the core (run record
+"First whole sign-off of the base outline"). The revision's figure is
+derived from the same cell area.
+
+A tag macro stacked on a connection macro, 2.4 um above it, reaches 108 um
+and leaves 39.4 um of the core height above it. The other macros leave
+63.4 um.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -520,7 +554,8 @@ Scan
 The core domain has 16 chains of at most 500 flip-flops, which allows up to
 8,000 flip-flops on ``clk``. At 100 MHz a chain of 500 loads in 5 us. The
 ``ring_clk`` domain has its own chain, chain 16, so that no chain mixes
-clocks.
+clocks. As built, the core chains hold 415 or 416 flip-flops each and the
+``ring_clk`` chain 88.
 
 IR drop
 ~~~~~~~
@@ -575,7 +610,7 @@ M7 straps, and a third in the M2 rails and the macros' M4 stripes.
 Floorplan
 ---------
 
-The base core is 250 x 156 um, as derived above.
+The base core is 238.46 x 147.42 um, as derived above.
 
 .. list-table::
    :header-rows: 1
@@ -584,12 +619,12 @@ The base core is 250 x 156 um, as derived above.
    * - Region
      - Contents
    * - West strip
-     - ``frm_`` and ``hret_`` port registers, the two FIFO macros with their
-       pins facing east, intake and issue logic
+     - ``frm_`` and ``hret_`` port registers, the two FIFO register files
+       (MY) with their pins facing east, intake and issue logic
    * - South row, west to east
-     - connection A and B with tags A and B stacked on them, facing one
-       channel, then ranges A and context A facing a second, then context B
-       and ranges B facing a third
+     - connection A (MY) and B (R0) with the two tag macros stacked on them
+       in the same orientations, then ranges A (MY) and context A (R0), then
+       context B (MY) and ranges B (R0)
    * - North band
      - parse, lookup control, M7 and M8 logic over the channels of their
        macros, slow path and event queues under their pins
@@ -601,9 +636,9 @@ The base core is 250 x 156 um, as derived above.
 All macro pins are on one edge, on M4. Macros are placed in R0 or MY so that
 their pins face their channel, flush with the south core edge. The pairs
 turn their backs to each other at the two seams between channels, so the row
-has three channels, one for each pair of facing macros. The channels carry
-the macro pin connections, the stage registers next to them and the clock
-trunk, and signals cross over the macros on M5 to M7.
+has three channels of 16.2 um, one for each pair of facing macros. The
+channels carry the macro pin connections, the stage registers next to them
+and the clock trunk, and signals cross over the macros on M5 to M7.
 
 Pins
 ~~~~
@@ -630,8 +665,8 @@ Pins
 
 No north or south pin lies in the east tenth of the width. The revision keeps
 the north and south pin coordinates, and its east tenth starts at
-0.9 x 237.5 = 213.75 um, which is 85.5% of the base width. North and south
-pins therefore lie within the west 213.75 um in both outlines. South pins lie
+0.9 x 230.63 = 207.57 um, about 85.5% of the base width. North and south
+pins therefore lie within the west 207.57 um in both outlines. South pins lie
 only in the west strip and at the channel mouths, because the macros sit on
 the rest of the south edge. The ``clk`` pin lies at the mouth of the central
 channel.
@@ -639,13 +674,13 @@ channel.
 Revision
 ~~~~~~~~
 
-The revision moves the east edge in by 5% of the width, 12.5 um, to an
-outline of 237.5 x 156 um at about 53% utilization. The RTL and the netlist
-logic stay frozen. Sizing, buffering, threshold-voltage swaps and scan
-reordering are allowed, and placement, clock tree, routing and macro
-positions are redone. West, north and south pins keep their coordinates, and
-east pins keep their order and spacing on the moved edge. Every target holds
-in both outlines.
+The revision moves the east edge in by 5% of the width, 12.15 um on the
+placement site grid, to a die of 230.63 x 151.74 um at about 53%
+utilization. The RTL and the netlist logic stay frozen. Sizing, buffering,
+threshold-voltage swaps and scan reordering are allowed, and placement, clock
+tree, routing and macro positions are redone. West, north and south pins
+keep their coordinates, and east pins keep their order and spacing on the
+moved edge. Every target holds in both outlines.
 
 Clock tree
 ----------
@@ -658,6 +693,10 @@ decryption pipe and DMA placement, so little skew can be borrowed. Port
 registers are kept within 30 ps of the mean arrival, because the port budgets
 count from it. The SRAM clock pins are taken ahead of the mean by the lead
 given above. The ``ring_clk`` tree is local to the south-west corner.
+
+In the routed base outline the ``clk`` insertion delay is 259 ps at SS
+(195 ps at TT, 159 ps at FF) and the skew 34 ps (run record "First whole
+sign-off of the base outline").
 
 Power grid
 ----------
@@ -742,9 +781,19 @@ and prints ``FIGURE mops``, the frames and host returns a microsecond at the
 run's clock period. The paced run offers frames at the line rate with host
 returns and table operations in the free slots and every output ready, and
 prints ``FIGURE release_latency_cycles``, the longest time from acceptance to
-release. The goals are at least 425 and at most 12. The
+release. The goals are at least 425 and at most 12, and the runs give
+425.17 and 10 (run record "First whole sign-off of the base outline"). The
 workload run also gives the activity for power and IR drop.
 
 Two small models check the stream ordering rules and the two-slot pipeline
 with its forward at the smallest size at which operations collide, before
 the merge RTL is written.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 631d2c2. The testbench covers 98.5% of the
+lines and 98.4% of the branches, and the mutation run detects 28 of 30
+mutants, 19 of the 20 in control logic. Both checks pass. From then on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
