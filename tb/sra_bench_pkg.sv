@@ -76,6 +76,10 @@ package sra_bench_pkg;
     bit previous_stall[4] = '{default: 0};
     bit measuring = 0;
     longint measured_transfers = 0;
+    int pause_handle = -1;
+    bit log_releases = 0;
+    bit [127:0] release_log[$];
+    int release_latency[int];
 
     function bit [127:0] port_data(int port);
       case (port)
@@ -112,6 +116,13 @@ package sra_bench_pkg;
         READY_SQUARE:  return (cycle / (ready_percent[port] + 1)) % 2 == 0;
         default:       return 0;
       endcase
+    endfunction
+
+    // the frame named by pause_handle waits two cycles more, which leaves one slot free before it
+    function int pause_cycles();
+      if (pause_handle >= 0 && frame_list.size() > 0 && int'(frame_list[0][124:104]) == pause_handle)
+        return 2;
+      return 0;
     endfunction
 
     function bit next_frame(output bit [127:0] desc);
@@ -194,6 +205,8 @@ package sra_bench_pkg;
           int latency;
           latency = int'(cycle - 1 - accept_cycle[int'(d[20:0])]);
           latency_shown[int'(d[20:0])] = 1;
+          if (log_releases)
+            release_latency[int'(d[20:0])] = latency;
           latency_count++;
           if (latency > latency_max)
             latency_max = latency;
@@ -205,6 +218,8 @@ package sra_bench_pkg;
           case (p)
             PORT_REL: begin
               rel_count++;
+              if (log_releases)
+                release_log.push_back(d);
               if (d[126])
                 dup_count++;
               accept_cycle.delete(int'(d[20:0]));
@@ -237,7 +252,7 @@ package sra_bench_pkg;
         last_frame_transfer = cycle;
         next_frame_gap = ($urandom_range(99) < frame_long_percent) ? frame_gap_long : frame_gap;
       end
-      if (!frame_offered && frames_on && cycle + 1 - last_frame_transfer >= next_frame_gap &&
+      if (!frame_offered && frames_on && cycle + 1 - last_frame_transfer >= next_frame_gap + pause_cycles() &&
           $urandom_range(99) < frame_percent) begin
         bit [127:0] d;
         if (next_frame(d)) begin

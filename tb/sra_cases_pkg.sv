@@ -261,7 +261,41 @@ package sra_cases_pkg;
 
       far_offsets();
       full_sets();
+      removed_stream_credit();
       check_counters();
+    endtask
+
+    // removal before the last host return
+    task removed_stream_credit();
+      int a;
+      int b;
+      int id[4];
+      install_connection(19, 4);
+      install_stream(19, 700, 0, 1 << 20, a);
+      install_stream(19, 701, 0, 1 << 20, b);
+      send_frame(a, 0, 2, 0, id[0]);
+      send_frame(a, 2, 2, 1, id[1]);
+      wait_quiet();
+      expect_release(id[0], 2, 0, 0, 0);
+      expect_release(id[1], 4, 0, 1, 0);
+
+      remove_stream(a);
+      settle_tables();
+      scoreboard.event_log.delete();
+      scoreboard.update_log.delete();
+      send_return(a, 4, 19);
+      wait_quiet();
+      expect_event(STALE_RETURN, a, 0);
+      if (scoreboard.update_log.size() != 0)
+        fail("a host return after the removal sent a window update");
+      table_read(TABLE_CONNECTION, 19, 4);
+      if (model.connection_word[19] != make_connection(1, 4, 4))
+        fail("a host return after the removal changed the connection word");
+
+      send_frame(b, 0, 1, 0, id[2]);
+      wait_quiet();
+      expect_slow(id[2], PROTOCOL_ERROR);
+      expect_event(CONNECTION_FLOW_CONTROL_ERROR, b, id[2] % 1024);
     endtask
 
     // frames 2^22 to 2^47 bytes past and below delivered points far from 0
@@ -595,8 +629,82 @@ package sra_cases_pkg;
       if (context_field(w, 0, 48) != 12000 || context_field(w, 69, 1) != 1)
         fail("stream did not reach its final size after the injects");
 
+      range_count();
+      overflow_highest();
       intake_capacity();
       check_counters();
+    endtask
+
+    // a frame at or below the delivered point is released with every range in use
+    task range_count();
+      int s1;
+      int s2;
+      int id[12];
+      bit [127:0] late;
+      install_stream(5, 24, 0, 1 << 20, s1);
+      install_stream(5, 25, 0, 1 << 20, s2);
+
+      // one byte missing below six ranges
+      for (int i = 0; i < 6; i++)
+        send_frame(s1, 2 * i + 2, 1, 0, id[i]);
+      send_frame(s1, 0, 1, 0, id[6]);
+      late = frame_of(s1, 14, 1, 0, id[7]);
+      send(late);
+      wait_quiet();
+      for (int i = 0; i < 6; i++)
+        expect_release(id[i], 0, 0, 0, 2 * i + 2);
+      expect_release(id[6], 1, 0, 0, 0);
+      expect_slow(id[7], RANGE_OVERFLOW);
+      table_read(TABLE_RANGES, s1, 8);
+      send_frame(s1, 1, 13, 0, id[8]);
+      wait_quiet();
+      expect_release(id[8], 14, 0, 0, 0);
+      inject(late);
+      wait_quiet();
+      expect_release(id[7], 15, 0, 0, 0);
+
+      // two bytes missing: one frame at the delivered point, one that starts below it
+      for (int i = 0; i < 6; i++)
+        send_frame(s2, 2 * i + 4, 1, 0, id[i]);
+      send_frame(s2, 0, 1, 0, id[6]);
+      send_frame(s2, 0, 2, 0, id[7]);
+      send_frame(s2, 16, 1, 0, id[8]);
+      wait_quiet();
+      expect_release(id[6], 1, 0, 0, 0);
+      expect_release(id[7], 2, 0, 0, -1);
+      expect_slow(id[8], RANGE_OVERFLOW);
+      table_read(TABLE_RANGES, s2, 8);
+    endtask
+
+    // the overflowed frame still raises the highest received end, so a fin short of it is refused
+    task overflow_highest();
+      int s;
+      int id[12];
+      bit [127:0] late;
+      install_stream(5, 26, 0, 1 << 20, s);
+      for (int i = 0; i < 6; i++)
+        send_frame(s, 2 * i + 1, 1, 0, id[i]);
+      late = frame_of(s, 13, 1, 0, id[6]);
+      send(late);
+      send_frame(s, 0, 2, 1, id[7]);
+      send_frame(s, 0, 12, 1, id[8]);
+      send_frame(s, 0, 1, 0, id[9]);
+      wait_quiet();
+      expect_slow(id[6], RANGE_OVERFLOW);
+      expect_slow(id[7], PROTOCOL_ERROR);
+      expect_event(FINAL_SIZE_ERROR, s, id[7] % 1024);
+      expect_slow(id[8], PROTOCOL_ERROR);
+      expect_event(FINAL_SIZE_ERROR, s, id[8] % 1024);
+      expect_release(id[9], 2, 0, 0, 0);
+      table_read(TABLE_CONTEXT, s, 4);
+      if (context_field(s, 91, 21) != 12 || context_field(s, 69, 1) != 0)
+        fail("the overflowed frame did not count in the highest received end");
+
+      inject(late);
+      send_frame(s, 2, 12, 1, id[10]);
+      wait_quiet();
+      expect_release(id[6], 2, 0, 0, 11);
+      expect_release(id[10], 14, 0, 1, 0);
     endtask
 
     // with release and slow held, frames go in until frm_ready stays low, and all of them leave once opened
@@ -1189,6 +1297,10 @@ package sra_cases_pkg;
         wait_quiet();
         if (scoreboard.outcome_port[id] == PORT_SLOW)
           late++;
+        // A frame taken a cycle or more after the return must see the raised limit, or a lost forward
+        // would pass for the frame going first.
+        if (offset > 0 && scoreboard.outcome_port[id] != PORT_REL)
+          fail($sformatf("frame %0d cycles after a host return was checked against the old limit", offset));
         if (latency_max > 12)
           fail($sformatf("frame next to a host return (offset %0d) released in cycle %0d", offset, latency_max));
       end
@@ -1229,7 +1341,213 @@ package sra_cases_pkg;
       blocked_output(PORT_WUP, 1, 0);
       blocked_output(PORT_EVT, 0, 0);
       stop_traffic();
+
+      back_to_back();
+      adjacent_slots();
       check_counters();
+    endtask
+
+    // two frames of one stream in consecutive cycles, with the first on either side of the slot boundary
+    task back_to_back();
+      int x;
+      bit seen[2][2];
+      install_connection(35, 64'd1 << 40);
+      install_stream(35, 50, 0, 1 << 20, x);
+      frame_gap = 1;
+      frame_gap_long = 1;
+      frame_long_percent = 0;
+      log_releases = 1;
+      seen = '{'{0, 0}, '{0, 0}};
+      for (int round = 0; round < 16; round++) begin
+        int order;
+        int a;
+        int b;
+        int phase;
+        longint d;
+        bit [127:0] expected[2];
+        order = round / 8;
+        if (seen[order][0] && seen[order][1])
+          continue;
+        wait_quiet();
+        cycles(round % 2 + 3);
+        d = context_field(x, 0, 48);
+        release_log.delete();
+        if (order == 0) begin
+          send_frame(x, d, 100, 0, a);
+          send_frame(x, d + 100, 150, 0, b);
+          expected[0] = make_release(a[20:0], 35, x[8:0], 0, 100, d + 100, 0, 0);
+          expected[1] = make_release(b[20:0], 35, x[8:0], 0, 150, d + 250, 0, 0);
+        end else begin
+          send_frame(x, d + 100, 100, 0, a);
+          send_frame(x, d, 100, 0, b);
+          expected[0] = make_release(a[20:0], 35, x[8:0], 100, 100, d, 0, 0);
+          expected[1] = make_release(b[20:0], 35, x[8:0], 0, 100, d + 200, 0, 0);
+        end
+        wait_quiet();
+        if (release_log.size() != 2 || release_log[0] != expected[0] || release_log[1] != expected[1]) begin
+          fail($sformatf("frames %0d and %0d in consecutive cycles were released out of order or wrong", a, b));
+          foreach (release_log[i])
+            $display("    released %h, expected %h", release_log[i], i < 2 ? expected[i] : 128'd0);
+        end
+        phase = release_latency.exists(a) ? release_latency[a] - 9 : -1;
+        if (phase < 0 || phase > 1)
+          fail($sformatf("frame %0d was not released in cycle 9 or 10", a));
+        else
+          seen[order][phase] = 1;
+      end
+      foreach (seen[order])
+        if (!seen[order][0] || !seen[order][1])
+          fail($sformatf("frame pairs of order %0d did not reach both phases of the slot", order));
+      log_releases = 0;
+      release_log.delete();
+      release_latency.delete();
+    endtask
+
+    localparam int FLOW_FRAMES = 600;
+    int flow[$];
+    longint resume;
+
+    // Frames of one context, 100 bytes each from offset 0, take every slot, so the table operation waits
+    // for the one slot that is then left free. It lands between two known frames, and resume is the
+    // offset of the second.
+    task beside_flow(int context_index, sra_op op);
+      bit [31:0] status;
+      longint ring_cycles;
+      frame_gap = 2;
+      flow.delete();
+      for (int j = 0; j <= FLOW_FRAMES; j++) begin
+        int handle;
+        send_frame(context_index, 100 * j, 100, 0, handle);
+        flow.push_back(handle);
+      end
+      cycles(20);
+      confirm_table();
+      op.staging = staging;
+      scoreboard.add(op);
+      write_command(op.operation, op.table_id, op.index);
+      reg_read(REG_STATUS, status);
+      resume = 0;
+      if (!status[0] || frame_list.size() < 4) begin
+        fail($sformatf("table operation did not wait behind the frames (status %h, %0d frames left)", status,
+                       frame_list.size()));
+      end else begin
+        resume = longint'(frame_list[1][86:39]);
+        pause_handle = int'(frame_list[1][124:104]);
+      end
+      wait_table(op, ring_cycles, 4);
+      wait_quiet();
+      pause_handle = -1;
+      frame_gap = 1;
+    endtask
+
+    function sra_op table_op(int operation, int table_id, int index);
+      sra_op op;
+      op = new(KIND_TABLE);
+      op.operation = operation;
+      op.table_id = table_id;
+      op.index = index;
+      return op;
+    endfunction
+
+    // requests that meet in adjacent slots
+    task adjacent_slots();
+      int r;
+      int p;
+      int q;
+      int id[4];
+      sra_op op;
+      bit [255:0] word;
+      install_connection(30, 10000);
+      install_connection(31, 1000);
+      install_connection(33, 64'd1 << 40);
+      install_stream(30, 60, 0, 5000, r);
+      install_stream(31, 61, 0, 1 << 20, p);
+      install_stream(31, 62, 0, 1 << 20, q);
+      frame_gap = 1;
+      frame_gap_long = 1;
+      frame_long_percent = 0;
+
+      // two host returns of one context
+      scoreboard.update_log.delete();
+      send_return(r, 300);
+      send_return(r, 700);
+      wait_quiet();
+      expect_update(0, r, 5300);
+      expect_update(1, 30, 10300);
+      expect_update(0, r, 6000);
+      expect_update(1, 30, 11000);
+
+      // two contexts of one slot against one connection total
+      send_frame(p, 0, 600, 0, id[0]);
+      send_frame(q, 0, 500, 0, id[1]);
+      send_frame(q, 0, 400, 0, id[2]);
+      send_frame(p, 600, 1, 0, id[3]);
+      wait_quiet();
+      expect_release(id[0], 600, 0, 0, 0);
+      expect_slow(id[1], PROTOCOL_ERROR);
+      expect_event(CONNECTION_FLOW_CONTROL_ERROR, q, id[1] % 1024);
+      expect_release(id[2], 400, 0, 0, 0);
+      expect_slow(id[3], PROTOCOL_ERROR);
+      expect_event(CONNECTION_FLOW_CONTROL_ERROR, p, id[3] % 1024);
+      table_read(TABLE_CONNECTION, 31, 4);
+      if (model.connection_word[31] != make_connection(1, 1000, 1000))
+        fail("frames of two contexts did not add up to the connection total");
+
+      // a context state write, then a frame of that context
+      begin
+        int c;
+        install_stream(33, 63, 0, 1 << 20, c);
+        stage(256'(make_context(1, 33, 64'd1 << 30, 1 << 20)), 4);
+        op = table_op(OP_WRITE, TABLE_CONTEXT, c);
+        beside_flow(c, op);
+        expect_release(flow[resume / 100 - 1], resume, 0, 0, 0);
+        expect_release(flow[resume / 100], 64'd1 << 30, 1, 0, -(64'sd1 << 21));
+      end
+
+      // a range word write, then a frame of that context
+      begin
+        int c;
+        install_stream(33, 64, 0, 1 << 20, c, 1 << 19);
+        word = '0;
+        word[19:0] = 100;
+        word[39:20] = 199;
+        word[240] = 1;
+        stage(word, 8);
+        op = table_op(OP_WRITE, TABLE_RANGES, c);
+        beside_flow(c, op);
+        expect_release(flow[resume / 100 - 1], resume, 0, 0, 0);
+        expect_release(flow[resume / 100], resume + 200, 0, 0, 0);
+        expect_release(flow[resume / 100 + 1], resume + 200, 1, 0, -100);
+      end
+
+      // a frame, then a ring read of its connection word
+      begin
+        int c;
+        longint total;
+        total = longint'(model.connection_word[33][96:49]);
+        install_stream(33, 65, 0, 1 << 20, c);
+        op = table_op(OP_READ, TABLE_CONNECTION, 33);
+        beside_flow(c, op);
+        if (longint'(op.seen_staging[96:49]) != total + resume)
+          fail($sformatf("ring read next to a frame saw total %0d, expected %0d", op.seen_staging[96:49],
+                         total + resume));
+      end
+
+      // an inject between two frames of its stream
+      begin
+        int c;
+        int handle;
+        longint far;
+        install_stream(33, 66, 0, 1 << 20, c);
+        far = 100 * FLOW_FRAMES;
+        stage(256'(frame_of(c, far, 100, 0, handle)), 4);
+        op = table_op(OP_INJECT, TABLE_TAG, 0);
+        beside_flow(c, op);
+        expect_release(handle, resume, 0, 0, far - resume);
+        expect_release(flow[resume / 100], resume + 100, 0, 0, 0);
+        expect_release(flow[FLOW_FRAMES - 1], far + 100, 0, 0, 0);
+        expect_release(flow[FLOW_FRAMES], far + 100, 1, 0, -100);
+      end
     endtask
 
     // hold one ready low, fill its queue, and see which of frames and host returns still get in
