@@ -43,21 +43,22 @@ Outlines and pins
    :widths: 25 25 25 25
 
    * - Outline
+     - Die (um)
      - Core (um)
-     - Core area (um2)
      - Utilization
    * - Base
-     - 250 x 156
-     - 39,000
-     - about 50%
+     - 242.784 x 151.74
+     - 238.464 x 147.42
+     - 50.0%
    * - Revision
-     - 237.5 x 156
-     - 37,050
-     - about 53%
+     - 230.634 x 151.74
+     - 226.314 x 147.42
+     - 52.5%
 
 The block boundary of each outline is given by its LEF abstract. The revision
-moves the east edge in by 12.5 um. West, north and south pins keep their
-coordinates, and east pins keep their order and spacing on the moved edge.
+moves the east edge in by 12.15 um, 5% of the base width rounded to the
+placement site. West, north and south pins keep their coordinates, and east
+pins keep their order and spacing on the moved edge.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ coordinates, and east pins keep their order and spacing on the moved edge.
        ``scan_in``, ``scan_out``
      - 57
 
-North and south pins lie within the west 213.75 um of the block in both
+North and south pins lie within the west 207.58 um of the block in both
 outlines, so none lies in the east tenth of either width. Signals use M1 to
 M7. M8 and M9 over the block carry only the top grid, and no top-level signal
 may be routed over it.
@@ -165,12 +166,34 @@ drop inside the block, from its M9 pins to every cell and macro, is within 2%
 of the supply on each rail. The drop of the top grid and the package adds to
 it, so the top must fit its own share into the rest of the chip's budget.
 
-The block's drop is computed with the supply fed at assumed bump sites on a
-50 um pitch for each rail, about 15 sites a rail over the base outline. If
-the chip's bump sites differ, the block's drop must be computed again on
-them. The macros are counted at 3 mW for each 256x256 macro, 2 mW for each
-256x128 macro and 1 mW for each 128x64 macro, 18 mW in total. The cells'
-power comes from the sustained workload run.
+The block's drop is computed with the supply fed at assumed bump sites of
+the top grid, on a 50 um pitch for each rail. The sites lie in three rows at
+y = 26, 76 and 126 um from the block's lower left corner. Along each row VDD
+and VSS alternate 25 um apart, VDD from x = 9 um and VSS from x = 34 um, so
+the base outline holds 15 sites of each rail. Each site feeds the nearest M9
+strap of its rail, at the feed points below. The revision keeps the same
+sites, except the VSS column at x = 234 um, which lies beyond its east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Rail
+     - Site x (um)
+     - Feed point x on M9 (um), in each row
+   * - VDD
+     - 9, 59, 109, 159, 209
+     - 7.36, 59.20, 111.04, 162.88, 206.08
+   * - VSS
+     - 34, 84, 134, 184, 234
+     - 30.08, 81.92, 133.76, 185.60, 237.44 (base outline only)
+
+On these sites the base outline drops 6.3 mV (0.89%) on VDD and 11.3 mV
+(1.62%) on VSS, the worst at the west intake FIFO. If the chip's bump sites
+differ, the block's drop must be computed again on them. The macros are
+counted at 3 mW for each 256x256 macro, 2 mW for each 256x128 macro and 1 mW
+for each 128x64 macro, 18 mW in total. The cells' power comes from the
+sustained workload run.
 
 Register ring
 -------------

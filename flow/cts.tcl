@@ -193,7 +193,10 @@ dict for {name entry} $sram_buffers {
 }
 
 # timing repair behind the tree
-repair_timing -setup -setup_margin 10
+# Setup repair sizes and buffers but swaps no pins and rebuilds no logic, so that both outlines keep the
+# netlist's logic and the revision compares with the base gate for gate. It removes no buffers either, so
+# that every input keeps its port buffer.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells

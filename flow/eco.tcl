@@ -31,7 +31,7 @@ if {$setup_miss || $hold_miss} {
   }
 
   if {$setup_miss} {
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   }
   if {$hold_miss} {
     unset_dont_use $hold_cells

@@ -6,6 +6,22 @@ load_stage 5_eco
 check_placement
 check_supplies
 
+# every signal port meets buffers or inverters, never logic
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      lappend bare "[$bterm getName] ([[$iterm getInst] getName])"
+    }
+  }
+}
+if {[llength $bare]} {
+  error "finish: [llength $bare] ports meet logic directly: [lrange $bare 0 9]"
+}
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 set physical {TAPCELL_ASAP7_75t_R}

@@ -13,9 +13,11 @@ report_worst_slack -max -digits 1 > $reports/4_groute_wns.rpt
 report_tns -max -digits 1 > $reports/4_groute_tns.rpt
 
 # repair on global routes
-repair_timing -setup -setup_margin 5
+# Sign-off counts input budgets at the fast corner from a reference arrival up to 11 ps earlier than the flow
+# sees, so hold is repaired here with 15 ps in hand.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -4,6 +4,7 @@ set scan_core_chains 16
 set scan_ring_chain 16
 set scan_max_length 500
 set scan_clock_ports {clk ring_clk}
+set scan_chains {}
 
 proc scan_block {} { ord::get_db_block }
 
@@ -137,6 +138,12 @@ proc scan_order {flops} {
 }
 
 proc scan_connect_chain {chain flops} {
+  set names {}
+  foreach inst $flops {
+    lappend names [$inst getName]
+  }
+  dict set ::scan_chains $chain $names
+
   set previous [scan_port_net "scan_in\[$chain\]"]
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -230,6 +237,37 @@ proc scan_stitch {} {
 
   scan_connect_chain $::scan_ring_chain [scan_order $ring]
   puts "scan: chain $::scan_ring_chain (ring_clk) has [llength $ring] flip-flops"
+}
+
+# chains by name from an earlier run, one line a chain: its number, then its flip-flops from scan_in on
+proc scan_restitch {file} {
+  set in [open $file]
+  set count 0
+  while {[gets $in line] >= 0} {
+    set flops {}
+    foreach name [lrange $line 1 end] {
+      set inst [[scan_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: $name of chain [lindex $line 0] in $file is not in the design"
+      }
+      lappend flops $inst
+    }
+    scan_connect_chain [lindex $line 0] $flops
+    puts "scan: chain [lindex $line 0] has [llength $flops] flip-flops, as in $file"
+    incr count [llength $flops]
+  }
+  close $in
+  if {$count != [llength [scan_flops]]} {
+    error "scan: $file chains $count of [llength [scan_flops]] flip-flops"
+  }
+}
+
+proc scan_write_chains {file} {
+  set out [open $file w]
+  dict for {chain names} $::scan_chains {
+    puts $out [list $chain {*}$names]
+  }
+  close $out
 }
 
 proc scan_compare_x {a b} {
