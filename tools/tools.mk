@@ -10,8 +10,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 8
 
 OUTLINE ?= base
+BASE_RESULTS := build/flow
 ifeq ($(OUTLINE),base)
-FLOW_RESULTS := build/flow
+FLOW_RESULTS := $(BASE_RESULTS)
 else
 FLOW_RESULTS := build/flow-$(OUTLINE)
 endif
@@ -32,7 +33,7 @@ FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR
 stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place cts route eco finish picture flow-clean check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan place cts route eco finish picture narrow flow-clean check-floorplan check-floorplan-cases FORCE
 
 $(FLOW_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
@@ -53,7 +54,21 @@ SETUP_INPUTS := $(NETLIST) flow/setup.tcl $(SDC_INPUTS)
 $(FLOW_RESULTS)/1_floorplan.odb: $(call stamp,$(SETUP_INPUTS) flow/floorplan.tcl flow/pdn.tcl)
 	$(call run_stage,floorplan)
 
-$(FLOW_RESULTS)/2_place.odb: $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb)
+# The narrowed floorplan must keep the base floorplan's outline and pins, but for the east edge, and the
+# revision's placement stitches the base's scan chains.
+ifeq ($(OUTLINE),narrow)
+SCAN_CHAINS := $(BASE_RESULTS)/scan_chains.txt
+FLOW_ENV += SCAN_CHAINS=$(SCAN_CHAINS)
+REVISION_REPORT := $(FLOW_REPORTS)/1_revision.rpt
+$(REVISION_REPORT): $(call stamp,flow/revision.py $(BASE_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/1_floorplan.def)
+	@echo "flow: revision (narrow outline)"
+	@python3 flow/revision.py $(BASE_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/1_floorplan.def $@
+endif
+
+$(FLOW_RESULTS)/1_floorplan.def: $(FLOW_RESULTS)/1_floorplan.odb
+
+$(FLOW_RESULTS)/2_place.odb: \
+  $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
 	$(call run_stage,place)
 
 $(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl $(FLOW_RESULTS)/2_place.odb)
@@ -68,7 +83,7 @@ $(FLOW_RESULTS)/5_eco.odb: $(call stamp,$(SETUP_INPUTS) flow/eco.tcl $(FLOW_RESU
 $(FLOW_RESULTS)/6_final.odb: $(call stamp,$(SETUP_INPUTS) flow/finish.tcl $(FLOW_RESULTS)/5_eco.odb)
 	$(call run_stage,finish)
 
-$(FLOW_RESULTS)/2_place.def $(FLOW_RESULTS)/2_place.v: $(FLOW_RESULTS)/2_place.odb
+$(FLOW_RESULTS)/2_place.def $(FLOW_RESULTS)/2_place.v $(FLOW_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/2_place.odb
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
 
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -96,6 +111,13 @@ route: $(FLOW_RESULTS)/4_route.odb
 eco: $(FLOW_RESULTS)/5_eco.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 picture: $(FLOW_RESULTS)/layout.png
+
+# The revision is laid out again from the base's synthesized netlist, with the base's floorplan and scan chains
+# as references. Its own make runs without the synthesis rules, so that the netlist is taken as it stands and
+# never synthesized anew.
+narrow:
+	$(MAKE) --no-print-directory -f tools/tools.mk OUTLINE=base place
+	$(MAKE) --no-print-directory -f tools/tools.mk OUTLINE=narrow finish picture
 
 # floorplan and scan targets on the placed design, and the cases that must fail them
 FLOORPLAN_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(OPENROAD) -exit -no_splash checks/floorplan_check.tcl
