@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+CONFIG := signoff/tomato_sra.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/tools.mk
+include checks/checks.mk
+include model/model.mk
+
+.PHONY: help bench mutants early ci signoff signoff-run clean \
+	ci-function ci-synth ci-place ci-eqcheck ci-early ci-floorplan ci-checks
+
+help:
+	@echo "make bench      lock, design and testbench checks on the RTL"
+	@echo "make mutants    the same with the mutation run"
+	@echo "make synth      synthesis into build/synth"
+	@echo "make place      floorplan, scan and placement into build/flow"
+	@echo "make finish     clock tree, routing, ECO, final database and GDS"
+	@echo "make early      early sign-off of the placed design"
+	@echo "make signoff    every result from a clean checkout, then sign-off and the own checks"
+	@echo "make ci         what continuous integration runs"
+	@echo "make model      protocol and pipeline models"
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants -j 4
+
+early: $(FLOW_RESULTS)/2_place.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early -j 4
+
+# continuous integration: each step is counted, and the last line gives the totals
+CI_STEPS := ci-function ci-synth ci-place ci-eqcheck ci-early ci-floorplan ci-checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
+
+ci-synth: synth
+
+ci-place: place
+
+ci-eqcheck: place
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_RESULTS)/2_place.v
+
+ci-early: early
+
+ci-floorplan: check-floorplan check-floorplan-cases
+
+ci-checks: check-selftest
+
+# sign-off from a clean checkout: every result rebuilt, then the command and the own checks
+signoff:
+	$(MAKE) --no-print-directory finish picture
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/tomato_sra -j $(SIGNOFF_JOBS); \
+	status=$$?; \
+	$(MAKE) --no-print-directory check-all check-floorplan; \
+	checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0
+
+clean:
+	rm -rf build/*
