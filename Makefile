@@ -49,7 +49,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
 
 ci-synth: synth
 

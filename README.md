@@ -50,7 +50,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench and mutants, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests |
+| `make ci` | the test command: testbench, coverage and mutants, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make signoff` | every result from a clean checkout, then the whole sign-off and the own checks |
