@@ -36,3 +36,12 @@ standard-cell area.
      - 0
      - 4,922
      - First whole sign-off of the base outline
+   * - base outline, frozen RTL
+     - GDS, sign-off pass
+     - +59.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 4,970
+     - Sign-off pass of the base outline

@@ -1,0 +1,16 @@
+name,figure,value
+tomato_sra,bench_mops,425.17
+tomato_sra,bench_release_latency_cycles,10
+tomato_sra,cell_area_um2,4969.91
+tomato_sra,core_area_um2,35154.4
+tomato_sra,die_area_um2,36840
+tomato_sra,excepted_endpoints,1056
+tomato_sra,exceptions,9
+tomato_sra,hold_slack_ns,0.0065
+tomato_sra,max_delays_ns,1.176
+tomato_sra,period_ns,1.176
+tomato_sra,power_mw,51.4089
+tomato_sra,setup_slack_ns,0.0596
+tomato_sra,synth_cells,24987
+tomato_sra,timed_endpoints,29823
+tomato_sra,wire_length_um,440901

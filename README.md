@@ -20,26 +20,27 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup slack at SS with 5% OCV | 1.176 ns, >= 0 | +90 ps | first whole sign-off, 1db794e |
-| Hold slack at FF (SS) | >= 0 | +9.3 ps (+28.9 ps) | first whole sign-off, 1db794e |
-| Shift mode at 100 MHz, setup and hold at SS | >= 0 | +932 ps, +28.9 ps | first whole sign-off, 1db794e |
-| Clock insertion delay, SS | <= 350 ps | 259 ps | first whole sign-off, 1db794e |
-| Clock skew | <= 80 ps | 34 ps | first whole sign-off, 1db794e |
-| Throughput (`mops`) | >= 425 M/s | 425.17 | first whole sign-off, 1db794e |
-| Release latency (`release_latency_cycles`) | <= 12 cycles | 10 | first whole sign-off, 1db794e |
-| SLVT share of cells | <= 35% | 2.8% (synthesized netlist) | synthesis record, 1db794e |
-| Utilization, base outline | 50% | 49.98% | first whole sign-off, 1db794e |
-| Static IR drop per rail | <= 2% | 0.34% (fed over the M9 pins, not yet at bump sites) | first whole sign-off, 1db794e |
-| Signals on M1 to M7, supplies to M9 | as stated | met (routing check) | first whole sign-off, 1db794e |
-| Cells | about 50,000 planned | 24,987 synthesized | synthesis record, 1db794e |
-| Narrowed revision, every target | as above | not built yet | |
+| Core clock, setup slack at SS with 5% OCV | 1.176 ns, >= 0 | +59.6 ps | sign-off pass of the base outline, fc902c8 |
+| Hold slack at FF (SS) | >= 0 | +6.5 ps (+34.4 ps) | sign-off pass of the base outline, fc902c8 |
+| Shift mode at 100 MHz, setup at SS and hold at FF | >= 0 | +931.9 ps, +10.2 ps | sign-off pass of the base outline, fc902c8 |
+| Clock insertion delay at SS | <= 350 ps | 265 ps | sign-off pass of the base outline, fc902c8 |
+| Clock skew | <= 80 ps | 35 ps | sign-off pass of the base outline, fc902c8 |
+| Throughput (`mops`) | >= 425 M/s | 425.17 | sign-off pass of the base outline, fc902c8 |
+| Release latency (`release_latency_cycles`) | <= 12 cycles | 10 | sign-off pass of the base outline, fc902c8 |
+| SLVT share of cells | <= 35% | 0.7% of 31,800 | sign-off pass of the base outline, fc902c8 |
+| Utilization, base outline | 50% | 50.12% | sign-off pass of the base outline, fc902c8 |
+| Static IR drop per rail, bumps 50 um apart | <= 2% | 1.62% (11.3 mV) | sign-off pass of the base outline, fc902c8 |
+| Signals on M1 to M7, supplies to M9 | as stated | met | sign-off pass of the base outline, fc902c8 |
+| Cells | about 50,000 planned | 24,987 synthesized, `RANGES` = 6 | synthesis of the first complete RTL, 631d2c2 |
+| Narrowed revision, every target | as above | see below | narrowed revision record |
 
 ## Status
 
-The design is not signed off. The base outline has been routed to GDS and
-passes timing in both modes at every corner, clocks, routing, DRC, LVS, the
-power grid and the static drop. What is still open stands in
-`signoff/pending` and `tb/pending`, each with its figure.
+The base outline is signed off: the whole sign-off command gave SIGNOFF PASS
+on it, and the project's own checks (scan flush, four-state reset, SLVT share,
+clock tree, floorplan and pins) passed on the same layout. The RTL is frozen
+as of commit 631d2c2. The narrowed revision is laid out again from the same
+netlist; its state is in its run record and in `signoff/pending`.
 
 ## Building and testing
 
