@@ -45,3 +45,12 @@ standard-cell area.
      - 0
      - 4,970
      - Sign-off pass of the base outline
+   * - narrowed revision, frozen netlist
+     - GDS, sign-off pass
+     - +64.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 4,974
+     - Sign-off pass of the narrowed revision

@@ -32,15 +32,23 @@ estimates.
 | Static IR drop per rail, bumps 50 um apart | <= 2% | 1.62% (11.3 mV) | sign-off pass of the base outline, fc902c8 |
 | Signals on M1 to M7, supplies to M9 | as stated | met | sign-off pass of the base outline, fc902c8 |
 | Cells | about 50,000 planned | 24,987 synthesized, `RANGES` = 6 | synthesis of the first complete RTL, 631d2c2 |
-| Narrowed revision, every target | as above | see below | narrowed revision record |
+| Narrowed revision: setup at SS, hold at FF, IR drop, utilization | as above, about 55% | +64.2 ps, +4.8 ps, 1.62%, 52.8% | sign-off pass of the narrowed revision, 74cb0b7 |
 
 ## Status
 
 The base outline is signed off: the whole sign-off command gave SIGNOFF PASS
 on it, and the project's own checks (scan flush, four-state reset, SLVT share,
 clock tree, floorplan and pins) passed on the same layout. The RTL is frozen
-as of commit 631d2c2. The narrowed revision is laid out again from the same
-netlist; its state is in its run record and in `signoff/pending`.
+as of commit 631d2c2. The narrowed revision, laid out again from the same
+netlist, also gave SIGNOFF PASS; the own checks were not yet run on it.
+
+Known weaknesses: three drawn mutants survive (the crossing's discard of a
+result whose request fell, a one-cycle-late `frm_ready` after a full FIFO
+drains, and an overflow flag that only rewrites an unchanged range word);
+the assertion in `sra_queue` can fire before reset from a random RTL start;
+`RANGES` 4 is exercised only in the reference model; the DRC deck is run on a
+sample of the die's windows; hold margin at FF is 5 to 7 ps; the hand-off
+LEF, Liberty and SPEF views are not yet built by make.
 
 ## Building and testing
 
