@@ -21,6 +21,7 @@ help:
 	@echo "make synth      synthesis into build/synth"
 	@echo "make place      floorplan, scan and placement into build/flow"
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
+	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
 	@echo "make early      early sign-off of the placed design"
 	@echo "make signoff    every result from a clean checkout, then sign-off and the own checks"
 	@echo "make ci         what continuous integration runs"

@@ -189,11 +189,11 @@ sites, except the VSS column at x = 234 um, which lies beyond its east edge.
      - 30.08, 81.92, 133.76, 185.60, 237.44 (base outline only)
 
 On these sites the base outline drops 6.3 mV (0.89%) on VDD and 11.3 mV
-(1.62%) on VSS, the worst at the west intake FIFO. If the chip's bump sites
-differ, the block's drop must be computed again on them. The macros are
-counted at 3 mW for each 256x256 macro, 2 mW for each 256x128 macro and 1 mW
-for each 128x64 macro, 18 mW in total. The cells' power comes from the
-sustained workload run.
+(1.62%) on VSS, both worst in the west strip beside the intake FIFOs. If the
+chip's bump sites differ, the block's drop must be computed again on them.
+The macros are counted at 3 mW for each 256x256 macro, 2 mW for each 256x128
+macro and 1 mW for each 128x64 macro, 18 mW in total. The cells' power comes
+from the sustained workload run.
 
 Register ring
 -------------
