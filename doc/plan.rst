@@ -90,8 +90,9 @@ synchronizers.
 The sizing parameter is ``RANGES``, the number of ranges held for each
 context. It is 6, as in Tomato-SRA interface, section "Tables". Synthesis
 gave 24,032, 24,863 and 25,002 cells for 4, 5 and 6 (run record "Synthesis of
-the first complete RTL"), about half of the 50,000 cells planned at every
-value. ``RANGES`` therefore stays at 6, the value nearest the plan. The range
+the first complete RTL"). The planned size is about 25,000 cells, as measured
+at 6, and the cell limit of 50,000 is twice that, since synthesis settings
+alone can move the count by half. ``RANGES`` stays at 6. The range
 word is 256 bits wide at every value, so the parameter moves only the merge
 logic, by about 1,000 cells.
 
@@ -470,7 +471,8 @@ south core edge have their pins on track.
      - 226.31 x 147.42
      - about 53%
 
-The base outline replaces the planned 250 x 156 um. Its routed cells take
+The base die covers 36,839 um2, inside the limit of 37,000 um2 on the base
+outline's die area. Its routed cells take
 4,922 um2, and cells, taps and macros use 49.98% of the core (run record
 "First whole sign-off of the base outline"). The revision's figure is
 derived from the same cell area.

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half
-cells = 100000
+# planned size about 25,000 cells, as the first synthesis at RANGES 6 gave 25,002; the setting is twice that,
+# since synthesis settings alone move the count by half
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -137,3 +138,9 @@ min = 425.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 12
+
+# base outline at 50% utilization: 242.78 x 151.74 um from the frozen RTL's routed cell area and the ten macros;
+# the narrowed revision lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 37000.0

@@ -31,7 +31,7 @@ estimates.
 | Utilization, base outline | 50% | 50.12% | sign-off pass of the base outline, fc902c8 |
 | Static IR drop per rail, bumps 50 um apart | <= 2% | 1.62% (11.3 mV) | sign-off pass of the base outline, fc902c8 |
 | Signals on M1 to M7, supplies to M9 | as stated | met | sign-off pass of the base outline, fc902c8 |
-| Cells | about 50,000 planned | 24,987 synthesized, `RANGES` = 6 | synthesis of the first complete RTL, 631d2c2 |
+| Cells | about 25,000 planned, at most 50,000 | 24,987 synthesized, `RANGES` = 6 | synthesis of the first complete RTL, 631d2c2 |
 | Narrowed revision: setup at SS, hold at FF, IR drop, utilization | as above, about 55% | +64.2 ps, +4.8 ps, 1.62%, 52.8% | sign-off pass of the narrowed revision, 74cb0b7 |
 
 ## Status
