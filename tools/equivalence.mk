@@ -1,16 +1,16 @@
-EQCHECK_NETLIST ?= build/synth/tomato_sra.v
+EQUIV_NETLIST ?= build/synth/tomato_sra.v
 EQCHECK_STAGES ?= build/synth/stages
-EQCHECK_SCAN ?= $(if $(filter build/synth/%,$(EQCHECK_NETLIST)),0,1)
+EQCHECK_SCAN ?= $(if $(filter build/synth/%,$(EQUIV_NETLIST)),0,1)
 EQCHECK_GOLDEN_X ?= free
-EQCHECK_DIR = $(realpath build)/eqcheck/$(subst /,_,$(patsubst build/%,%,$(basename $(EQCHECK_NETLIST))))
+EQCHECK_DIR = $(realpath build)/eqcheck/$(subst /,_,$(patsubst build/%,%,$(basename $(EQUIV_NETLIST))))
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top tomato_sra $(addprefix --lib ,$(SYNTH_LIBS)) \
 		$(if $(SYNTH_RANGES),-G RANGES=$(SYNTH_RANGES)) $(if $(filter 1,$(EQCHECK_SCAN)),--remove-port scan_out) \
 		--findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	tclsh tools/eqcheck_job.tcl $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_SCAN) $(EQCHECK_GOLDEN_X) $(SYNTH_LIBS)
+	tclsh tools/eqcheck_job.tcl $(EQCHECK_DIR) $(EQUIV_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_SCAN) $(EQCHECK_GOLDEN_X) $(SYNTH_LIBS)
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
