@@ -7,13 +7,13 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
 
 .PHONY: help bench mutants early ci signoff signoff-run clean \
-	ci-function ci-synth ci-place ci-eqcheck ci-early ci-floorplan ci-checks
+	ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -37,7 +37,7 @@ early: $(FLOW_RESULTS)/2_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early -j 4
 
 # continuous integration: each step is counted, and the last line gives the totals
-CI_STEPS := ci-function ci-synth ci-place ci-eqcheck ci-early ci-floorplan ci-checks
+CI_STEPS := ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -56,8 +56,8 @@ ci-synth: synth
 
 ci-place: place
 
-ci-eqcheck: place
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_RESULTS)/2_place.v
+ci-equivalence: place
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/2_place.v
 
 ci-early: early
 
