@@ -107,11 +107,10 @@ module sra_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (stored_after_push <= (POINTER_BITS + 1)'(ENTRIES))
-        else $error("push without a reserved entry");
-    end
-  end
+  // A random start can leave the synchronized reset high before it has acted. The check therefore
+  // starts two edges after the reset is seen high, and $past before the first edge reads low.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(rst_n, 2) |-> stored_after_push <= (POINTER_BITS + 1)'(ENTRIES))
+    else $error("push without a reserved entry");
 
 endmodule
