@@ -1,28 +1,28 @@
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks/$(OUTLINE)
 CHECK_TOP := tomato_sra
 OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
 
-SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_DIR ?= $(CHECK_DIR)/scan
 SCAN_MAX_LENGTH ?= 500
 
-RESET_NETLISTS ?= build/synth/tomato_sra.v build/flow/6_final.v
+RESET_NETLISTS ?= build/synth/tomato_sra.v $(FLOW_RESULTS)/6_final.v
 RESET_ORDERS ?= core ring
 RESET_DIR ?= $(CHECK_DIR)/reset_x
 
-VT_DESIGN ?= build/flow/6_final.v
+VT_DESIGN ?= $(FLOW_RESULTS)/6_final.v
 VT_SLVT_LIMIT ?= 35
 
-CLOCK_DESIGN ?= build/flow/6_final.def
-CLOCK_PARASITICS ?= build/flow/extracted.spef
-CLOCK_CTS_DB ?= build/flow/3_cts.odb
+CLOCK_DESIGN ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_PARASITICS ?= $(FLOW_RESULTS)/extracted.spef
+CLOCK_CTS_DB ?= $(FLOW_RESULTS)/3_cts.odb
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
 CLOCK_ENV = CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 
-CELL_MODEL_DIR := $(CHECK_DIR)/models
+CELL_MODEL_DIR := build/checks/models
 CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
@@ -32,10 +32,46 @@ CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 include tools/checks.mk
 
-.PHONY: check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
+.PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
+	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
 	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest
 
-check-all: check-scan check-reset-x check-slvt check-clock-tree
+check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree
+
+# floorplan, pins and scan targets, on the placed design and on the routed layout; the revision is also held to
+# the base layout's pins
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(OPENROAD_SCRIPT) checks/floorplan_check.tcl
+FLOORPLAN_CASES := $(filter-out $(CASES)/floorplan_revision_% $(CASES)/floorplan_final_%,$(wildcard $(CASES)/floorplan_*.tcl))
+
+check-floorplan: $(FLOW_RESULTS)/2_place.odb
+	CHECK_DEF=$(FLOW_RESULTS)/2_place.def CHECK_BASE_DEF=$(BASE_RESULTS)/2_place.def $(FLOORPLAN_CHECK)
+
+check-floorplan-final: $(FLOW_RESULTS)/6_final.odb
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_BASE_DEF=$(BASE_RESULTS)/6_final.def $(FLOORPLAN_CHECK)
+
+# each case is sourced after the layout is read, and must make the check fail
+FLOORPLAN_CASE = run_case() { \
+	  CHECK_CASE=$$1 CHECK_DEF=$$2 CHECK_BASE_DEF=$$3 PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$$4 \
+	    $(OPENROAD_SCRIPT) checks/floorplan_check.tcl > $(CHECK_DIR)/case.log 2>&1; \
+	  if grep -q '^FAIL' $(CHECK_DIR)/case.log && grep -q 'floorplan check: [0-9]* failed' $(CHECK_DIR)/case.log; then \
+	    echo "$$1: rejected: $$(grep -m1 '^FAIL' $(CHECK_DIR)/case.log)"; \
+	  else \
+	    tail -5 $(CHECK_DIR)/case.log; echo "$$1: not rejected by the check"; return 1; \
+	  fi; \
+	}
+
+check-floorplan-cases: $(FLOW_RESULTS)/2_place.odb
+	@mkdir -p $(CHECK_DIR)
+	@$(FLOORPLAN_CASE); for case in $(FLOORPLAN_CASES); do \
+	  run_case $$case $(FLOW_RESULTS)/2_place.def "" $(OUTLINE) || exit 1; \
+	done
+
+check-floorplan-layout-cases:
+	@mkdir -p $(CHECK_DIR)
+	@$(FLOORPLAN_CASE); run_case $(CASES)/floorplan_final_utilization.tcl $(BASE_RESULTS)/6_final.def "" base || exit 1; \
+	for case in $(wildcard $(CASES)/floorplan_revision_*.tcl); do \
+	  run_case $$case build/flow-narrow/6_final.def $(BASE_RESULTS)/6_final.def narrow || exit 1; \
+	done
 
 # scan chains traced, then shifted
 check-scan: check-scan-flush

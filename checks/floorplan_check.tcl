@@ -57,9 +57,25 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-set utilization_limit [expr {$outline eq "narrow" ? 0.66 : 0.62}]
-verdict utilization [expr {$utilization <= $utilization_limit}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2), at most %.0f%%" [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_limit}]]
+
+# The routed base holds 50% within a point. The revision keeps the same cells in a core cut by 5% of the base
+# width, so its target is 50% scaled by the ratio of the two cores (about 52.7%), the requirement's "about 55%".
+# A placed design lacks the tree and hold cells and is held only below a ceiling.
+set stage [expr {[string match *6_final* $::env(CHECK_DEF)] ? "final" : "placed"}]
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+set base_core_width [expr {$base_width - 2 * 2.16}]
+set core_width [expr {$expected_width - 2 * 2.16}]
+set utilization_target [expr {0.50 * $base_core_width / $core_width}]
+if {$stage eq "final"} {
+  verdict utilization [expr {abs($utilization - $utilization_target) <= 0.01}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2), target %.1f%% within a point" [expr {100 * $utilization}] \
+      $cell_area $macro_area [expr {100 * $utilization_target}]]
+} else {
+  set utilization_limit [expr {$outline eq "narrow" ? 0.66 : 0.62}]
+  verdict utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2), at most %.0f%%" [expr {100 * $utilization}] $cell_area \
+      $macro_area [expr {100 * $utilization_limit}]]
+}
 
 # macros: R0 or MY, on the M4 track step, the row flush with the south core edge, pins facing a channel
 set channel_width 10.0
@@ -196,6 +212,65 @@ if {![info exists clock_x] || $clock_x < [lindex $central 0] || $clock_x > [lind
   lappend wrong "clk outside the central channel mouth"
 }
 verdict pins [expr {[llength $wrong] == 0}] "[llength [$block getBTerms]] ports; [join [lrange $wrong 0 9] {, }]"
+
+# revision against the base layout: the die keeps its height and west edge and is 5% of the base width narrower;
+# west, north and south pins keep their coordinates, east pins their layer, shape and height at the new edge
+proc read_def_pins {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set start [string first "\nPINS " $text]
+  set end [string first "END PINS" $text]
+  if {$start < 0 || $end < 0} { error "no PINS section in $path" }
+  regexp {DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $text -> x0 y0 x1 y1
+  set pins [dict create]
+  foreach {match name layer lx ly ux uy px py orient} [regexp -all -inline \
+      {\n    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)\s+\+ (?:FIXED|PLACED) \( (\S+) (\S+) \) (\S+)} \
+      [string range $text $start $end]] {
+    dict set pins $name [list $layer $lx $ly $ux $uy $px $py $orient]
+  }
+  list [list $x0 $y0 $x1 $y1] $pins
+}
+
+if {$outline eq "narrow" && [info exists ::env(CHECK_BASE_DEF)]} {
+  lassign [read_def_pins $::env(CHECK_BASE_DEF)] base_die base_pins
+  set base_die_width [expr {[lindex $base_die 2] - [lindex $base_die 0]}]
+  set cut [expr {[lindex $base_die 2] - [$die xMax]}]
+  set revision_faults {}
+  if {[$die xMin] != [lindex $base_die 0] || [$die yMin] != [lindex $base_die 1] || [$die yMax] != [lindex $base_die 3]} {
+    lappend revision_faults "die moves more than its east edge"
+  }
+  if {abs($cut - 0.05 * $base_die_width) > $site_width * $dbu} {
+    lappend revision_faults [format "east edge in by %.3f um, not 5%% of %.3f um" [um $cut] [um $base_die_width]]
+  }
+  set signal_count 0
+  set east_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_count
+    set name [$bterm getName]
+    if {![dict exists $base_pins $name]} { lappend revision_faults "$name not in the base"; continue }
+    lassign [dict get $base_pins $name] layer lx ly ux uy px py orient
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set east [expr {$px == [lindex $base_die 2]}]
+    set want_x [expr {$east ? $px - $cut : $px}]
+    incr east_count $east
+    if {[[$box getTechLayer] getName] ne $layer || [$box getDX] != $ux - $lx || [$box getDY] != $uy - $ly ||
+        $x != $want_x + ($lx + $ux) / 2 || $y != $py + ($ly + $uy) / 2} {
+      lappend revision_faults [format "%s at (%.3f, %.3f) on %s, base (%.3f, %.3f)%s" $name [um $x] [um $y] \
+        [[$box getTechLayer] getName] [um [expr {$px + ($lx + $ux) / 2}]] [um [expr {$py + ($ly + $uy) / 2}]] \
+        [expr {$east ? " moved with the east edge" : ""}]]
+    }
+  }
+  if {$signal_count != [dict size $base_pins]} {
+    lappend revision_faults "$signal_count signal pins against [dict size $base_pins] in the base"
+  }
+  verdict revision [expr {[llength $revision_faults] == 0}] \
+    "$signal_count pins against the base, $east_count on the east edge; [join [lrange $revision_faults 0 9] {, }]"
+}
 
 # layers: signal pins and the router's signal layers up to M7, supply pins on M9
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
