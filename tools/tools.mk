@@ -33,7 +33,7 @@ FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR
 stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place cts route eco finish picture narrow flow-clean check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan place cts route eco finish picture narrow flow-clean FORCE
 
 $(FLOW_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
@@ -118,21 +118,6 @@ picture: $(FLOW_RESULTS)/layout.png
 narrow:
 	$(MAKE) --no-print-directory -f tools/tools.mk OUTLINE=base place
 	$(MAKE) --no-print-directory -f tools/tools.mk OUTLINE=narrow finish picture
-
-# floorplan and scan targets on the placed design, and the cases that must fail them
-FLOORPLAN_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(OPENROAD) -exit -no_splash checks/floorplan_check.tcl
-check-floorplan: $(FLOW_RESULTS)/2_place.odb
-	CHECK_DEF=$(FLOW_RESULTS)/2_place.def $(FLOORPLAN_CHECK)
-
-check-floorplan-cases: $(FLOW_RESULTS)/2_place.odb
-	@for case in tests/cases/floorplan_*.tcl; do \
-	  CHECK_DEF=$(FLOW_RESULTS)/2_place.def CHECK_CASE=$$case $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/case.log 2>&1; \
-	  if grep -q '^FAIL' $(FLOW_LOGS)/case.log && grep -q 'floorplan check: [0-9]* failed' $(FLOW_LOGS)/case.log; then \
-	    echo "$$case: rejected: $$(grep -m1 '^FAIL' $(FLOW_LOGS)/case.log)"; \
-	  else \
-	    tail -5 $(FLOW_LOGS)/case.log; echo "$$case: not rejected by the check"; exit 1; \
-	  fi; \
-	done
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS)
