@@ -13,12 +13,30 @@ report_worst_slack -max -digits 1 > $reports/4_groute_wns.rpt
 report_tns -max -digits 1 > $reports/4_groute_tns.rpt
 
 # repair on global routes
-# Sign-off counts input budgets at the fast corner from a reference arrival up to 11 ps earlier than the flow
-# sees, so hold is repaired here with 15 ps in hand.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+
+# Sign-off times each port budget at the fast corner alone, from its reference register's early arrival, which
+# lies up to 13 ps before the launch that this two-corner session derives. Hold repair therefore sees every
+# input 13 ps earlier. The margin leaves sign-off about 15 ps on the scan links, which bind hold in both modes.
+set port_hold_allowance 13
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+set held_ports {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name in {rst_n ring_rst_n scan_en}} continue
+  set clock [expr {[string match ring_in_* $name] || $name eq "scan_in\[16\]" ? $ring_clock : $core_clock}]
+  set_input_delay {*}$clock -min -$port_hold_allowance $port
+  lappend held_ports [list $port $clock]
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 19
 set_dont_use $hold_cells
+
+foreach entry $held_ports {
+  lassign $entry port clock
+  set_input_delay {*}$clock -min 0 $port
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/4_route_congestion.rpt
