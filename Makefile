@@ -23,7 +23,7 @@ help:
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
 	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
 	@echo "make early      early sign-off of the placed design"
-	@echo "make signoff    every result from a clean checkout, then sign-off and the own checks"
+	@echo "make signoff    both outlines from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 
@@ -65,17 +65,30 @@ ci-floorplan: check-floorplan check-floorplan-cases
 
 ci-checks: check-selftest
 
-# sign-off from a clean checkout: every result rebuilt, then the command and the own checks
+# sign-off from a clean checkout: both outlines rebuilt, then the command and the own checks on each; only a
+# SIGNOFF PASS on both, with every own check passing, makes the target pass
+NARROW_CONFIG := signoff/tomato_sra_narrow.toml
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory finish picture
+	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory signoff-run
 
+define signoff_outline
+	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
+	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS" || { echo "signoff: $(1) is not signed off"; status=1; }; \
+	$(MAKE) --no-print-directory check-all OUTLINE=$(3) || { echo "signoff: own checks fail on the $(3) outline"; status=1; }
+endef
+
 signoff-run:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/tomato_sra -j $(SIGNOFF_JOBS); \
-	status=$$?; \
-	$(MAKE) --no-print-directory check-all check-floorplan; \
-	checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(call signoff_outline,tomato_sra,$(CONFIG),base); \
+	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow); \
+	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both outlines signed off, own checks pass"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*
