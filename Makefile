@@ -12,7 +12,7 @@ include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run clean \
+.PHONY: help bench mutants early ci signoff signoff-run pin-map clean \
 	ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
@@ -26,6 +26,7 @@ help:
 	@echo "make signoff    both outlines from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
+	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
@@ -89,6 +90,12 @@ signoff-run:
 	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: both outlines signed off, own checks pass"; fi; \
 	exit $$status
+
+# the pin map in the integration notes is generated from both final layouts
+pin-map:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory narrow
+	python3 flow/pin_map.py build/flow/6_final.def build/flow-narrow/6_final.def doc/pin_map.rst
 
 clean:
 	rm -rf build/*

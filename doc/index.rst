@@ -11,3 +11,4 @@ implemented flat in ASAP7 at 850 MHz.
    plan
    design_review
    integration
+   pin_map
