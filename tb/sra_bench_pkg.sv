@@ -80,6 +80,9 @@ package sra_bench_pkg;
     bit log_releases = 0;
     bit [127:0] release_log[$];
     int release_latency[int];
+    bit log_transfers = 0;
+    longint frame_transfer_log[$];
+    longint output_transfer_log[$];
 
     function bit [127:0] port_data(int port);
       case (port)
@@ -218,6 +221,8 @@ package sra_bench_pkg;
           case (p)
             PORT_REL: begin
               rel_count++;
+              if (log_transfers)
+                output_transfer_log.push_back(cycle);
               if (log_releases)
                 release_log.push_back(d);
               if (d[126])
@@ -227,6 +232,8 @@ package sra_bench_pkg;
             end
             PORT_SLOW: begin
               slow_count++;
+              if (log_transfers)
+                output_transfer_log.push_back(cycle);
               accept_cycle.delete(int'(d[124:104]));
             end
             PORT_WUP: wup_count++;
@@ -244,6 +251,8 @@ package sra_bench_pkg;
         op.cycle = cycle;
         scoreboard.add(op);
         accept_cycle[int'(vif.frm_desc[124:104])] = cycle;
+        if (log_transfers)
+          frame_transfer_log.push_back(cycle);
         frames_in++;
         total_frames_in++;
         if (measuring)

@@ -742,12 +742,39 @@ package sra_cases_pkg;
       end
       $display("overflow: %0d frames taken with the release and slow outputs held", frames_in - at_start);
 
+      frame_transfer_log.delete();
+      output_transfer_log.delete();
+      log_transfers = 1;
       ready_mode[PORT_REL] = READY_ALWAYS;
       ready_mode[PORT_SLOW] = READY_ALWAYS;
       wait_quiet();
+      log_transfers = 0;
       table_read(TABLE_CONTEXT, stream_context, 4);
       if (context_field(stream_context, 0, 48) != 20000)
         fail("the held frames did not all reach the stream");
+      refill_timing();
+    endtask
+
+    // The waiting frames keep the FIFO full, so each FIFO read frees the only entry. frm_ready is set at
+    // the read and the next frame moves in the cycle after it, while the frame that was read leaves eight
+    // cycles after the read. Every refill transfer therefore has an output seven cycles later.
+    task refill_timing();
+      bit output_at[longint];
+      int late;
+      foreach (output_transfer_log[i])
+        output_at[output_transfer_log[i]] = 1;
+      late = 0;
+      foreach (frame_transfer_log[i])
+        if (!output_at.exists(frame_transfer_log[i] + 7))
+          late++;
+      $display("overflow: %0d frames refilled the full intake, %0d of them not in the cycle after a FIFO read",
+               frame_transfer_log.size(), late);
+      if (frame_transfer_log.size() < 200)
+        fail($sformatf("only %0d frames refilled the full intake", frame_transfer_log.size()));
+      if (late > 0)
+        fail($sformatf("%0d frames entered the full intake later than the cycle after a FIFO read", late));
+      frame_transfer_log.delete();
+      output_transfer_log.delete();
     endtask
 
     // every register, the four tables, statuses and the ring node itself
