@@ -1163,10 +1163,14 @@ package sra_cases_pkg;
       access_after_ring_reset(0);
 
       // reset while a command is on its way in: it never ran, so software repeats it
-      command_across_ring_reset(4);
+      command_across_ring_reset(4, 0);
+
+      // reset while the node waits for the acknowledge: the core has the request, so the command runs once
+      // and its answer is lost
+      command_across_ring_reset(7, 1);
 
       // reset while the answer to a command is on its way out: it ran, so software must not repeat it
-      command_across_ring_reset(11);
+      command_across_ring_reset(11, 1);
 
       // a table write waiting for a slot across a ring reset
       spare = tag_set(30'h2000, 9'd3) * 4 + ways_used[tag_set(30'h2000, 9'd3)];
@@ -1249,7 +1253,7 @@ package sra_cases_pkg;
     endtask
 
     // an inject command cut by a ring reset after the given number of ring cycles, then repeated by the rule
-    task command_across_ring_reset(int after);
+    task command_across_ring_reset(int after, bit ran);
       int handle;
       sra_op op;
       bit [31:0] status;
@@ -1279,12 +1283,12 @@ package sra_cases_pkg;
       access_after_ring_reset(after > 8);
       reg_read(REG_STATUS, status);
       if (status[15:8] == count) begin
-        if (after > 8)
-          fail("a command whose answer was cut off had not run");
+        if (ran)
+          fail($sformatf("a command whose answer was cut off after %0d ring cycles had not run", after));
         write_command(OP_INJECT, TABLE_TAG, 0);
       end else begin
-        if (after <= 8)
-          fail("a command cut off on its way in ran");
+        if (!ran)
+          fail($sformatf("a command cut off on its way in after %0d ring cycles ran", after));
         commands_started++;
       end
       wait_table(op, ring_cycles);
