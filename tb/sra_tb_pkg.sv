@@ -560,14 +560,11 @@ package sra_tb_pkg;
       judge(ops, results, consistent, complete);
     endfunction
 
-    function void judge_pair(sra_op x, sra_op y, output bit consistent, output bit complete);
-      sra_op ops[$];
+    function void judge_order(sra_op ops[$], output bit consistent, output bit complete);
       sra_result results[$];
-      ops.push_back(x);
-      ops.push_back(y);
       model.begin_trial();
-      results.push_back(run_op(x));
-      results.push_back(run_op(y));
+      foreach (ops[k])
+        results.push_back(run_op(ops[k]));
       model.end_trial(0);
       judge(ops, results, consistent, complete);
     endfunction
@@ -792,14 +789,21 @@ package sra_tb_pkg;
       check_reads(0);
       forever begin
         sra_op heads[$];
+        int queue_of[$];
         int pick;
         bit all_complete;
-        if (frames.size() > 0)
+        if (frames.size() > 0) begin
           heads.push_back(frames[0]);
-        if (returns.size() > 0)
+          queue_of.push_back(KIND_FRAME);
+        end
+        if (returns.size() > 0) begin
           heads.push_back(returns[0]);
-        if (tables.size() > 0)
+          queue_of.push_back(KIND_RETURN);
+        end
+        if (tables.size() > 0) begin
           heads.push_back(tables[0]);
+          queue_of.push_back(KIND_TABLE);
+        end
         if (heads.size() == 0)
           return;
         pick = -1;
@@ -813,23 +817,39 @@ package sra_tb_pkg;
             all_complete = 0;
           if (!(consistent && complete))
             continue;
-          // the other head first must be ruled out, or give the same outputs
+          // Several operations of another queue may have taken their slots before this head. Each order that puts
+          // them first, up to the first one that does not commute with the head, must be ruled out or give the
+          // same outputs.
           ok = 1;
           foreach (heads[j]) begin
-            if (j != i && ok && !commute(heads[i], heads[j])) begin
-              bit other_consistent;
-              bit other_complete;
-              judge_pair(heads[j], heads[i], other_consistent, other_complete);
-              if (other_consistent) begin
-                if (!other_complete) begin
-                  ok = 0;
-                end else begin
-                  bit pair_consistent;
-                  bit pair_complete;
-                  judge_pair(heads[i], heads[j], pair_consistent, pair_complete);
-                  if (!(pair_consistent && pair_complete))
+            sra_op others[$];
+            sra_op ahead[$];
+            if (j == i || !ok)
+              continue;
+            queue(queue_of[j], others);
+            foreach (others[k]) begin
+              ahead.push_back(others[k]);
+              if (!commute(heads[i], others[k])) begin
+                sra_op order[$];
+                bit other_consistent;
+                bit other_complete;
+                order = ahead;
+                order.push_back(heads[i]);
+                judge_order(order, other_consistent, other_complete);
+                if (other_consistent) begin
+                  if (!other_complete) begin
                     ok = 0;
+                  end else begin
+                    bit head_consistent;
+                    bit head_complete;
+                    order = ahead;
+                    order.push_front(heads[i]);
+                    judge_order(order, head_consistent, head_complete);
+                    if (!(head_consistent && head_complete))
+                      ok = 0;
+                  end
                 end
+                break;
               end
             end
           end
@@ -850,6 +870,14 @@ package sra_tb_pkg;
         end
         commit(heads[pick]);
       end
+    endfunction
+
+    function void queue(int kind, ref sra_op ops[$]);
+      case (kind)
+        KIND_FRAME:  ops = frames;
+        KIND_RETURN: ops = returns;
+        default:     ops = tables;
+      endcase
     endfunction
 
     function bit idle();
