@@ -4,7 +4,11 @@ package sra_bench_pkg;
   import sra_ref_pkg::*;
   import sra_tb_pkg::*;
 
+`ifdef SRA_RANGES
+  localparam int RANGES = `SRA_RANGES;
+`else
   localparam int RANGES = 6;
+`endif
   localparam int RING_TIMEOUT = 400;
   localparam int SWEEP_CYCLES = 512;
 

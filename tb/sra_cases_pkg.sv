@@ -193,7 +193,7 @@ package sra_cases_pkg;
       // a protocol error ranks above a range overflow
       install_stream(3, 140, 0, 1 << 20, u);
       settle_tables();
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < RANGES; i++)
         send_frame(u, 1000 * (i + 1), 100, 0, id[i]);
       send_frame(u, 9000, 100, 1, id[6]);
       send_frame(u, 8000, 100, 1, id[7]);
@@ -518,6 +518,7 @@ package sra_cases_pkg;
     task run_overflow();
       int v;
       int w;
+      int last_hole;
       int id[32];
       bit [127:0] held[32];
       sra_ref four_ranges;
@@ -555,38 +556,40 @@ package sra_cases_pkg;
       install_stream(5, 20, 0, 1 << 20, v);
       settle_tables();
 
-      // seven holes at six ranges
-      for (int i = 1; i <= 7; i++) begin
+      // one hole more than there are ranges
+      last_hole = 1000 * (RANGES + 1);
+      for (int i = 1; i <= RANGES + 1; i++) begin
         held[i] = frame_of(v, 1000 * i, 100, 0, id[i]);
         send(held[i]);
       end
-      send_frame(v, 7050, 0, 1, id[8]);
-      held[9] = frame_of(v, 7100, 100, 1, id[9]);
-      send(held[9]);
+      send_frame(v, last_hole + 50, 0, 1, id[RANGES + 2]);
+      held[RANGES + 3] = frame_of(v, last_hole + 100, 100, 1, id[RANGES + 3]);
+      send(held[RANGES + 3]);
       wait_quiet();
-      for (int i = 1; i <= 6; i++)
+      for (int i = 1; i <= RANGES; i++)
         expect_release(id[i], 0, 0, 0, 1000 * i);
-      expect_slow(id[7], RANGE_OVERFLOW);
-      expect_slow(id[8], PROTOCOL_ERROR);
-      expect_slow(id[9], RANGE_OVERFLOW);
+      expect_slow(id[RANGES + 1], RANGE_OVERFLOW);
+      expect_slow(id[RANGES + 2], PROTOCOL_ERROR);
+      expect_slow(id[RANGES + 3], RANGE_OVERFLOW);
       table_read(TABLE_RANGES, v, 8);
       table_read(TABLE_CONTEXT, v, 4);
-      if (context_field(v, 91, 21) != 7200 || context_field(v, 69, 1) != 1 || context_field(v, 48, 21) != 7200)
+      if (context_field(v, 91, 21) != last_hole + 200 || context_field(v, 69, 1) != 1 ||
+          context_field(v, 48, 21) != last_hole + 200)
         fail("overflowed frames did not raise the highest end and set the final size");
       send_frame(v, 0, 50, 1, id[10]);
       send_frame(v, 0, 1000, 0, id[11]);
-      for (int i = 1; i <= 6; i++)
+      for (int i = 1; i <= RANGES; i++)
         send_frame(v, 1000 * i + 100, 900, 0, id[11 + i]);
       wait_quiet();
       expect_slow(id[10], PROTOCOL_ERROR);
       expect_release(id[11], 1100, 0, 0, 0);
-      expect_release(id[17], 7000, 0, 0, 0);
-      inject(held[7]);
+      expect_release(id[11 + RANGES], last_hole, 0, 0, 0);
+      inject(held[RANGES + 1]);
       wait_quiet();
-      expect_release(id[7], 7100, 0, 0, 0);
-      inject(held[9]);
+      expect_release(id[RANGES + 1], last_hole + 100, 0, 0, 0);
+      inject(held[RANGES + 3]);
       wait_quiet();
-      expect_release(id[9], 7200, 0, 1, 0);
+      expect_release(id[RANGES + 3], last_hole + 200, 0, 1, 0);
 
       // install while frames of the stream wait behind blocked outputs
       ready_mode[PORT_REL] = READY_HELD;
@@ -644,35 +647,35 @@ package sra_cases_pkg;
       install_stream(5, 24, 0, 1 << 20, s1);
       install_stream(5, 25, 0, 1 << 20, s2);
 
-      // one byte missing below six ranges
-      for (int i = 0; i < 6; i++)
+      // one byte missing below every range
+      for (int i = 0; i < RANGES; i++)
         send_frame(s1, 2 * i + 2, 1, 0, id[i]);
-      send_frame(s1, 0, 1, 0, id[6]);
-      late = frame_of(s1, 14, 1, 0, id[7]);
+      send_frame(s1, 0, 1, 0, id[RANGES]);
+      late = frame_of(s1, 2 * RANGES + 2, 1, 0, id[RANGES + 1]);
       send(late);
       wait_quiet();
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < RANGES; i++)
         expect_release(id[i], 0, 0, 0, 2 * i + 2);
-      expect_release(id[6], 1, 0, 0, 0);
-      expect_slow(id[7], RANGE_OVERFLOW);
+      expect_release(id[RANGES], 1, 0, 0, 0);
+      expect_slow(id[RANGES + 1], RANGE_OVERFLOW);
       table_read(TABLE_RANGES, s1, 8);
-      send_frame(s1, 1, 13, 0, id[8]);
+      send_frame(s1, 1, 2 * RANGES + 1, 0, id[RANGES + 2]);
       wait_quiet();
-      expect_release(id[8], 14, 0, 0, 0);
+      expect_release(id[RANGES + 2], 2 * RANGES + 2, 0, 0, 0);
       inject(late);
       wait_quiet();
-      expect_release(id[7], 15, 0, 0, 0);
+      expect_release(id[RANGES + 1], 2 * RANGES + 3, 0, 0, 0);
 
       // two bytes missing: one frame at the delivered point, one that starts below it
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < RANGES; i++)
         send_frame(s2, 2 * i + 4, 1, 0, id[i]);
-      send_frame(s2, 0, 1, 0, id[6]);
-      send_frame(s2, 0, 2, 0, id[7]);
-      send_frame(s2, 16, 1, 0, id[8]);
+      send_frame(s2, 0, 1, 0, id[RANGES]);
+      send_frame(s2, 0, 2, 0, id[RANGES + 1]);
+      send_frame(s2, 2 * RANGES + 4, 1, 0, id[RANGES + 2]);
       wait_quiet();
-      expect_release(id[6], 1, 0, 0, 0);
-      expect_release(id[7], 2, 0, 0, -1);
-      expect_slow(id[8], RANGE_OVERFLOW);
+      expect_release(id[RANGES], 1, 0, 0, 0);
+      expect_release(id[RANGES + 1], 2, 0, 0, -1);
+      expect_slow(id[RANGES + 2], RANGE_OVERFLOW);
       table_read(TABLE_RANGES, s2, 8);
     endtask
 
@@ -682,29 +685,29 @@ package sra_cases_pkg;
       int id[12];
       bit [127:0] late;
       install_stream(5, 26, 0, 1 << 20, s);
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < RANGES; i++)
         send_frame(s, 2 * i + 1, 1, 0, id[i]);
-      late = frame_of(s, 13, 1, 0, id[6]);
+      late = frame_of(s, 2 * RANGES + 1, 1, 0, id[RANGES]);
       send(late);
-      send_frame(s, 0, 2, 1, id[7]);
-      send_frame(s, 0, 12, 1, id[8]);
-      send_frame(s, 0, 1, 0, id[9]);
+      send_frame(s, 0, 2, 1, id[RANGES + 1]);
+      send_frame(s, 0, 2 * RANGES, 1, id[RANGES + 2]);
+      send_frame(s, 0, 1, 0, id[RANGES + 3]);
       wait_quiet();
-      expect_slow(id[6], RANGE_OVERFLOW);
-      expect_slow(id[7], PROTOCOL_ERROR);
-      expect_event(FINAL_SIZE_ERROR, s, id[7] % 1024);
-      expect_slow(id[8], PROTOCOL_ERROR);
-      expect_event(FINAL_SIZE_ERROR, s, id[8] % 1024);
-      expect_release(id[9], 2, 0, 0, 0);
+      expect_slow(id[RANGES], RANGE_OVERFLOW);
+      expect_slow(id[RANGES + 1], PROTOCOL_ERROR);
+      expect_event(FINAL_SIZE_ERROR, s, id[RANGES + 1] % 1024);
+      expect_slow(id[RANGES + 2], PROTOCOL_ERROR);
+      expect_event(FINAL_SIZE_ERROR, s, id[RANGES + 2] % 1024);
+      expect_release(id[RANGES + 3], 2, 0, 0, 0);
       table_read(TABLE_CONTEXT, s, 4);
-      if (context_field(s, 91, 21) != 12 || context_field(s, 69, 1) != 0)
+      if (context_field(s, 91, 21) != 2 * RANGES || context_field(s, 69, 1) != 0)
         fail("the overflowed frame did not count in the highest received end");
 
       inject(late);
-      send_frame(s, 2, 12, 1, id[10]);
+      send_frame(s, 2, 2 * RANGES, 1, id[RANGES + 4]);
       wait_quiet();
-      expect_release(id[6], 2, 0, 0, 11);
-      expect_release(id[10], 14, 0, 1, 0);
+      expect_release(id[RANGES], 2, 0, 0, 2 * RANGES - 1);
+      expect_release(id[RANGES + 4], 2 * RANGES + 2, 0, 1, 0);
     endtask
 
     // with release and slow held, frames go in until frm_ready stays low, and all of them leave once opened

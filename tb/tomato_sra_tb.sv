@@ -41,6 +41,10 @@ module tomato_sra_tb;
     .scan_out       (bus.scan_out)
   );
 
+`ifdef SRA_RANGES
+  defparam dut.RANGES = `SRA_RANGES;
+`endif
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
