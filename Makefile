@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/synth.mk
 include tools/equivalence.mk
+include tools/ranges.mk
 include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
@@ -26,6 +27,7 @@ help:
 	@echo "make signoff    both outlines from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
+	@echo "make ranges     the testbench at four and five ranges (not in CI)"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
 
 bench:
