@@ -1,0 +1,140 @@
+# Hand-off views of both outlines: laypnr writes the abstract, the netlists, the clock references of the port
+# budgets and the timing models from each outline's final database, openroad extracts the parasitics and tclsh
+# writes the stand-alone constraints. A view is redone only when the content of one of its inputs changes:
+# inputs are seen through md5 stamps in build/views/stamps, which are rewritten only when a checksum differs.
+
+PNR ?= laypnr
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPER ?= /opt/signoff/sdc.tcl
+
+VIEWS_DIR := build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_STAMPS := $(VIEWS_DIR)/stamps
+VIEWS_CHECK := build/views-check
+VIEW_OUTLINES := base narrow
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS := 4
+VIEW_SDC_INPUTS := $(wildcard constraints/*.sdc)
+
+view_results = $(if $(filter base,$(1)),build/flow,build/flow-$(1))
+view_stamp = $(addprefix $(VIEWS_STAMPS)/,$(addsuffix .md5,$(1)))
+
+.DELETE_ON_ERROR:
+.PHONY: view-files views-readback views-readback-selftest FORCE
+
+$(VIEWS_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run one step into its log, and show the end of the log if it fails; $(1) outline, $(2) step, $(3) command
+define run_view
+	@mkdir -p $(VIEWS_WORK)/$(1)/logs $(VIEWS_DIR)/$(1)
+	@echo "views: $(2) ($(1) outline)"
+	@$(3) > $(VIEWS_WORK)/$(1)/logs/$(2).log 2>&1 \
+	  || (grep -v -e '^read ' -e 'STA-11[24][02]' $(VIEWS_WORK)/$(1)/logs/$(2).log | tail -30; false)
+endef
+
+# the rules of one outline, $(1)
+define view_rules
+$(1)_RESULTS := $(call view_results,$(1))
+$(1)_VIEWS := $(VIEWS_DIR)/$(1)
+$(1)_WORK := $(VIEWS_WORK)/$(1)
+$(1)_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_RESULTS) VIEW_THREADS=$(VIEW_THREADS)
+
+$$($(1)_VIEWS)/tomato_sra.gds: $$(call view_stamp,$$($(1)_RESULTS)/6_final.gds)
+	@mkdir -p $$(dir $$@)
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# The parasitics are extracted as sign-off extracts them, by openroad from the final DEF with the platform's
+# rules and via resistances; laypnr's own extractor gave 9% more wire capacitance on the base outline. The
+# kit has one rule set, so the three corners share one extraction, as at sign-off.
+$$($(1)_WORK)/extracted.spef: $$(call view_stamp,$$($(1)_RESULTS)/6_final.def flow/views.tcl)
+	$$(call run_view,$(1),extract,$$($(1)_ENV) VIEW_STEP=extract VIEW_DEF=$$($(1)_RESULTS)/6_final.def \
+	  VIEW_SPEF=$$@ $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl)
+
+$$($(1)_VIEWS)/tomato_sra_%.spef: $$(call view_stamp,$$($(1)_WORK)/extracted.spef)
+	cp $$($(1)_WORK)/extracted.spef $$@
+
+$$($(1)_VIEWS)/tomato_sra.lef $$($(1)_VIEWS)/tomato_sra.v $$($(1)_VIEWS)/tomato_sra.pg.v &: \
+  $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb flow/views.tcl)
+	$$(call run_view,$(1),abstract,$$($(1)_ENV) VIEW_STEP=abstract VIEW_LEF=$$($(1)_VIEWS)/tomato_sra.lef \
+	  VIEW_NETLIST=$$($(1)_VIEWS)/tomato_sra.v VIEW_SUPPLY_NETLIST=$$($(1)_VIEWS)/tomato_sra.pg.v \
+	  $(PNR) -exit flow/views.tcl)
+
+# register nearest the mean clock arrival, for the budgets of each mode
+$$($(1)_WORK)/%_reference.tcl: \
+  $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef flow/views.tcl $(VIEW_SDC_INPUTS))
+	$$(call run_view,$(1),$$*_reference,$$($(1)_ENV) VIEW_STEP=reference VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=constraints/$$*.sdc VIEW_REFERENCE=$$@ \
+	  $(PNR) -exit flow/views.tcl)
+
+$$($(1)_VIEWS)/tomato_sra_%.sdc: $$(call view_stamp,$$($(1)_WORK)/%_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
+	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -reference $$($(1)_WORK)/$$*_reference.tcl \
+	  constraints/$$*.sdc $$@
+
+$$($(1)_WORK)/model.sdc: $$(call view_stamp,$$($(1)_WORK)/func_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
+	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -variant model \
+	  -reference $$($(1)_WORK)/func_reference.tcl constraints/func.sdc $$@
+
+# One session a corner. laypnr's model leaves the derates out of its clock-to-output arcs, and counts the clock
+# latency into the checks of the resets, whose bound ignores it; flow/views_liberty.py puts both right.
+$$($(1)_VIEWS)/tomato_sra_%.lib: $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef \
+  $$($(1)_WORK)/model.sdc flow/views.tcl flow/views_liberty.py)
+	$$(call run_view,$(1),model_$$*,$$($(1)_ENV) VIEW_STEP=model VIEW_CORNER=$$* \
+	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=$$($(1)_WORK)/model.sdc \
+	  VIEW_LIBERTY=$$($(1)_WORK)/model_$$*.lib VIEW_LATENCIES=$$($(1)_WORK)/latencies_$$*.txt \
+	  $(PNR) -exit flow/views.tcl)
+	python3 flow/views_liberty.py $$($(1)_WORK)/model_$$*.lib $$($(1)_WORK)/model.sdc \
+	  $$($(1)_WORK)/latencies_$$*.txt $$@
+
+.NOTINTERMEDIATE: $$(foreach mode,$(VIEW_MODES),$$($(1)_WORK)/$$(mode)_reference.tcl \
+  $$(call view_stamp,$$($(1)_WORK)/$$(mode)_reference.tcl))
+
+$(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/tomato_sra,.gds .lef .v .pg.v \
+  $$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
+VIEW_FILES += $$($(1)_VIEW_FILES)
+endef
+
+$(foreach outline,$(VIEW_OUTLINES),$(eval $(call view_rules,$(outline))))
+
+view-files: $(VIEW_FILES)
+
+# the views read back against the final DEF and the flat block, one openroad session a side and corner
+VIEWS_READBACK = python3 checks/views_readback.py --openroad "$(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit"
+
+views-readback: view-files
+	@status=0; for outline in $(VIEW_OUTLINES); do \
+	  $(VIEWS_READBACK) --outline $$outline --views $(VIEWS_DIR)/$$outline \
+	    --def $$(if [ $$outline = base ]; then echo build/flow; else echo build/flow-$$outline; fi)/6_final.def \
+	    --work $(VIEWS_CHECK)/$$outline || status=1; \
+	done; exit $$status
+
+# bad views of the base outline that the read-back must refuse: a pin moved in the abstract, the timing model
+# as laypnr writes it, and one written from constraints that keep the clocks' driving cell
+VIEWS_SELFTEST := $(VIEWS_CHECK)/selftest
+VIEWS_SELFTEST_READBACK = $(VIEWS_READBACK) --outline base --views $(base_VIEWS) --def $(base_RESULTS)/6_final.def
+
+views-readback-selftest: view-files
+	@rm -rf $(VIEWS_SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST)/moved_pin $(VIEWS_SELFTEST)/raw_model $(VIEWS_SELFTEST)/clock_driver
+	$(base_ENV) VIEW_STEP=abstract VIEW_CASE=tests/cases/views_moved_pin.tcl \
+	  VIEW_LEF=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.lef VIEW_NETLIST=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.v \
+	  VIEW_SUPPLY_NETLIST=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.pg.v \
+	  $(PNR) -exit flow/views.tcl > $(VIEWS_SELFTEST)/moved_pin/abstract.log 2>&1
+	bash checks/expect_failure.sh "pin frm_valid differs" $(VIEWS_SELFTEST_READBACK) \
+	  --work $(VIEWS_SELFTEST)/moved_pin --lef $(VIEWS_SELFTEST)/moved_pin/tomato_sra.lef --corners
+	bash checks/expect_failure.sh "port rst_n setup differs" $(VIEWS_SELFTEST_READBACK) \
+	  --work $(VIEWS_SELFTEST)/raw_model --liberty $(base_WORK)/model_SS.lib --corners SS
+	cat $(base_WORK)/model.sdc tests/cases/views_clock_driver.sdc > $(VIEWS_SELFTEST)/clock_driver/model.sdc
+	$(base_ENV) VIEW_STEP=model VIEW_CORNER=SS VIEW_SPEF=$(base_WORK)/extracted.spef \
+	  VIEW_SDC=$(VIEWS_SELFTEST)/clock_driver/model.sdc VIEW_LIBERTY=$(VIEWS_SELFTEST)/clock_driver/model_SS.lib \
+	  VIEW_LATENCIES=$(VIEWS_SELFTEST)/clock_driver/latencies_SS.txt \
+	  $(PNR) -exit flow/views.tcl > $(VIEWS_SELFTEST)/clock_driver/model_SS.log 2>&1
+	python3 flow/views_liberty.py $(VIEWS_SELFTEST)/clock_driver/model_SS.lib $(VIEWS_SELFTEST)/clock_driver/model.sdc \
+	  $(VIEWS_SELFTEST)/clock_driver/latencies_SS.txt $(VIEWS_SELFTEST)/clock_driver/tomato_sra_SS.lib
+	bash checks/expect_failure.sh "port ring_rst_n setup differs" $(VIEWS_SELFTEST_READBACK) \
+	  --work $(VIEWS_SELFTEST)/clock_driver --liberty $(VIEWS_SELFTEST)/clock_driver/tomato_sra_SS.lib --corners SS
