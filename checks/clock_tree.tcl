@@ -57,8 +57,11 @@ set failed 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks 0
+  set macro_pins {}
+  set sum 0.0
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $kit_macros} { lappend macro_pins $pin }
     if {$cell in $kit_macros || [regexp {^ICGx} $cell]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -78,6 +81,7 @@ foreach clock [all_clocks] {
     if {$late > [lindex $max_latency 0]} { set max_latency [list $late $pin_name] }
     if {$midway < [lindex $first 0]} { set first [list $midway $pin_name] }
     if {$midway > [lindex $last 0]} { set last [list $midway $pin_name] }
+    set sum [expr {$sum + $midway}]
     incr sinks
   }
   if {$sinks == 0} {
@@ -95,6 +99,14 @@ foreach clock [all_clocks] {
   puts [format "clock tree: %s %-8s %6d flip-flops  latency min %6.1f max %6.1f ps  skew %5.1f ps  %s" \
     $corner $name $sinks $min_latency $insertion $skew $verdict]
   puts "clock tree: $corner $name latest [lindex $max_latency 1], skew from [lindex $first 1] to [lindex $last 1]"
+
+  # the memories' clock lead over the flip-flops' mean arrival
+  set mean [expr {$sum / $sinks}]
+  foreach pin $macro_pins {
+    set midway [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    puts [format "clock tree: %s %s macro %s at %.1f ps, %.1f ps ahead of the flip-flops' mean %.1f ps" \
+      $corner $name [get_full_name $pin] $midway [expr {$mean - $midway}] $mean]
+  }
   if {$insertion > $insertion_limit} {
     puts [format "clock tree: FAIL, %s insertion delay %.1f ps at %s is above %s ps" $name $insertion $corner $insertion_limit]
   }
