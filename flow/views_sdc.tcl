@@ -61,6 +61,7 @@ proc record {kind frame words} {
   lappend ::records [list $kind [file normalize [dict get $frame file]] [dict get $frame line] $words]
 }
 
+# A query comes back as its own text, marked so that it is written out as it stands.
 proc query {args} {
   return "\x01\[[format_command $args]\]"
 }
