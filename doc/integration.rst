@@ -9,31 +9,82 @@ Tomato-SRA interface and the implementation in Tomato-SRA design.
 Views
 -----
 
-Every view is delivered for the base outline and for the revision.
+Every view is delivered for the base outline and for the revision, each
+written from the final layout of its outline. ``make views`` brings both
+layouts up to date and writes the views into ``build/views/base/`` and
+``build/views/narrow/``. A view is written again only when the content of
+one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - full layout with the macros merged
-   * - LEF abstract
-     - outline, pins and their layers, obstructions on M1 to M7, supply pins
-       on M9
-   * - Liberty timing model
-     - one for each corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - Verilog of the routed block, with the macros as instances
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints of the functional and shift modes
+   * - ``tomato_sra.gds``
+     - the merged layout that sign-off reads. The memory macros are empty
+       cells of their own names, since the platform has no layout for them.
+   * - ``tomato_sra.lef``
+     - the abstract: class ``BLOCK``, the die as its size, symmetry X and Y,
+       every signal pin with the layer and rectangle of the final layout,
+       and the VDD and VSS pins on the M9 straps. Obstructions cover the
+       whole block on M1 to M8, and on M9 everywhere but the supply pins.
+   * - ``tomato_sra_SS.lib``, ``tomato_sra_TT.lib``, ``tomato_sra_FF.lib``
+     - timing models of the functional mode, one for each corner
+   * - ``tomato_sra.v``, ``tomato_sra.pg.v``
+     - the routed netlist without and with supply connections. Tap, filler
+       and decap cells are left out of both.
+   * - ``tomato_sra_SS.spef``, ``tomato_sra_TT.spef``,
+       ``tomato_sra_FF.spef``
+     - parasitics of the routed block, extracted as sign-off extracts them.
+       The platform has one rule set, so the three files are the same.
+   * - ``tomato_sra_func.sdc``, ``tomato_sra_shift.sdc``
+     - the constraints of each mode, stand-alone, with the reason for each
+       exception as a comment
 
-The SRAM macros have typical views only. Their timing in the SS and FF
-models carries a 10% derate, and every timing and power figure that rests on
-them is an estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Supply
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The signal pins lie on M4 (west and east) and M5 (north and south), inside
+the obstruction of their layer as on the platform's memories. Each pin is
+0.084 um long and centred on the block's edge, so it reaches 0.042 um
+beyond the outline.
+
+The timing models include the block's clock tree and give its insertion
+delay as clock tree paths, so the top must time them with its clocks
+propagated. Their clock pins take no driving cell, because the top drives
+them from its own tree. The block's derates (5% on cells and wires, 10% on
+the memories) are already in the models, so a top that derates every cell
+must set a derate of 1.0 on the block's instances. ``make views-readback``
+times the models and the abstract under a wrapper against the block's own
+netlist and parasitics at SS and FF, port by port, and fails on a
+difference over 5 ps. The results are given in the run record "Read-back
+of the hand-off views".
+
+The stand-alone constraints count each port budget from a register of the
+block whose clock arrival lies within 0.2 ps of the mean arrival at every
+corner (``-reference_pin``). They must be read with the block's netlist and
+its clock tree propagated. Times are in ps and capacitances in fF.
+
+The memory macros have typical views only, which serve at SS and FF with a
+10% derate. Every figure that rests on them is an estimate: the setup and
+hold of the paths into and out of the memories, and the macros' power. No
+port's worst path passes through a memory, so the port timing in the models
+does not rest on these views.
 
 Outlines and pins
 -----------------
