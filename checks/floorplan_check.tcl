@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
       lappend in_halo [$inst getName]
     }
   }
-  if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[regexp {^(BUF|INV|CKINVDC|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach area $soft {
@@ -255,7 +255,7 @@ if {$outline eq "narrow" && [info exists ::env(CHECK_BASE_DEF)]} {
     set box [lindex [$pin getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set east [expr {$px == [lindex $base_die 2]}]
+    set east [expr {$px + $ux == [lindex $base_die 2]}]
     set want_x [expr {$east ? $px - $cut : $px}]
     incr east_count $east
     if {[[$box getTechLayer] getName] ne $layer || [$box getDX] != $ux - $lx || [$box getDY] != $uy - $ly ||
@@ -320,7 +320,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend nets $output }
       }

@@ -61,8 +61,7 @@ one of its inputs changes.
 
 The signal pins lie on M4 (west and east) and M5 (north and south), inside
 the obstruction of their layer as on the platform's memories. Each pin is
-0.084 um long and centred on the block's edge, so it reaches 0.042 um
-beyond the outline.
+0.084 um long and lies inside the outline with one end on the block's edge.
 
 The timing models include the block's clock tree and give its insertion
 delay as clock tree paths, so the top must time them with its clocks

@@ -196,6 +196,18 @@ proc spread_pins {ports edge first last layer track_offset track_pitch} {
       south { set location [list $along 0] }
     }
     place_pin -pin_name $port -layer $layer -location $location
+
+    # place_pin centres the shape on the edge; it moves in by half its length so that it lies inside the die
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
+    set half_x [expr {[$box getDX] / 2.0 / $::dbu}]
+    set half_y [expr {[$box getDY] / 2.0 / $::dbu}]
+    switch $edge {
+      west  { lset location 0 $half_x }
+      east  { lset location 0 [expr {$::die_width - $half_x}] }
+      north { lset location 1 [expr {$::die_height - $half_y}] }
+      south { lset location 1 $half_y }
+    }
+    place_pin -pin_name $port -layer $layer -location $location
     incr index
   }
 }

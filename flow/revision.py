@@ -41,7 +41,7 @@ moved = 0
 for name in sorted(set(pins) & set(base_pins)):
     layer, shape, x, y, orient = pins[name]
     base_layer, base_shape, base_x, base_y, base_orient = base_pins[name]
-    east = base_x == base_die[2]
+    east = base_x + base_shape[2] == base_die[2]
     expected_x = base_x - cut if east else base_x
     if (layer, shape, x, y, orient) != (base_layer, base_shape, expected_x, base_y, base_orient):
         faults.append(f"{name}: {layer} {shape} at ({x}, {y}) {orient}, base {base_layer} {base_shape} "
