@@ -9,11 +9,12 @@ SIGNOFF_JOBS ?= 8
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/ranges.mk
+include tools/views.mk
 include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run pin-map clean \
+.PHONY: help bench mutants early ci signoff signoff-run views pin-map clean \
 	ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
@@ -23,6 +24,7 @@ help:
 	@echo "make place      floorplan, scan and placement into build/flow"
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
 	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
+	@echo "make views      hand-off views of both outlines into build/views, and their read-back"
 	@echo "make early      early sign-off of the placed design"
 	@echo "make signoff    both outlines from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
@@ -68,8 +70,9 @@ ci-floorplan: check-floorplan check-floorplan-cases
 
 ci-checks: check-selftest
 
-# sign-off from a clean checkout: both outlines rebuilt, then the command and the own checks on each; only a
-# SIGNOFF PASS on both, with every own check passing, makes the target pass
+# sign-off from a clean checkout: both outlines rebuilt, then the command and the own checks on each, and the
+# hand-off views with their read-back; only a SIGNOFF PASS on both, with every own check passing, makes the
+# target pass
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
 SIGNOFF_FLAGS ?=
 
@@ -90,8 +93,17 @@ signoff-run:
 	$(call signoff_outline,tomato_sra,$(CONFIG),base); \
 	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow); \
 	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases || status=1; \
+	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
+	  || { echo "signoff: the hand-off views fail"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "signoff: both outlines signed off, own checks pass"; fi; \
 	exit $$status
+
+# hand-off views of both outlines, read back against the layouts and the flat blocks
+views:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory narrow
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory views-readback views-readback-selftest
 
 # the pin map in the integration notes is generated from both final layouts
 pin-map:
