@@ -14,7 +14,7 @@ include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run views pin-map clean \
+.PHONY: help bench mutants early ci signoff signoff-run views port-margins pin-map clean \
 	ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
@@ -31,6 +31,7 @@ help:
 	@echo "make model      protocol and pipeline models"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
+	@echo "make port-margins  setup and hold left at each interface's ports, both outlines, SS and FF"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
@@ -104,6 +105,19 @@ views:
 	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory views-readback views-readback-selftest
+
+# margins left at the ports of each interface, at SS and FF, for the integration notes
+port-margins: view-files
+	@mkdir -p build/margins
+	@for outline in base narrow; do \
+	  results=build/flow$$([ $$outline = base ] || echo -$$outline); \
+	  for corner in SS FF; do \
+	    MARGIN_CORNER=$$corner MARGIN_DEF=$$results/6_final.def MARGIN_SPEF=build/views/$$outline/tomato_sra_$$corner.spef \
+	      MARGIN_SDC=constraints/func.sdc openroad -no_init -no_splash -exit flow/port_margins.tcl \
+	      > build/margins/$${outline}_$$corner.log 2>&1 || { tail -5 build/margins/$${outline}_$$corner.log; exit 1; }; \
+	    echo "$$outline:"; grep "^margins:" build/margins/$${outline}_$$corner.log; \
+	  done; \
+	done
 
 # the pin map in the integration notes is generated from both final layouts
 pin-map:
