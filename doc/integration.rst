@@ -99,16 +99,17 @@ Outlines and pins
    * - Base
      - 242.784 x 151.74
      - 238.464 x 147.42
-     - 50.0%
+     - 50.22%
    * - Revision
      - 230.634 x 151.74
      - 226.314 x 147.42
-     - 52.5%
+     - 52.89%
 
 The block boundary of each outline is given by its LEF abstract. The revision
 moves the east edge in by 12.15 um, 5% of the base width rounded to the
 placement site. West, north and south pins keep their coordinates, and east
-pins keep their order and spacing on the moved edge.
+pins keep their order and spacing on the moved edge. The pin map gives the
+side, layer and coordinates of every port in both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +196,120 @@ clocks) and load each output with no more than the load given.
      - 5
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. ``scan_en`` must be 0 in the
-functional mode. The 17 scan chains shift at 100 MHz, chains 0 to 15 on
-``clk`` and chain 16 on ``ring_clk``.
+functional mode.
+
+Margins at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+The slack left inside the block at each interface, with the budgets above
+counted from the mean clock arrival, is given below for the base outline and
+the revision (``make port-margins``, on the layouts of the run record
+"Clean-checkout sign-off of both outlines"). Setup is at SS and hold at FF,
+in ps, the worst over the interface's inputs and over its outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Interface
+     - Setup in
+     - Setup out
+     - Hold in
+     - Hold out
+     - Setup in (rev.)
+     - Hold in (rev.)
+   * - ``frm_``
+     - 234.2
+     - 304.3
+     - 29.6
+     - 122.1
+     - 235.2
+     - 26.5
+   * - ``hret_``
+     - 110.8
+     - 320.9
+     - 27.2
+     - 87.4
+     - 117.4
+     - 26.6
+   * - ``rel_``
+     - 77.4
+     - 181.1
+     - 55.4
+     - 68.3
+     - 67.2
+     - 47.9
+   * - ``wup_``
+     - 111.5
+     - 244.7
+     - 32.4
+     - 59.2
+     - 143.7
+     - 28.4
+   * - ``slow_``
+     - 173.3
+     - 439.7
+     - 31.5
+     - 49.4
+     - 174.0
+     - 31.2
+   * - ``evt_``
+     - 286.1
+     - 468.3
+     - 38.5
+     - 52.6
+     - 283.6
+     - 34.1
+   * - ``ring_``
+     - 5360.4
+     - 5636.0
+     - 58.4
+     - 98.4
+     - 5262.6
+     - 56.2
+   * - ``scan_``
+     - 451.1
+     - 304.4
+     - 18.8
+     - 109.1
+     - 441.1
+     - 29.2
+
+The revision's outputs keep at least 165.8 ps of setup and 48.6 ps of hold.
+A top that reads the block flat sees hold a few ps worse than these figures.
+The smallest hold margin at a port, 18.8 ps at the scan inputs of the base
+outline, is about three times that.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains shift at 100 MHz in the
+shift mode (``scan_en`` at 1), with 4 ns budgets on ``scan_in`` and
+``scan_out``. Outside the shift mode the top must hold ``scan_en`` at 0 and
+may leave the scan inputs at any value, which the block times like its other
+core inputs (400 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0 to 15
+     - ``clk``
+     - 415 or 416 each
+     - ``scan_in[0:15]``, ``scan_out[0:15]``
+   * - 16
+     - ``ring_clk``
+     - 88
+     - ``scan_in[16]``, ``scan_out[16]``
+
+Both outlines have the same chains in the same order. ASAP7's scan
+flip-flop has only an inverted output, so a chain may invert what it shifts.
+The inversion of each chain is given by the scan flush check's trace
+(``make check-scan``), and the flush passes on both outlines.
 
 Clocks
 ------
@@ -207,6 +320,59 @@ the shift mode. ``ring_clk`` runs at 100 MHz in both and is asynchronous to
 250 ps) and its skew at most 80 ps. The top must balance the block's
 insertion delay against the decryption pipe and DMA placement, because the
 port budgets count from the block's mean clock arrival.
+
+The arrivals at the flip-flops from the block's clock pin, without on-chip
+variation, are given below (own clock tree check, ``make check-clock-tree``,
+on the layouts of the run record "Clean-checkout sign-off of both outlines").
+The memories' clock pins lead the flip-flops' mean by the range given, so
+that data launched next to a memory meets its 50 ps hold time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure (ps)
+     - Base SS
+     - Base TT
+     - Base FF
+     - Rev. SS
+     - Rev. TT
+     - Rev. FF
+   * - ``clk`` mean arrival
+     - 250.8
+     - 187.2
+     - 152.1
+     - 259.8
+     - 193.1
+     - 156.2
+   * - ``clk`` latest arrival
+     - 270.0
+     - 200.4
+     - 163.2
+     - 280.2
+     - 206.8
+     - 166.8
+   * - ``clk`` skew
+     - 25.4
+     - 19.2
+     - 17.2
+     - 24.6
+     - 17.3
+     - 15.7
+   * - memory clock lead
+     - 58 to 73
+     - 42 to 55
+     - 33 to 49
+     - 59 to 79
+     - 48 to 63
+     - 41 to 55
+   * - ``ring_clk`` latest arrival
+     - 139.0
+     - 104.6
+     - 85.7
+     - 138.1
+     - 103.4
+     - 85.0
 
 Power
 -----
@@ -238,12 +404,15 @@ sites, except the VSS column at x = 234 um, which lies beyond its east edge.
      - 34, 84, 134, 184, 234
      - 30.08, 81.92, 133.76, 185.60, 237.44 (base outline only)
 
-On these sites the base outline drops 6.3 mV (0.89%) on VDD and 11.3 mV
-(1.62%) on VSS, both worst in the west strip beside the intake FIFOs. If the
-chip's bump sites differ, the block's drop must be computed again on them.
-The macros are counted at 3 mW for each 256x256 macro, 2 mW for each 256x128
-macro and 1 mW for each 128x64 macro, 18 mW in total. The cells' power comes
-from the sustained workload run.
+On these sites the base outline drops 6.25 mV (0.89%) on VDD and 11.3 mV
+(1.62%) on VSS, and the revision 6.27 mV (0.90%) and 11.4 mV (1.63%), both
+worst in the west strip beside the intake FIFOs (run record "Clean-checkout
+sign-off of both outlines"). The block draws 51.4 mW on the sustained
+workload at TT in the base outline and 51.5 mW in the revision, of which
+47.2 mW are the macros. If the chip's bump sites differ, the block's drop must be
+computed again on them. The macros are counted at 3 mW for each 256x256
+macro, 2 mW for each 256x128 macro and 1 mW for each 128x64 macro, 18 mW in
+total. The cells' power comes from the sustained workload run.
 
 Register ring
 -------------

@@ -14,3 +14,12 @@ save_image -resolution 0.25 \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} \
   $::env(PICTURE_FILE)
+
+# macros, channels and cell rows alone, without any routing
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Misc/Instances/names false} \
+  [file rootname $::env(PICTURE_FILE)]_floorplan.png

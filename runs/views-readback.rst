@@ -1,9 +1,11 @@
 Read-back of the hand-off views
 ===============================
 
-The views of both outlines were read back by ``make views-readback``, on the
-layouts whose final DEFs have the checksums 2c91b2f4 (base) and 3ed9d8cf
-(revision). The abstract's pins were compared with the final DEF by name,
+The views of both outlines were read back by ``make views-readback``, in the
+clean-checkout sign-off run (run record "Clean-checkout sign-off of both
+outlines"), on the layouts whose final DEFs have the checksums 0fb3c0ec
+(base) and d80a8f57 (revision). The abstract's pins were compared with the
+final DEF by name,
 layer and rectangle. At SS and FF, each in a session of its own, the timing
 model and the abstract under a wrapper top were timed against the block's
 own netlist and parasitics, flat, with the same port budgets, input drivers
@@ -14,15 +16,15 @@ block keeps its derates. For each port the setup and hold slack of inputs
 and the clock-to-output arrival, early and late, with the setup and hold
 slack of outputs were compared, 1,936 figures in each outline and corner.
 
-A difference over 5 ps fails. That is five times the largest difference of
-the final views and about a third of the 15 ps of hold that the flow keeps
-in hand, so a model error that could cost a top its hold margin is caught.
+A difference over 5 ps fails. That is about a third of the 19 ps of hold
+that the flow keeps in hand, so a model error that could cost a top its hold
+margin is caught.
 
 Results
 -------
 
 All 615 pins of each abstract equal the DEF's. Every difference lies within
-1.1 ps:
+4.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -35,34 +37,37 @@ All 615 pins of each abstract equal the DEF's. Every difference lies within
      - Figure
    * - Base
      - SS
-     - -0.99
-     - ``frm_valid``
-     - setup slack
+     - -1.05
+     - ``wup_ready``
+     - hold slack
    * - Base
      - FF
-     - +0.71
-     - ``scan_out[8]``
-     - late arrival
+     - -0.77
+     - ``ring_in_data[7]``
+     - setup slack
    * - Revision
      - SS
-     - -1.01
-     - ``frm_valid``
-     - setup slack
+     - -4.39
+     - ``evt_ready``
+     - hold slack
    * - Revision
      - FF
-     - -0.57
-     - ``wup_ready``
-     - setup slack
+     - -1.42
+     - ``evt_ready``
+     - hold slack
 
-Differences of this size are to be expected from interpolation between
-the slew and load points of the models' tables. In both outlines 26 ports have no check on either side: the
+Differences near 1 ps are to be expected from interpolation between the
+slew and load points of the models' tables. The revision's ``evt_ready``
+hold check at SS differs by 4.39 ps, close to the bound, and its cause was
+not established: the model is the more pessimistic side, so a top reads that
+port's hold 4.4 ps worse than the block gives it. In both outlines 26 ports have no check on either side: the
 25 unread bits ``hret_data[39]`` to ``[63]``, and ``scan_en``, which case
 analysis holds at 0.
 
 ::
 
-    readback: base PASS, 0 faults; largest differences SS -0.99 ps over 1936 figures, FF +0.71 ps over 1936 figures
-    readback: narrow PASS, 0 faults; largest differences SS -1.01 ps over 1936 figures, FF -0.57 ps over 1936 figures
+    readback: base PASS, 0 faults; largest differences SS -1.05 ps over 1936 figures, FF -0.77 ps over 1936 figures
+    readback: narrow PASS, 0 faults; largest differences SS -4.39 ps over 1936 figures, FF -1.42 ps over 1936 figures
 
 Model corrections
 -----------------
