@@ -553,7 +553,9 @@ about 50 ps at FF covers the hold time and the 8 ps hold uncertainty with few
 delay cells. At SS the same lead is about 93 ps. It gives the read paths into
 M7 and T5 that much more time and takes about 90 ps of setup from the write
 paths, which are short. Rows beside the macro pins keep room for the hold
-cells that remain.
+cells that remain. As routed, the lead at FF is 33 to 49 ps in the base
+outline and 41 to 55 ps in the revision (Tomato-SRA integration notes,
+section "Clocks"), and hold repair makes up the rest with delay cells.
 
 Scan
 ~~~~

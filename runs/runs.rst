@@ -54,3 +54,39 @@ standard-cell area.
      - 0
      - 4,974
      - Sign-off pass of the narrowed revision
+   * - base outline, hold repair with 22 ps
+     - routed, slack check
+     - +38.5
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 17,715 (with macros)
+     - Hold margin at the fast corner
+   * - base outline, inputs 13 ps early, 19 ps margin
+     - routed, slack check
+     - +56.2
+     - 0
+     - +13.0
+     - 0
+     - not run
+     - 17,672 (with macros)
+     - Hold margin at the fast corner
+   * - base outline, clean checkout
+     - GDS, sign-off pass
+     - +55.8
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,007
+     - Clean-checkout sign-off of both outlines
+   * - narrowed revision, clean checkout
+     - GDS, sign-off pass
+     - +59.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 4,998
+     - Clean-checkout sign-off of both outlines
