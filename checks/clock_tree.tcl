@@ -14,15 +14,7 @@ foreach path [list $design $::env(CLOCK_SDC) $parasitics] {
 
 # libraries of the corner; the memories have one view for all
 set library_dir $kit_platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO OA SIMPLE INVBUF SEQ} {
-    set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
-    if {![llength $found]} {
-      error "no $family $vt library for corner $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
+kit_read_cells $corner
 foreach macro $kit_macros {
   read_liberty $library_dir/$macro.lib
 }

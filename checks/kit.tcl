@@ -11,6 +11,20 @@ proc kit_read_lefs {} {
   }
 }
 
+# Liberty of every threshold's cells at one corner
+proc kit_read_cells {corner} {
+  set library_dir $::kit_platform/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach family {AO OA SIMPLE INVBUF SEQ} {
+      set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
+      if {![llength $found]} {
+        error "no $family $vt library for corner $corner"
+      }
+      read_liberty [lindex $found 0]
+    }
+  }
+}
+
 # layout as DEF or netlist, whichever the path names
 proc kit_read_design {path top} {
   if {![file exists $path]} {

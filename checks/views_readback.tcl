@@ -13,15 +13,7 @@ foreach path [list $views/tomato_sra_$corner.lib $views/tomato_sra.lef $::env(RE
 
 # the corner's cells, for the drivers of the inputs and the flat block; the memories have one view for all
 set library_dir $kit_platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO OA SIMPLE INVBUF SEQ} {
-    set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
-    if {![llength $found]} {
-      error "no $family $vt library for corner $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
+kit_read_cells $corner
 
 # the block as its Liberty model and abstract under a wrapper, or flat from its netlist and parasitics
 switch $side {

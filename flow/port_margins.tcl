@@ -2,15 +2,7 @@ source [file join [file dirname [info script]] .. checks kit.tcl]
 
 set corner $::env(MARGIN_CORNER)
 set library_dir $kit_platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO OA SIMPLE INVBUF SEQ} {
-    set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
-    if {![llength $found]} {
-      error "no $family $vt library for corner $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
+kit_read_cells $corner
 foreach macro $kit_macros {
   read_liberty $library_dir/$macro.lib
 }
