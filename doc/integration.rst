@@ -450,7 +450,8 @@ ring access that had no response.
 Sign-off status
 ---------------
 
-The design is not signed off until the sign-off command gives SIGNOFF PASS
-for both outlines and the project's own checks pass. Until then the open
-items are listed with their best figures and causes, and the views are
-delivered from the best routed database.
+Both outlines are signed off. Release 1.0 (commit 3680d07) gave SIGNOFF PASS
+on both configurations with the release bars, from a clean checkout, and the
+project's own checks and the views' read-back passed on both layouts (run
+record "Release 1.0 sign-off"). Every figure in these notes comes from that
+layout.

@@ -90,3 +90,12 @@ standard-cell area.
      - 0
      - 4,998
      - Clean-checkout sign-off of both outlines
+   * - both outlines, release 1.0
+     - GDS, sign-off pass
+     - +55.8, +59.2
+     - 0
+     - +14.0, +13.2
+     - 0
+     - 0
+     - 5,007, 4,998
+     - Release 1.0 sign-off
