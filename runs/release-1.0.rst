@@ -23,4 +23,8 @@ input, and the views of both outlines were built and read back::
     readback: narrow PASS, 0 faults; largest differences SS -4.39 ps over 1936 figures, FF -1.42 ps over 1936 figures
 
 Not run or not judged: as in the clean-checkout run. The DRC deck of the
-release run, too, covered 80 of the die's 400 windows.
+release run, too, covered 80 of the die's 400 windows. Three more draws of
+80 windows on the base outline (``signoff run signoff/tomato_sra.toml --only
+drc --seed N`` for N = 2, 3, 4) and one on the revision (seed 2), on the same
+layouts, found no judged marker either. How far the draws overlap was not
+computed, so part of the die may still be unchecked by the deck.
