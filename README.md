@@ -59,8 +59,8 @@ Open items and known weaknesses:
   range fallback"). The crossing's discard branch is unreachable at these
   clocks, and the ring node's handling of a core reset while it waits for an
   answer is not exercised.
-- The sign-off command runs the DRC deck on 80 of the die's 400 windows. Four
-  more draws on the base outline's layout and two on the revision's found
+- The sign-off command runs the DRC deck on 80 of the die's 400 windows. Three
+  more draws on the base outline's layout and one on the revision's found
   no judged marker, but part of the die may still be unchecked.
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
