@@ -1,7 +1,8 @@
+DESIGN ?= design.json
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_RANGES ?=
-SYNTH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null || ls rtl/*.sv)
+SYNTH_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])' 2>/dev/null || ls rtl/*.sv)
 
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS := RVT LVT SLVT
@@ -28,7 +29,7 @@ FORCE:
 
 synth: $(SYNTH_DIR)/tomato_sra.v
 
-$(SYNTH_DIR)/tomato_sra.v: $(call synth_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc design.json $(SYNTH_FILES))
+$(SYNTH_DIR)/tomato_sra.v: $(call synth_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc $(DESIGN) $(SYNTH_FILES))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_RANGES)" $(SYNTH_FILES) \
