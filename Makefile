@@ -6,6 +6,13 @@ CONFIG := signoff/tomato_sra.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
+# stepping B is stepping A with the metal-only change; each has its own design file and netlist
+STEPPING ?= A
+ifeq ($(STEPPING),B)
+DESIGN := design_b.json
+SYNTH_DIR := build/synth-b
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/ranges.mk

@@ -1,6 +1,7 @@
 {
   "top": "tomato_sra",
   "files": [
+    "rtl/stepping/sra_stepping_a.sv",
     "rtl/sra_sync.sv",
     "rtl/sra_reset_sync.sv",
     "rtl/sra_clock_gate.sv",

@@ -33,7 +33,7 @@ module sra_csr (
   output logic [15:0]  event_mask
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5352_4101;
+  localparam logic [31:0] IDENTITY = sra_stepping_pkg::IDENTITY;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd1;
