@@ -1,109 +1,7 @@
-include = "signoff/tomato_sra.limits.toml"
+include = ["signoff/tomato_sra.limits.toml", "signoff/tomato_sra.common.toml", "signoff/power_base.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/tomato_sra.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
-
-# Static drop is fed at the top grid's bump sites: rows 50 um apart at y = 26, 76 and 126 um, with VDD
-# and VSS alternating 25 um apart along each row from x = 9 um. Each site feeds the M9 strap of its rail
-# nearest to it.
-[power]
-sources.VDD = [
-    ["M9", 7.36, 26.0], ["M9", 59.2, 26.0], ["M9", 111.04, 26.0], ["M9", 162.88, 26.0], ["M9", 206.08, 26.0],
-    ["M9", 7.36, 76.0], ["M9", 59.2, 76.0], ["M9", 111.04, 76.0], ["M9", 162.88, 76.0], ["M9", 206.08, 76.0],
-    ["M9", 7.36, 126.0], ["M9", 59.2, 126.0], ["M9", 111.04, 126.0], ["M9", 162.88, 126.0], ["M9", 206.08, 126.0]
-]
-sources.VSS = [
-    ["M9", 30.08, 26.0], ["M9", 81.92, 26.0], ["M9", 133.76, 26.0], ["M9", 185.6, 26.0], ["M9", 237.44, 26.0],
-    ["M9", 30.08, 76.0], ["M9", 81.92, 76.0], ["M9", 133.76, 76.0], ["M9", 185.6, 76.0], ["M9", 237.44, 76.0],
-    ["M9", 30.08, 126.0], ["M9", 81.92, 126.0], ["M9", 133.76, 126.0], ["M9", 185.6, 126.0], ["M9", 237.44, 126.0]
-]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/macros/fakeram7_256x256.sv"]
-
-# scan ports outside shift: held by the top, timed like the other core ports
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.4]
-
-# structure
-[[allow]]
-what = "unread_input"
-names = [
-    "hret_data[39]", "hret_data[40]", "hret_data[41]", "hret_data[42]", "hret_data[43]",
-    "hret_data[44]", "hret_data[45]", "hret_data[46]", "hret_data[47]", "hret_data[48]",
-    "hret_data[49]", "hret_data[50]", "hret_data[51]", "hret_data[52]", "hret_data[53]",
-    "hret_data[54]", "hret_data[55]", "hret_data[56]", "hret_data[57]", "hret_data[58]",
-    "hret_data[59]", "hret_data[60]", "hret_data[61]", "hret_data[62]", "hret_data[63]"
-]
-reason = "the reserved bits of a host return are ignored"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin is sampled by two flip-flops of its own clock and used synchronously behind them"
-
-# ring handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.request"]
-reason = "four-phase request from the ring node, held until acknowledged"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_cdc.acknowledge_core"]
-reason = "four-phase acknowledge from the core, held until the request falls"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_issue.core_ready"]
-reason = "core ready is a level that changes only at a core reset and at the end of the init sweep"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_write_data"]
-reason = "the command is held while the request is high and copied once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_cdc.response_status", "u_ring_cdc.response_read_data"]
-reason = "the result is held while the acknowledge is high and read once the synchronized acknowledge is seen"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains"
