@@ -68,7 +68,7 @@ endif
 $(FLOW_RESULTS)/1_floorplan.def: $(FLOW_RESULTS)/1_floorplan.odb
 
 $(FLOW_RESULTS)/2_place.odb: \
-  $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
+  $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
 	$(call run_stage,place)
 
 $(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl $(FLOW_RESULTS)/2_place.odb)
