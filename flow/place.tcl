@@ -23,6 +23,9 @@ check_constraints
 # timing-driven placement from where the cells stand
 global_placement -timing_driven -skip_initial_place -density $density
 
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 # Ports get their own buffers and scan_en its tree. Both steps pass over a port under case analysis, so the
 # functional hold of scan_en at 0 is lifted around them.
 estimate_parasitics -placement
