@@ -329,11 +329,17 @@ proc scan_loads {net} {
   return $found
 }
 
+# spare flip-flops stay outside the chains
 set plain {}
+set spare_flops 0
 set scan_total 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master]} { lappend plain [$inst getName] }
+  if {[regexp {^DFF} $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[regexp {^DFF} $master]} {
+    lappend plain [$inst getName]
+  }
   if {[regexp {^SDFH} $master]} { incr scan_total }
 }
 set chain_faults {}
@@ -373,7 +379,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
 }
 if {$chained != $scan_total} { lappend chain_faults "$chained of $scan_total scan flip-flops on chains" }
 if {[llength $plain]} { lappend chain_faults "[llength $plain] flip-flops without scan" }
-verdict scan [expr {[llength $chain_faults] == 0}] "lengths $lengths; [join [lrange $chain_faults 0 9] {, }]"
+verdict scan [expr {[llength $chain_faults] == 0}] "lengths $lengths, $spare_flops spare flip-flops outside the chains; [join [lrange $chain_faults 0 9] {, }]"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

@@ -168,13 +168,22 @@ foreach chain $chains {
   dict set lengths $chain [list [llength $flops] [expr {$inversions % 2}] [lindex $clocks 0]]
 }
 
-# flip-flops on no chain
+# flip-flops on no chain; spare flip-flops have no scan, and one that an ECO uses is listed
 set missing {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[kit_is_flop [$inst getMaster]] && ![dict exists $on_chain [$inst getName]]} {
+  if {![kit_is_flop [$inst getMaster]] || [dict exists $on_chain [$inst getName]]} continue
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    incr spares
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      puts "scan: spare flip-flop [$inst getName] is in use and has no scan"
+    }
+  } else {
     lappend missing [$inst getName]
   }
 }
+puts "scan: $spares spare flip-flops on no chain"
 if {[llength $missing]} {
   fault "[llength $missing] flip-flops are on no chain, such as [lindex $missing 0]"
 }
