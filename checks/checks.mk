@@ -22,6 +22,9 @@ CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
 CLOCK_ENV = CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 
+SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_CASE ?=
+
 CELL_MODEL_DIR := build/checks/models
 CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -34,9 +37,10 @@ include tools/checks.mk
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
 	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
-	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest
+	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
+	check-spares check-spares-selftest
 
-check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree
+check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree check-spares
 
 # floorplan, pins and scan targets, on the placed design and on the routed layout; the revision is also held to
 # the base layout's pins
@@ -121,8 +125,19 @@ check-clock-tree:
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock tree: FAIL, logs in $(CHECK_DIR)/clock_tree"; fi; exit $$status
 
+# spare cells on the routed layout
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(SPARE_CASE) $(OPENROAD_SCRIPT) checks/spare_check.tcl \
+		> $(CHECK_DIR)/spares.log 2>&1; status=$$?; \
+		grep "^spares:" $(CHECK_DIR)/spares.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^spares: PASS$$" $(CHECK_DIR)/spares.log; then \
+			grep -q "^spares: FAIL" $(CHECK_DIR)/spares.log || { tail -3 $(CHECK_DIR)/spares.log; echo "spares: FAIL, did not run"; }; \
+			echo "spares: see $(CHECK_DIR)/spares.log"; exit 1; fi
+
 # each check seen to fail on a bad input of its own
-check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest
+check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
+	check-spares-selftest
 
 check-scan-selftest:
 	$(EXPECT_FAILURE) "ends on the synchronizer first stage u_core_reset.first_stage" \
@@ -147,3 +162,7 @@ check-clock-tree-selftest:
 		$(CHECK_MAKE) check-clock-tree CLOCK_DESIGN=$(CASES)/clock_skew.def \
 		CLOCK_PARASITICS=$(CASES)/clock_skew.spef CLOCK_SDC=$(CASES)/clock_skew.sdc CLOCK_CORNERS=TT \
 		CHECK_DIR=$(CHECK_DIR)/selftest
+
+check-spares-selftest:
+	$(EXPECT_FAILURE) "spares: spread FAIL" \
+		$(CHECK_MAKE) check-spares SPARE_CASE=$(CASES)/spares_region_removed.tcl CHECK_DIR=$(CHECK_DIR)/selftest/spares
