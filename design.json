@@ -75,6 +75,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_core_reset",
       "+test=collide"
     ]
   },

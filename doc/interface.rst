@@ -627,7 +627,8 @@ registers are answered ``ERROR``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53524101 (ASCII "SRA" and version 1)
+     - ASCII "SRA" and the version, 0x53524101 (version 1) in stepping A and
+       0x53524102 (version 2) in stepping B
    * - 0x001
      - ``STATUS``
      - RO
@@ -762,6 +763,15 @@ Frames and returns held inside the block are lost. Ring accesses are answered
 ``BUSY`` from the moment the reset reaches the ring node until the sweep has
 finished. Range words are not cleared: software rewrites them when it
 reinstalls each stream after a core reset.
+
+An access that the ring node has passed to the core and whose answer has not
+yet reached the ring node when the reset does is answered ``BUSY``. A write
+that the core made in that time is undone by the reset, since the registers
+that it can reach are cleared, and a table operation that it started is
+stopped before it takes effect. A ``COMMAND`` write answered ``OK`` shortly
+before a core reset may still be lost with the reset, like the frames held
+inside the block, so software repeats after the sweep every table operation
+whose effect it has not seen.
 
 A ring reset (``ring_rst_n`` low) clears the ring node. The core keeps
 running. A register access already taken by the core is finished from the

@@ -52,7 +52,15 @@ package sra_ref_pkg;
   localparam bit [11:0] REG_EVENTS     = 12'h024;
   localparam bit [11:0] REG_RETURNS    = 12'h025;
   localparam bit [11:0] REG_UPDATES    = 12'h026;
-  localparam bit [31:0] ID_VALUE       = 32'h5352_4101;
+
+  // identity register by stepping, 0 for a stepping that does not exist
+  function automatic bit [31:0] stepping_identity(string stepping);
+    case (stepping)
+      "A":     return 32'h5352_4101;
+      "B":     return 32'h5352_4102;
+      default: return 32'h0;
+    endcase
+  endfunction
 
   // record packing
   function automatic bit [127:0] make_frame(bit [8:0] slot, bit [29:0] stream_id, longint offset, int length,
@@ -246,10 +254,17 @@ package sra_ref_pkg;
 
     string warning;
 
+    // identity of the stepping under test, from +stepping rather than from the design
+    string stepping;
+    bit [31:0] id_value;
+
     // nothing is known before the first sweep but the valid bits that it clears
     function new(int ranges_count = 6);
       ranges = ranges_count;
       journal_on = 0;
+      if (!$value$plusargs("stepping=%s", stepping))
+        stepping = "A";
+      id_value = stepping_identity(stepping);
       for (int i = 0; i < 512; i++) begin
         tag_word[i] = '0;
         connection_word[i] = '0;
@@ -661,7 +676,7 @@ package sra_ref_pkg;
         16'(REG_ID): begin
           if (write)
             return STATUS_ERROR;
-          read_data = ID_VALUE;
+          read_data = id_value;
         end
         16'(REG_STATUS): begin
           if (write)

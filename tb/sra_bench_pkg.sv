@@ -87,6 +87,8 @@ package sra_bench_pkg;
     bit log_transfers = 0;
     longint frame_transfer_log[$];
     longint output_transfer_log[$];
+    int watch_handle = -1;
+    int watch_count = 0;
 
     function bit [127:0] port_data(int port);
       case (port)
@@ -208,6 +210,12 @@ package sra_bench_pkg;
         end
         previous_stall[p] = v && !port_ready(p);
         previous_data[p] = d;
+
+        // The watched handle is counted in every cycle, even in the two after rst_n falls, in which the
+        // outputs still transfer but the scoreboard no longer looks.
+        if (watch_handle >= 0 && v && port_ready(p) &&
+            ((p == PORT_REL && int'(d[20:0]) == watch_handle) || (p == PORT_SLOW && int'(d[124:104]) == watch_handle)))
+          watch_count++;
         if (p == PORT_REL && v && !latency_shown.exists(int'(d[20:0])) && accept_cycle.exists(int'(d[20:0]))) begin
           int latency;
           latency = int'(cycle - 1 - accept_cycle[int'(d[20:0])]);
@@ -1052,6 +1060,8 @@ package sra_bench_pkg;
         seed = 1;
       void'($urandom(seed));
       model = new(RANGES);
+      if (model.id_value == 0)
+        fail($sformatf("no identity is known for stepping %s", model.stepping));
       scoreboard = new(model);
       traffic = new(model);
       scoreboard.traffic = traffic;
@@ -1070,6 +1080,7 @@ package sra_bench_pkg;
       start();
       run_test();
       wait_quiet();
+      reg_expect(REG_ID, model.id_value);
       if (ring_packets.size() > 0)
         fail($sformatf("unexpected ring packet %h", ring_packets[0]));
       errors += scoreboard.errors;

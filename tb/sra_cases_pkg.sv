@@ -13,14 +13,15 @@ package sra_cases_pkg;
 
     virtual task run_test();
       case (test)
-        "errors":     run_errors();
-        "fin":        run_fin();
-        "overflow":   run_overflow();
-        "ring":       run_ring();
-        "core_reset": run_core_reset();
-        "ring_reset": run_ring_reset();
-        "collide":    run_collide();
-        default:      super.run_test();
+        "errors":          run_errors();
+        "fin":             run_fin();
+        "overflow":        run_overflow();
+        "ring":            run_ring();
+        "core_reset":      run_core_reset();
+        "ring_reset":      run_ring_reset();
+        "ring_core_reset": run_ring_core_reset();
+        "collide":         run_collide();
+        default:           super.run_test();
       endcase
     endtask
 
@@ -794,9 +795,9 @@ package sra_cases_pkg;
       scoreboard.record_outcomes = 1;
 
       // identity, status and read-only registers
-      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_ID, model.id_value);
       reg_access(1, REG_ID, 32'h1234_5678, data, STATUS_ERROR);
-      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_ID, model.id_value);
       reg_expect(REG_STATUS, 0);
       reg_access(1, REG_STATUS, 32'h0000_0001, data, STATUS_ERROR);
       counters = '{REG_FRAMES, REG_RELEASES, REG_DUPLICATES, REG_SLOW, REG_EVENTS, REG_RETURNS, REG_UPDATES};
@@ -1247,12 +1248,12 @@ package sra_cases_pkg;
       if (!late && answered)
         fail($sformatf("a packet that began in the first cycle after a ring reset was answered (%0d, %h)", status,
                        data));
-      if (late && (!answered || status != STATUS_OK || data != ID_VALUE))
+      if (late && (!answered || status != STATUS_OK || data != model.id_value))
         fail($sformatf("a packet that began in the second cycle after a ring reset answered %0d with %h (answered %0d)",
                        status, data, answered));
       ring_packets.delete();
       ring_packet_cycle.delete();
-      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_ID, model.id_value);
     endtask
 
     // an inject command cut by a ring reset after the given number of ring cycles, then repeated by the rule
@@ -1295,6 +1296,203 @@ package sra_cases_pkg;
         commands_started++;
       end
       wait_table(op, ring_cycles);
+    endtask
+
+    // accesses cut by a core reset while the ring node waits for the acknowledge
+    localparam int ACCESS_READ = 0;
+    localparam int ACCESS_WRITE = 1;
+    localparam int ACCESS_TABLE_WRITE = 2;
+    localparam int ACCESS_INJECT = 3;
+    localparam int CUT_STEPS = 80;
+    localparam int CUT_INDEX = 301;
+
+    int cut_answers[4][3];
+    int cut_made[4];
+    bit [255:0] cut_word;
+
+    function string access_name(int access);
+      case (access)
+        ACCESS_READ:        return "EVENT_MASK read";
+        ACCESS_WRITE:       return "EVENT_MASK write";
+        ACCESS_TABLE_WRITE: return "COMMAND write of a range word";
+        default:            return "COMMAND inject";
+      endcase
+    endfunction
+
+    // rst_n falls 15 ns to 62 ns after the ring edge at which the node takes the sixth byte of the request,
+    // in steps of 0.6 ns. This spans the last bytes of the request, the wait for the acknowledge and the
+    // start of the response.
+    task run_ring_core_reset();
+      scoreboard.record_outcomes = 1;
+      for (int access = 0; access < 4; access++) begin
+        cut_made[access] = 0;
+        for (int status = 0; status < 3; status++)
+          cut_answers[access][status] = 0;
+      end
+      table_write(TABLE_RANGES, CUT_INDEX, '0);
+      settle_tables();
+      cut_word = '0;
+
+      for (int access = 0; access < 4; access++)
+        for (int step = 0; step < CUT_STEPS; step++)
+          reset_in_wait(access, step);
+
+      for (int access = 0; access < 4; access++) begin
+        $display("ring_core_reset: %s answered OK %0d times and BUSY %0d times, made before the reset %0d times",
+                 access_name(access), cut_answers[access][STATUS_OK], cut_answers[access][STATUS_BUSY],
+                 cut_made[access]);
+        if (cut_answers[access][STATUS_OK] == 0 || cut_answers[access][STATUS_BUSY] == 0)
+          fail($sformatf("the core resets did not span the wait of the %s", access_name(access)));
+      end
+      check_counters();
+    endtask
+
+    // a range word read through the staging word, whatever the model expects of it
+    task read_cut_word(output bit [255:0] word);
+      sra_op op;
+      longint ring_cycles;
+      model.forget(TABLE_RANGES, CUT_INDEX);
+      op = table_op(OP_READ, TABLE_RANGES, CUT_INDEX);
+      op.staging = staging;
+      scoreboard.add(op);
+      write_command(OP_READ, TABLE_RANGES, CUT_INDEX);
+      wait_table(op, ring_cycles, 1);
+      word = op.seen_staging;
+      model.put(TABLE_RANGES, CUT_INDEX, word);
+    endtask
+
+    task reset_in_wait(int access, int step);
+      bit write;
+      bit [11:0] address;
+      bit [31:0] data;
+      bit [31:0] mask;
+      bit [31:0] seen;
+      bit [255:0] word;
+      bit [255:0] after;
+      bit [127:0] descriptor;
+      int status;
+      bit answered;
+      bit made;
+      real offset;
+      real hold;
+      string text;
+
+      // a short and a long reset in turn
+      offset = 15.0 + 0.6 * step;
+      hold = (step % 2 == 0) ? 8.0 : 47.0;
+      text = $sformatf("%s with rst_n falling %0.1f ns after the sixth byte", access_name(access), offset);
+      write = 1;
+      data = '0;
+      case (access)
+        ACCESS_READ: begin
+          mask = 32'h0100 + 32'(step);
+          reg_write(REG_EVENT_MASK, mask);
+          model.event_mask = mask;
+          write = 0;
+          address = REG_EVENT_MASK;
+        end
+        ACCESS_WRITE: begin
+          address = REG_EVENT_MASK;
+          data = 32'h0200 + 32'(step);
+        end
+        ACCESS_TABLE_WRITE: begin
+          word = 256'(32'h7000_0000 + 32'(step));
+          stage(word, 1);
+          address = REG_COMMAND;
+          data = command_word(OP_WRITE, TABLE_RANGES, CUT_INDEX);
+        end
+        default: begin
+          sra_op op;
+          int handle;
+          handle = traffic.new_handle();
+          descriptor = make_frame(9'd3, 30'h3100 + 30'(step), 0, 10, 0, handle[20:0]);
+          stage(256'(descriptor), 4);
+          op = table_op(OP_INJECT, TABLE_TAG, 0);
+          op.staging = staging;
+          scoreboard.add(op);
+          watch_handle = handle;
+          watch_count = 0;
+          address = REG_COMMAND;
+          data = command_word(OP_INJECT, TABLE_TAG, 0);
+        end
+      endcase
+      cycles(step % 7);
+
+      // both branches start on the same ring edge, so the seventh edge is the one that takes the sixth byte
+      fork
+        ring_access(write, 16'(address), data, status, seen, answered);
+        begin
+          repeat (7) @(posedge vif.ring_clk);
+          #(offset);
+          vif.rst_n = 0;
+          #(hold);
+          vif.rst_n = 1;
+        end
+      join
+
+      if (!answered) begin
+        fail($sformatf("%s got no answer", text));
+        status = STATUS_BUSY;
+      end else if (status != STATUS_OK && status != STATUS_BUSY) begin
+        fail($sformatf("%s answered %0d", text, status));
+        status = STATUS_BUSY;
+      end else if (!write && status == STATUS_OK && seen != mask) begin
+        fail($sformatf("%s answered OK with %h, not %h", text, seen, mask));
+      end
+      cut_answers[access][status]++;
+
+      // the first access after the sweep, then the registers that the reset clears
+      wait_ready();
+      begin
+        int first_status;
+        bit first_answered;
+        bit [31:0] identity;
+        ring_access(0, REG_ID, 0, first_status, identity, first_answered);
+        if (!first_answered || first_status != STATUS_OK || identity != model.id_value)
+          fail($sformatf("after the %s, the first ID read answered %0d with %h (answered %0d)", text, first_status,
+                         identity, first_answered));
+      end
+      reg_expect(REG_STATUS, 0);
+      if (access <= ACCESS_WRITE)
+        reg_expect(REG_EVENT_MASK, 0);
+      else
+        reg_expect(REG_DATA0, 0);
+
+      // A BUSY answer means that the access was not made. Software repeats such a command, and the
+      // repeat must then take effect exactly once.
+      case (access)
+        ACCESS_TABLE_WRITE: begin
+          read_cut_word(after);
+          made = after == word;
+          if (!made && after != cut_word)
+            fail($sformatf("after the %s, the range word reads %h, neither the old %h nor the written %h", text,
+                           after, cut_word, word));
+          if (made && status == STATUS_BUSY)
+            fail($sformatf("the %s was answered BUSY, but the range word was written", text));
+          if (status == STATUS_BUSY) begin
+            stage(word, 1);
+            write_command(OP_WRITE, TABLE_RANGES, CUT_INDEX);
+            read_cut_word(after);
+            if (after != word)
+              fail($sformatf("the repeated %s left the range word at %h", text, after));
+          end
+          cut_word = after;
+        end
+        ACCESS_INJECT: begin
+          made = watch_count > 0;
+          if (made && status == STATUS_BUSY)
+            fail($sformatf("the %s was answered BUSY, but its frame left", text));
+          if (status == STATUS_BUSY)
+            inject(descriptor);
+          wait_quiet();
+          if (watch_count != (made || status == STATUS_BUSY))
+            fail($sformatf("the frame of the %s left %0d times", text, watch_count));
+          watch_handle = -1;
+        end
+        default: made = status == STATUS_OK;
+      endcase
+      if (made)
+        cut_made[access]++;
     endtask
 
     // a frame and a host return meeting on one context in every phase of the slot
