@@ -22,7 +22,7 @@ include checks/checks.mk
 include model/model.mk
 
 .PHONY: help bench mutants early ci signoff signoff-run views port-margins pin-map clean \
-	ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
+	ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -50,7 +50,7 @@ early: $(FLOW_RESULTS)/2_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early -j 4
 
 # continuous integration: each step is counted, and the last line gives the totals
-CI_STEPS := ci-function ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -65,6 +65,10 @@ ci:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
 
+# stepping B's testbench, which checks its identity
+ci-bench-b:
+	signoff run $(B_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-b -j 4
+
 ci-synth: synth
 
 ci-place: place
@@ -76,12 +80,16 @@ ci-early: early
 
 ci-floorplan: check-floorplan check-floorplan-cases
 
-ci-checks: check-selftest
+# the spare self-test reads the placed design, which CI builds
+ci-checks: $(FLOW_RESULTS)/2_place.odb
+	$(MAKE) --no-print-directory check-selftest SPARE_DEF=$(FLOW_RESULTS)/2_place.def
 
 # sign-off from a clean checkout: both outlines rebuilt, then the command and the own checks on each, and the
 # hand-off views with their read-back; only a SIGNOFF PASS on both, with every own check passing, makes the
 # target pass
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
+B_CONFIG := signoff/tomato_sra_b.toml
+NARROW_B_CONFIG := signoff/tomato_sra_narrow_b.toml
 SIGNOFF_FLAGS ?=
 
 signoff:
