@@ -739,13 +739,85 @@ Signals stay on M1 to M7. M8 and M9 over the block carry only the top grid.
 Test and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop, and the chains are stitched in placement
-order. No ASAP7 scan flip-flop has an asynchronous reset, so resets are used
+Every functional flip-flop is a scan flip-flop, and the chains are stitched
+in placement order. No ASAP7 scan flip-flop has an asynchronous reset, so resets are used
 synchronously and the reset synchronizers are scan flip-flops too. Clock gates
 are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``scan_en`` as the test
 enable, and gate wide register groups that load only in some cycles (stage
 records, queue entries, the staging word). SLVT cells are used only on paths
 that need them, and at most 35% of the cells are SLVT.
+
+Spare cells
+-----------
+
+Both outlines carry spare cells from stepping A on, so that a change of
+function can be made in metal alone once the base layers are made. The
+spares are 50 groups of 14 cells, 700 cells in all, which is 2.1% of the
+placed standard cells (fill, taps and decaps not counted). A group occupies
+6.26 um of one row (1.69 um2), and all of them 85 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - a polarity change, a constant 1 from the tie net, a delay
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - any function, with ``NOR2x1`` and the inverters; a gated term
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - any function; a term forced low
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, such as a bit forced under a
+       decoded select
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 multiplexer with an inverter
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a compare, a parity bit, an inversion under control
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a repeater on a rerouted net, or a hold delay
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - a register bit on ``clk``, or a retiming stage
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the group's tie net, and a constant 0 for a change
+
+The groups are placed after the first global placement. Their sites are row
+points outside the placement blockages, taken at 2 um steps: the first is
+the lowest point, each next one the point farthest from the sites so far,
+and eight rounds then move each site to the centre of the points nearest to
+it. The cells of a group are lined up at their site and legalized with the
+rest of the design. No group stands in a channel between facing macros,
+because the channels carry the 128-bit buses and take only repair and hold
+cells. Every other row point has a group within 25 um. A change inside a
+channel is served from the groups at its north end.
+
+Every gate input and flip-flop data pin of a group is on the group's tie
+net, driven by its ``TIELOx1``, and every output is open. The gates and the
+tie nets are ``dont_touch``, so that repair neither sizes, buffers nor
+removes them. The flip-flops are left free, because a ``dont_touch``
+flip-flop stops the tree builder, and repair has nothing to do on them. Each
+spare flip-flop's clock pin is on ``clk`` before the tree is built, so that
+it has a leaf of the tree and a flip-flop that a change uses is clocked
+without a new cell. There are no spare flip-flops on ``ring_clk``. The spare
+flip-flops are not scan flip-flops and stay off the chains, so a register
+built from one is not reached by scan. Fill is inserted after the spares and
+is never changed by a metal-only change.
+
+``make check-spares`` checks each layout for the count and mix of every
+group, the ties and clock pins, the largest distance from a row point
+outside the macros and channels to the nearest group, and that no spare
+stands in a channel.
 
 Resets
 ------
