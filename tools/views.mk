@@ -16,14 +16,26 @@ VIEWS_CHECK := build/views-check
 VIEW_OUTLINES := base narrow
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
+VIEW_MODEL_CORNERS_func := SS TT FF
+VIEW_MODEL_CORNERS_shift := SS FF
 VIEW_THREADS := 4
 VIEW_SDC_INPUTS := $(wildcard constraints/*.sdc)
 
+# laypnr's sessions take the timing settings of tools/views_timing.tcl
+VIEW_SETTINGS := tools/views_timing.tcl
+PNR_VIEW = VIEW_SETTINGS=$(VIEW_SETTINGS) $(PNR)
+
 view_results = $(if $(filter base,$(1)),build/flow,build/flow-$(1))
 view_stamp = $(addprefix $(VIEWS_STAMPS)/,$(addsuffix .md5,$(1)))
+# timing model of mode $(1) at corner $(2); the functional ones keep the plain names
+view_liberty = tomato_sra$(if $(filter func,$(1)),,_$(1))_$(2).lib
 
 .DELETE_ON_ERROR:
 .PHONY: view-files views-readback views-readback-selftest FORCE
+
+# Only the stamps name the revision's final layout here, so make took it for an intermediate file and removed
+# it at the end of a run that was given -o for it. The final layouts are inputs and are always kept.
+.NOTINTERMEDIATE: $(foreach outline,$(VIEW_OUTLINES),$(addprefix $(call view_results,$(outline))/6_final,.odb .def .gds))
 
 $(VIEWS_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
@@ -60,80 +72,91 @@ $$($(1)_VIEWS)/tomato_sra_%.spef: $$(call view_stamp,$$($(1)_WORK)/extracted.spe
 	cp $$($(1)_WORK)/extracted.spef $$@
 
 $$($(1)_VIEWS)/tomato_sra.lef $$($(1)_VIEWS)/tomato_sra.v $$($(1)_VIEWS)/tomato_sra.pg.v &: \
-  $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb flow/views.tcl)
+  $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb flow/views.tcl $(VIEW_SETTINGS))
 	$$(call run_view,$(1),abstract,$$($(1)_ENV) VIEW_STEP=abstract VIEW_LEF=$$($(1)_VIEWS)/tomato_sra.lef \
 	  VIEW_NETLIST=$$($(1)_VIEWS)/tomato_sra.v VIEW_SUPPLY_NETLIST=$$($(1)_VIEWS)/tomato_sra.pg.v \
-	  $(PNR) -exit flow/views.tcl)
+	  $(PNR_VIEW) -exit flow/views.tcl)
 
 # register nearest the mean clock arrival, for the budgets of each mode
-$$($(1)_WORK)/%_reference.tcl: \
-  $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef flow/views.tcl $(VIEW_SDC_INPUTS))
+$$($(1)_WORK)/%_reference.tcl: $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef \
+  flow/views.tcl $(VIEW_SETTINGS) $(VIEW_SDC_INPUTS))
 	$$(call run_view,$(1),$$*_reference,$$($(1)_ENV) VIEW_STEP=reference VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=constraints/$$*.sdc VIEW_REFERENCE=$$@ \
-	  $(PNR) -exit flow/views.tcl)
+	  $(PNR_VIEW) -exit flow/views.tcl)
 
 $$($(1)_VIEWS)/tomato_sra_%.sdc: $$(call view_stamp,$$($(1)_WORK)/%_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
 	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -reference $$($(1)_WORK)/$$*_reference.tcl \
 	  constraints/$$*.sdc $$@
 
-$$($(1)_WORK)/model.sdc: $$(call view_stamp,$$($(1)_WORK)/func_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
-	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -variant model \
-	  -reference $$($(1)_WORK)/func_reference.tcl constraints/func.sdc $$@
-
-# One session a corner. laypnr's model leaves the derates out of its clock-to-output arcs, and counts the clock
-# latency into the checks of the resets, whose bound ignores it; flow/views_liberty.py puts both right.
-$$($(1)_VIEWS)/tomato_sra_%.lib: $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef \
-  $$($(1)_WORK)/model.sdc flow/views.tcl flow/views_liberty.py)
-	$$(call run_view,$(1),model_$$*,$$($(1)_ENV) VIEW_STEP=model VIEW_CORNER=$$* \
-	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=$$($(1)_WORK)/model.sdc \
-	  VIEW_LIBERTY=$$($(1)_WORK)/model_$$*.lib VIEW_LATENCIES=$$($(1)_WORK)/latencies_$$*.txt \
-	  $(PNR) -exit flow/views.tcl)
-	python3 flow/views_liberty.py $$($(1)_WORK)/model_$$*.lib $$($(1)_WORK)/model.sdc \
-	  $$($(1)_WORK)/latencies_$$*.txt $$@
-
 .NOTINTERMEDIATE: $$(foreach mode,$(VIEW_MODES),$$($(1)_WORK)/$$(mode)_reference.tcl \
   $$(call view_stamp,$$($(1)_WORK)/$$(mode)_reference.tcl))
 
 $(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/tomato_sra,.gds .lef .v .pg.v \
-  $$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
+  $$(foreach corner,$(VIEW_CORNERS),_$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
 VIEW_FILES += $$($(1)_VIEW_FILES)
 endef
 
+# the timing models of one outline $(1) and mode $(2)
+define model_rules
+$$($(1)_WORK)/$(2)_model.sdc: $$(call view_stamp,$$($(1)_WORK)/$(2)_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
+	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -variant model \
+	  -reference $$($(1)_WORK)/$(2)_reference.tcl constraints/$(2).sdc $$@
+
+# One session a corner. laypnr's model leaves the derates out of its clock-to-output arcs, and counts the clock
+# latency into the checks of the resets, whose bound ignores it; flow/views_liberty.py puts both right.
+$(1)_$(2)_MODELS := $$(foreach corner,$(VIEW_MODEL_CORNERS_$(2)),$$($(1)_VIEWS)/$$(call view_liberty,$(2),$$(corner)))
+
+$$($(1)_$(2)_MODELS): $$($(1)_VIEWS)/$$(call view_liberty,$(2),%): $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb \
+  $$($(1)_WORK)/extracted.spef $$($(1)_WORK)/$(2)_model.sdc flow/views.tcl $(VIEW_SETTINGS) flow/views_liberty.py)
+	$$(call run_view,$(1),$(2)_model_$$*,$$($(1)_ENV) VIEW_STEP=model VIEW_CORNER=$$* \
+	  VIEW_LIBRARY=$$(basename $$(@F)) VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=$$($(1)_WORK)/$(2)_model.sdc \
+	  VIEW_LIBERTY=$$($(1)_WORK)/$(2)_model_$$*.lib VIEW_LATENCIES=$$($(1)_WORK)/$(2)_latencies_$$*.txt \
+	  $(PNR_VIEW) -exit flow/views.tcl)
+	python3 flow/views_liberty.py $$($(1)_WORK)/$(2)_model_$$*.lib $$($(1)_WORK)/$(2)_model.sdc \
+	  $$($(1)_WORK)/$(2)_latencies_$$*.txt $$@
+
+VIEW_FILES += $$($(1)_$(2)_MODELS)
+endef
+
 $(foreach outline,$(VIEW_OUTLINES),$(eval $(call view_rules,$(outline))))
+$(foreach outline,$(VIEW_OUTLINES),$(foreach mode,$(VIEW_MODES),$(eval $(call model_rules,$(outline),$(mode)))))
 
 view-files: $(VIEW_FILES)
 
-# the views read back against the final DEF and the flat block, one openroad session a side and corner
+# the views read back against the final DEF and the flat block, one openroad session a side, mode and corner
 VIEWS_READBACK = python3 checks/views_readback.py --openroad "$(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit"
 
 views-readback: view-files
-	@status=0; for outline in $(VIEW_OUTLINES); do \
-	  $(VIEWS_READBACK) --outline $$outline --views $(VIEWS_DIR)/$$outline \
+	@status=0; for outline in $(VIEW_OUTLINES); do for mode in $(VIEW_MODES); do \
+	  $(VIEWS_READBACK) --outline $$outline --mode $$mode --views $(VIEWS_DIR)/$$outline \
 	    --def $$(if [ $$outline = base ]; then echo build/flow; else echo build/flow-$$outline; fi)/6_final.def \
-	    --work $(VIEWS_CHECK)/$$outline || status=1; \
-	done; exit $$status
+	    --work $(VIEWS_CHECK)/$$outline/$$mode || status=1; \
+	done; done; exit $$status
 
-# bad views of the base outline that the read-back must refuse: a pin moved in the abstract, the timing model
-# as laypnr writes it, and one written from constraints that keep the clocks' driving cell
+# bad views of the base outline that the read-back must refuse: a pin moved in the abstract, the timing models
+# of both modes as laypnr writes them, and one written from constraints that keep the clocks' driving cell
 VIEWS_SELFTEST := $(VIEWS_CHECK)/selftest
 VIEWS_SELFTEST_READBACK = $(VIEWS_READBACK) --outline base --views $(base_VIEWS) --def $(base_RESULTS)/6_final.def
 
 views-readback-selftest: view-files
 	@rm -rf $(VIEWS_SELFTEST)
-	@mkdir -p $(VIEWS_SELFTEST)/moved_pin $(VIEWS_SELFTEST)/raw_model $(VIEWS_SELFTEST)/clock_driver
+	@mkdir -p $(VIEWS_SELFTEST)/moved_pin $(VIEWS_SELFTEST)/raw_model $(VIEWS_SELFTEST)/raw_shift_model \
+	  $(VIEWS_SELFTEST)/clock_driver
 	$(base_ENV) VIEW_STEP=abstract VIEW_CASE=tests/cases/views_moved_pin.tcl \
 	  VIEW_LEF=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.lef VIEW_NETLIST=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.v \
 	  VIEW_SUPPLY_NETLIST=$(VIEWS_SELFTEST)/moved_pin/tomato_sra.pg.v \
-	  $(PNR) -exit flow/views.tcl > $(VIEWS_SELFTEST)/moved_pin/abstract.log 2>&1
+	  $(PNR_VIEW) -exit flow/views.tcl > $(VIEWS_SELFTEST)/moved_pin/abstract.log 2>&1
 	bash checks/expect_failure.sh "pin frm_valid differs" $(VIEWS_SELFTEST_READBACK) \
 	  --work $(VIEWS_SELFTEST)/moved_pin --lef $(VIEWS_SELFTEST)/moved_pin/tomato_sra.lef --corners
 	bash checks/expect_failure.sh "port rst_n setup differs" $(VIEWS_SELFTEST_READBACK) \
-	  --work $(VIEWS_SELFTEST)/raw_model --liberty $(base_WORK)/model_SS.lib --corners SS
-	cat $(base_WORK)/model.sdc tests/cases/views_clock_driver.sdc > $(VIEWS_SELFTEST)/clock_driver/model.sdc
-	$(base_ENV) VIEW_STEP=model VIEW_CORNER=SS VIEW_SPEF=$(base_WORK)/extracted.spef \
+	  --work $(VIEWS_SELFTEST)/raw_model --liberty $(base_WORK)/func_model_SS.lib --corners SS
+	bash checks/expect_failure.sh "shift: SS: port rst_n setup differs" $(VIEWS_SELFTEST_READBACK) --mode shift \
+	  --work $(VIEWS_SELFTEST)/raw_shift_model --liberty $(base_WORK)/shift_model_SS.lib --corners SS
+	cat $(base_WORK)/func_model.sdc tests/cases/views_clock_driver.sdc > $(VIEWS_SELFTEST)/clock_driver/model.sdc
+	$(base_ENV) VIEW_STEP=model VIEW_CORNER=SS VIEW_LIBRARY=tomato_sra_SS VIEW_SPEF=$(base_WORK)/extracted.spef \
 	  VIEW_SDC=$(VIEWS_SELFTEST)/clock_driver/model.sdc VIEW_LIBERTY=$(VIEWS_SELFTEST)/clock_driver/model_SS.lib \
 	  VIEW_LATENCIES=$(VIEWS_SELFTEST)/clock_driver/latencies_SS.txt \
-	  $(PNR) -exit flow/views.tcl > $(VIEWS_SELFTEST)/clock_driver/model_SS.log 2>&1
+	  $(PNR_VIEW) -exit flow/views.tcl > $(VIEWS_SELFTEST)/clock_driver/model_SS.log 2>&1
 	python3 flow/views_liberty.py $(VIEWS_SELFTEST)/clock_driver/model_SS.lib $(VIEWS_SELFTEST)/clock_driver/model.sdc \
 	  $(VIEWS_SELFTEST)/clock_driver/latencies_SS.txt $(VIEWS_SELFTEST)/clock_driver/tomato_sra_SS.lib
 	bash checks/expect_failure.sh "port ring_rst_n setup differs" $(VIEWS_SELFTEST_READBACK) \
