@@ -11,9 +11,11 @@ proc kit_read_lefs {} {
   }
 }
 
-# Liberty of every threshold's cells at one corner
-proc kit_read_cells {corner} {
-  set library_dir $::kit_platform/lib/NLDM
+# Liberty of every threshold's cells at one corner, from the kit or from a run-time copy of its folder
+proc kit_read_cells {corner {library_dir ""}} {
+  if {$library_dir eq ""} {
+    set library_dir $::kit_platform/lib/NLDM
+  }
   foreach vt {RVT LVT SLVT} {
     foreach family {AO OA SIMPLE INVBUF SEQ} {
       set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]

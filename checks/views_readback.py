@@ -1,4 +1,6 @@
 import argparse
+import glob
+import gzip
 import os
 import re
 import shlex
@@ -7,6 +9,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--outline", required=True)
+parser.add_argument("--mode", choices=["func", "shift"], default="func")
 parser.add_argument("--views", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--work", required=True)
@@ -22,7 +25,7 @@ faults = []
 
 
 def fault(text):
-    faults.append(f"{args.outline}: {text}")
+    faults.append(f"{args.outline} {args.mode}: {text}")
 
 
 def read(path):
@@ -120,7 +123,7 @@ with open(f"{args.work}/views_top.v", "w") as handle:
 # refer to. The flat block keeps its derates, which the model holds within its arcs. The wrapper has no tree of
 # its own, so its propagated clocks are ideal up to the block's pins, where the model's clock tree paths take
 # over. Neither side has a driving cell on the clocks.
-constraints = read(f"{args.views}/tomato_sra_func.sdc")
+constraints = read(f"{args.views}/tomato_sra_{args.mode}.sdc")
 clock_ports = set(re.findall(r"^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]$", constraints, re.M))
 flat, model = [], []
 for line in constraints.splitlines():
@@ -132,17 +135,72 @@ for line in constraints.splitlines():
     if not re.match(r"set_timing_derate ", line):
         model.append(line)
 if not clock_ports or any("-reference_pin" in line for line in flat if not line.startswith("#")):
-    raise ValueError("the functional constraints have no clock or an unresolved reference pin")
+    raise ValueError(f"the {args.mode} constraints have no clock or an unresolved reference pin")
 for side, lines in (("flat", flat), ("model", model)):
     with open(f"{args.work}/{side}.sdc", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-def run_side(side, corner, views):
+# The kit's clock gates put the condition (ENA) + (!ENA * SE) on their falling arc from CLK to GCLK, and the
+# timer then takes scan_en at 1 for a constant that stops the clock at every gate, so the gated registers
+# of the shift mode go unclocked. Sign-off reads the gates without that condition, and so do both sides here,
+# from a run-time copy of the corner's cells.
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def without_gate_condition(text, name):
+    stack = []
+    kept = []
+    dropped = 0
+    for line in text.splitlines(True):
+        words = line.strip()
+        header = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{$", words)
+        if header:
+            stack.append((header.group(1), header.group(2).strip().strip('"')))
+        elif words == "}":
+            stack.pop()
+        elif (words == GATE_CONDITION and [kind for kind, _ in stack] == ["library", "cell", "pin", "timing"]
+              and stack[1][1].startswith("ICG") and stack[2][1] == "GCLK"):
+            dropped += 1
+            continue
+        kept.append(line)
+    if stack or not dropped:
+        raise ValueError(f"{name}: no clock gate condition found, or unbalanced groups")
+    return "".join(kept)
+
+
+def prepare_cells(corner):
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
+    folder = f"{args.work}/cells_{corner}"
+    os.makedirs(folder, exist_ok=True)
+    for path in glob.glob(f"{kit}/asap7sc7p5t_*_{corner}_nldm_*.lib*"):
+        name = os.path.basename(path)
+        target = f"{folder}/{name}"
+        if os.path.lexists(target):
+            os.remove(target)
+        if "_SEQ_" in name:
+            text = gzip.open(path, "rt").read() if name.endswith(".gz") else read(path)
+            with open(target.removesuffix(".gz"), "w") as handle:
+                handle.write(without_gate_condition(text, name))
+        else:
+            os.symlink(path, target)
+    return folder
+
+
+# the functional models keep the plain names, those of other modes carry the mode's
+def liberty_file(corner):
+    if args.liberty:
+        return args.liberty
+    infix = "" if args.mode == "func" else f"_{args.mode}"
+    return f"{args.views}/tomato_sra{infix}_{corner}.lib"
+
+
+def run_side(side, corner):
     table = f"{args.work}/{side}_{corner}.tsv"
     if os.path.exists(table):
         os.remove(table)
-    environment = dict(os.environ, READBACK_SIDE=side, READBACK_CORNER=corner, READBACK_VIEWS=views,
+    environment = dict(os.environ, READBACK_SIDE=side, READBACK_CORNER=corner, READBACK_VIEWS=args.views,
+                       READBACK_LIBERTY=liberty_file(corner), READBACK_LEF=lef_file, READBACK_CELLS=cells[corner],
                        READBACK_SDC=f"{args.work}/{side}.sdc", READBACK_WRAPPER=f"{args.work}/views_top.v",
                        READBACK_OUT=table)
     log = f"{args.work}/{side}_{corner}.log"
@@ -166,25 +224,12 @@ def run_side(side, corner, views):
     return rows
 
 
-# a stand-in model or abstract is read from a folder of its own, beside the views' other files
-model_views = args.views
-if args.liberty or args.lef:
-    model_views = f"{args.work}/standin"
-    os.makedirs(model_views, exist_ok=True)
-    links = {f"tomato_sra_{corner}.lib": args.liberty or f"{args.views}/tomato_sra_{corner}.lib"
-             for corner in args.corners}
-    links["tomato_sra.lef"] = lef_file
-    for name, source in links.items():
-        target = f"{model_views}/{name}"
-        if os.path.lexists(target):
-            os.remove(target)
-        os.symlink(os.path.abspath(source), target)
-
+cells = {corner: prepare_cells(corner) for corner in args.corners}
 QUANTITIES = (("setup", 1), ("hold", 2), ("arrival_max", 3), ("arrival_min", 4))
 summary = []
 for corner in args.corners:
-    flat_rows = run_side("flat", corner, args.views)
-    model_rows = run_side("model", corner, model_views)
+    flat_rows = run_side("flat", corner)
+    model_rows = run_side("model", corner)
     for name in sorted(set(flat_rows) ^ set(model_rows)):
         fault(f"{corner}: port {name} is only in the {'flat' if name in flat_rows else 'model'} timing")
     differences = []
@@ -217,7 +262,7 @@ for corner in args.corners:
     if not compared:
         fault(f"{corner}: no figure was compared")
     differences.sort(reverse=True)
-    print(f"\nreadback: {args.outline} {corner}: {len(flat_rows)} ports, {compared} figures compared "
+    print(f"\nreadback: {args.outline} {args.mode} {corner}: {len(flat_rows)} ports, {compared} figures compared "
           f"(model less flat, ps)")
     print(f"  {'quantity':<12} {'figures':>7} {'largest':>9}  port")
     for quantity, _ in QUANTITIES:
@@ -244,5 +289,5 @@ if len(faults) > 30:
 worst = ", ".join(f"{corner} {largest:+.2f} ps over {count} figures" for corner, count, largest in summary)
 worst = worst or "timing not compared"
 verdict = "FAIL" if faults else "PASS"
-print(f"readback: {args.outline} {verdict}, {len(faults)} faults; largest differences {worst}")
+print(f"readback: {args.outline} {args.mode} {verdict}, {len(faults)} faults; largest differences {worst}")
 sys.exit(1 if faults else 0)

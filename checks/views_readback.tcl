@@ -4,8 +4,10 @@ set side $::env(READBACK_SIDE)
 set corner $::env(READBACK_CORNER)
 set views $::env(READBACK_VIEWS)
 set out_file $::env(READBACK_OUT)
+set liberty $::env(READBACK_LIBERTY)
+set abstract $::env(READBACK_LEF)
 
-foreach path [list $views/tomato_sra_$corner.lib $views/tomato_sra.lef $::env(READBACK_SDC)] {
+foreach path [list $liberty $abstract $::env(READBACK_SDC)] {
   if {![file exists $path]} {
     error "$path does not exist"
   }
@@ -13,14 +15,14 @@ foreach path [list $views/tomato_sra_$corner.lib $views/tomato_sra.lef $::env(RE
 
 # the corner's cells, for the drivers of the inputs and the flat block; the memories have one view for all
 set library_dir $kit_platform/lib/NLDM
-kit_read_cells $corner
+kit_read_cells $corner $::env(READBACK_CELLS)
 
 # the block as its Liberty model and abstract under a wrapper, or flat from its netlist and parasitics
 switch $side {
   model {
     read_lef $kit_platform/lef/asap7_tech_1x_201209.lef
-    read_liberty $views/tomato_sra_$corner.lib
-    read_lef $views/tomato_sra.lef
+    read_liberty $liberty
+    read_lef $abstract
     read_verilog $::env(READBACK_WRAPPER)
     link_design views_top
   }

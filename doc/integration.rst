@@ -31,6 +31,10 @@ one of its inputs changes.
        whole block on M1 to M8, and on M9 everywhere but the supply pins.
    * - ``tomato_sra_SS.lib``, ``tomato_sra_TT.lib``, ``tomato_sra_FF.lib``
      - timing models of the functional mode, one for each corner
+   * - ``tomato_sra_shift_SS.lib``, ``tomato_sra_shift_FF.lib``
+     - timing models of the shift mode (``scan_en`` at 1, ``clk`` at
+       10 ns), for the top's timing of scan shift through the block. As in
+       the shift mode's constraints, the functional inputs have no checks.
    * - ``tomato_sra.v``, ``tomato_sra.pg.v``
      - the routed netlist without and with supply connections. Tap, filler
        and decap cells are left out of both.
@@ -68,11 +72,13 @@ delay as clock tree paths, so the top must time them with its clocks
 propagated. Their clock pins take no driving cell, because the top drives
 them from its own tree. The block's derates (5% on cells and wires, 10% on
 the memories) are already in the models, so a top that derates every cell
-must set a derate of 1.0 on the block's instances. ``make views-readback``
-times the models and the abstract under a wrapper against the block's own
-netlist and parasitics at SS and FF, port by port, and fails on a
-difference over 5 ps. The results are given in the run record "Read-back
-of the hand-off views".
+must set a derate of 1.0 on the block's instances. Each library holds one
+cell, ``tomato_sra``, so the functional and shift models of a corner belong
+in different modes of the top. ``make views-readback`` times the models of
+both modes and the abstract under a wrapper against the block's own netlist
+and parasitics at SS and FF, port by port, and fails on a difference over
+5 ps. The results are given in the run record "Read-back of the hand-off
+views".
 
 The stand-alone constraints count each port budget from a register of the
 block whose clock arrival lies within 0.2 ps of the mean arrival at every

@@ -4,6 +4,11 @@ set results $::env(RESULTS_DIR)
 set top tomato_sra
 set_thread_count $::env(VIEW_THREADS)
 
+# timing settings of the layout tool, kept with its other files
+if {[info exists ::env(VIEW_SETTINGS)]} {
+  source $::env(VIEW_SETTINGS)
+}
+
 # technology and cells
 set macro_masters {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -227,7 +232,7 @@ switch $::env(VIEW_STEP) {
     read_sdc $::env(VIEW_SDC)
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEW_LIBERTY)
+    write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $top $::env(VIEW_LIBERTY)
 
     # The resets are bounded from the pin without clock latency, while the model counts the latency of the
     # register behind each into its check. That latency, early as a setup check takes it, is written out for

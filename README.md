@@ -64,10 +64,8 @@ Open items and known weaknesses:
   no judged marker, but part of the die may still be unchecked.
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
-- The timing models of the views were read back at SS and FF in the
-  functional mode only. The revision's `evt_ready` hold check at SS differs
-  from the flat block by 4.4 ps, within the 5 ps bound, for a cause not yet
-  found.
+- The timing models of the views, functional and shift, were read back at
+  SS and FF only; the TT models are not compared.
 
 ## Building and testing
 
@@ -82,7 +80,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
-| `make views` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and stand-alone SDC of both outlines into `build/views`, read back against the layouts |
+| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines into `build/views`, read back against the layouts |
 | `make signoff` | both outlines from a clean checkout, the whole sign-off of each, the own checks on both layouts and the views |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
