@@ -1,0 +1,152 @@
+# Metal-only ECO of stepping B on stepping A's final layout: flow/eco_patch.py derives the logic patch,
+# flow/eco_spares.py maps it onto free spare cells, laypnr routes the changed nets with every other wire held
+# (flow/eco_route.tcl), flow/eco_splice.py writes stepping B's DEF and KLayout its GDS. laypnr times both
+# steppings (flow/eco_timing.tcl). Each step is redone only when the content of one of its inputs changes.
+# Stepping A's layout and stepping B's netlist are taken as they stand ('make finish', 'make narrow' and
+# 'make synth STEPPING=B' build them).
+
+ECO_BASE ?= $(FLOW_RESULTS)
+ECO_RESULTS ?= $(FLOW_RESULTS)-b
+ECO_NEW_NETLIST ?= build/synth-b/tomato_sra.v
+ECO_PATCH ?= $(ECO_RESULTS)/eco_patch.json
+ECO_THREADS := 4
+# the route is tried with each of these as its top layer, and the one that changes the fewest layers is kept
+ECO_LAYERS := M3 M4 M5 M6 M7
+
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+  NUM_CORES=$(ECO_THREADS) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE)
+
+# Stepping A's layout and stepping B's netlist are stamped without a prerequisite on themselves, so that
+# this stage never rebuilds them; the stage's own files are stamped as the flow stamps its stages.
+eco_input = $(addprefix $(ECO_STAMPS)/input/,$(addsuffix .md5,$(1)))
+eco_stamp = $(addprefix $(ECO_STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(ECO_STAMPS)/input/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run one step into its log with its wall time, and show the end of the log if it fails
+define run_eco
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "eco: $(1) ($(OUTLINE) outline)"
+	@/usr/bin/time -f "%e" -o $(ECO_LOGS)/$(1).time env $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || (grep -v -e '^read ' -e 'STA-11[24][02]' $(ECO_LOGS)/$(1).log | tail -30; false)
+endef
+
+.PHONY: eco-b eco-b-cases
+
+$(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py) \
+  $(call eco_input,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def $(ECO_NEW_NETLIST))
+	$(call run_eco,patch,python3 flow/eco_patch.py --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) \
+	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --def $(ECO_BASE)/6_final.def --out $@)
+
+$(ECO_RESULTS)/eco_edits.txt: $(call eco_stamp,flow/eco_spares.py $(ECO_PATCH)) $(call eco_input,$(ECO_BASE)/6_final.def)
+	$(call run_eco,spares,python3 flow/eco_spares.py $(ECO_BASE)/6_final.def $(ECO_PATCH) $(ECO_RESULTS) $(GDS_LEFS))
+	@tail -1 $(ECO_LOGS)/spares.log
+
+$(ECO_RESULTS)/eco_pins.txt: $(ECO_RESULTS)/eco_edits.txt
+
+# Each top layer routes in a session of its own, from stepping A's DEF. Exit status 2 marks a route that
+# does not close up to that layer.
+$(ECO_RESULTS)/6_final.def: $(call eco_stamp,flow/eco_route.tcl flow/eco_splice.py flow/setup.tcl $(SDC_INPUTS) \
+  $(ECO_RESULTS)/eco_edits.txt) $(call eco_input,$(ECO_BASE)/6_final.def)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@rm -rf $(ECO_RESULTS)/tries
+	@for layer in $(ECO_LAYERS); do \
+	  try=$(ECO_RESULTS)/tries/$$layer; \
+	  mkdir -p $$try/reports; \
+	  echo "eco: route up to $$layer ($(OUTLINE) outline)"; \
+	  $(ECO_ENV) RESULTS_DIR=$$try REPORTS_DIR=$$try/reports ECO_BASE_DEF=$(ECO_BASE)/6_final.def \
+	    ECO_EDITS=$(ECO_RESULTS)/eco_edits.txt ECO_TOP_LAYER=$$layer \
+	    /usr/bin/time -f "%e" -o $(ECO_LOGS)/route_$$layer.time $(PNR) -exit flow/eco_route.tcl \
+	    > $(ECO_LOGS)/route_$$layer.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 2 ]; then grep '^eco:' $(ECO_LOGS)/route_$$layer.log | tail -1; \
+	  elif [ $$status -ne 0 ]; then grep -v -e '^read ' -e 'STA-11[24][02]' $(ECO_LOGS)/route_$$layer.log | tail -30; \
+	    exit 1; fi; \
+	done
+	$(call run_eco,splice,python3 flow/eco_splice.py $(ECO_BASE)/6_final.def $(ECO_TECH_LEF) $@ \
+	  $(ECO_REPORTS)/eco_nets.rpt $(addprefix $(ECO_RESULTS)/tries/,$(ECO_LAYERS)))
+	@tail -1 $(ECO_LOGS)/splice.log
+
+$(ECO_RESULTS)/6_final.gds: $(call eco_stamp,$(ECO_RESULTS)/6_final.def flow/gds_merge.py)
+	$(call run_eco,gds,$(KLAYOUT) -zz -r flow/gds_merge.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(ECO_RESULTS)/6_final.def -rd out_file=$@ -rd "lef_files=$(GDS_LEFS)" \
+	  -rd "gds_files=$(GDS_CELLS)" -rd "allow_empty=fake.*")
+
+# Setup at SS and hold at FF of both steppings on extracted wires, with each layout checked for violations
+# in the same session. laypnr's check counts opens and dead ends of wiring apart (DRT-9953), which sign-off
+# can fail, so stepping B may have no more of them than stepping A.
+wiring_faults = $$(sed -n 's/.*DRT-9953.*: \([0-9]*\) open.*/\1/p' $(ECO_LOGS)/$(1).log | tail -1)
+
+$(ECO_REPORTS)/eco_timing.rpt: $(call eco_stamp,flow/eco_timing.tcl flow/setup.tcl $(SDC_INPUTS) \
+  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/eco_pins.txt) $(call eco_input,$(ECO_BASE)/6_final.def)
+	@rm -f $@.new
+	$(call run_eco,timing_a,$(ECO_ENV) ECO_TIMING_DEF=$(ECO_BASE)/6_final.def ECO_TIMING_LABEL=before \
+	  ECO_TIMING_REPORT=$@.new ECO_TIMING_PINS=$(ECO_RESULTS)/eco_pins.txt \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_base_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
+	$(call run_eco,timing_b,$(ECO_ENV) ECO_TIMING_DEF=$(ECO_RESULTS)/6_final.def ECO_TIMING_LABEL=after \
+	  ECO_TIMING_REPORT=$@.new ECO_TIMING_PINS=$(ECO_RESULTS)/eco_pins.txt \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_final_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
+	@before=$(call wiring_faults,timing_a); after=$(call wiring_faults,timing_b); \
+	echo "wiring faults: $${before:-0} before, $${after:-0} after" >> $@.new; \
+	if [ "$${after:-0}" -gt "$${before:-0}" ]; then \
+	  echo "eco: stepping B has $${after} opens or dead ends of wiring, stepping A $${before:-0}"; exit 1; fi
+	@mv $@.new $@
+
+# masks that differ from stepping A's GDS around the rerouted nets
+$(ECO_REPORTS)/eco_masks.rpt: $(call eco_stamp,$(ECO_RESULTS)/6_final.gds flow/eco_masks.py) \
+  $(call eco_input,$(ECO_BASE)/6_final.gds)
+	$(call run_eco,masks,$(KLAYOUT) -zz -r flow/eco_masks.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd base_gds=$(ECO_BASE)/6_final.gds -rd new_gds=$(ECO_RESULTS)/6_final.gds \
+	  -rd nets_report=$(ECO_REPORTS)/eco_nets.rpt -rd out_file=$@)
+	@tail -1 $(ECO_LOGS)/masks.log
+
+$(ECO_REPORTS)/eco_b.rpt: $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_timing.rpt
+	@{ echo "Stepping B from $(ECO_BASE)/6_final.def with $(ECO_PATCH)"; echo; \
+	  echo "Spares"; cat $(ECO_REPORTS)/eco_spares.rpt; echo; \
+	  echo "Route"; cat $(ECO_REPORTS)/eco_nets.rpt; echo; \
+	  echo "Masks against stepping A's GDS"; cat $(ECO_REPORTS)/eco_masks.rpt; echo; \
+	  echo "Router violations"; \
+	  for layer in $(ECO_LAYERS); do \
+	    report=$(ECO_RESULTS)/tries/$$layer/reports/eco_route.rpt; \
+	    if [ -f $$report ]; then sed "s/^/$$layer try, /" $$report; else echo "$$layer try, no route"; fi; \
+	  done; \
+	  echo "final layout: $$(grep -c '^violation type:' $(ECO_REPORTS)/eco_final_drc.rpt) markers"; echo; \
+	  echo "Timing, extracted with the platform's rules as in the final stage"; \
+	  cat $(ECO_REPORTS)/eco_timing.rpt; echo; \
+	  echo "Run time"; \
+	  for step in $(ECO_LOGS)/*.time; do printf '%-12s %8.1f s\n' $$(basename $$step .time) $$(tail -1 $$step); done; \
+	  cat $(ECO_LOGS)/*.time | awk '{ total += $$1 } END { printf "%-12s %8.1f s\n", "total", total }'; \
+	} > $@
+	@cat $@
+
+$(ECO_RESULTS)/6_final.v: $(ECO_REPORTS)/eco_timing.rpt
+
+eco-b: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_b.rpt
+
+# each bad patch must stop the stage with its message; the last one reaches the routing session
+ECO_CASE_DIR ?= build/eco-cases
+ECO_CASES := eco_spares_unknown_kind:eco_edits.txt:"which no spare provides" \
+  eco_spares_missing_net:eco_edits.txt:"which does not exist" \
+  eco_spares_no_free_spare:eco_edits.txt:"and none is free" \
+  eco_spares_clock_net:6_final.def:"the patch changes clock net clk"
+ECO_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+eco-b-cases:
+	@for entry in $(ECO_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; message=$${rest#*:}; \
+	  rm -rf $(ECO_CASE_DIR)/$$name; \
+	  bash checks/expect_failure.sh "$$message" $(ECO_MAKE) $(ECO_CASE_DIR)/$$name/$$target \
+	    ECO_RESULTS=$(ECO_CASE_DIR)/$$name ECO_PATCH=tests/cases/$$name.json || exit 1; \
+	done
