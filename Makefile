@@ -18,6 +18,7 @@ include tools/equivalence.mk
 include tools/ranges.mk
 include tools/views.mk
 include tools/tools.mk
+include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 

@@ -38,7 +38,7 @@ include tools/checks.mk
 .PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
 	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
 	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares check-spares-selftest
+	check-spares check-spares-selftest check-eco-selftest
 
 check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree check-spares
 
@@ -137,7 +137,7 @@ check-spares:
 
 # each check seen to fail on a bad input of its own
 check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares-selftest
+	check-spares-selftest check-eco-selftest
 
 check-scan-selftest:
 	$(EXPECT_FAILURE) "ends on the synchronizer first stage u_core_reset.first_stage" \
@@ -166,3 +166,14 @@ check-clock-tree-selftest:
 check-spares-selftest:
 	$(EXPECT_FAILURE) "spares: spread FAIL" \
 		$(CHECK_MAKE) check-spares SPARE_CASE=$(CASES)/spares_region_removed.tcl CHECK_DIR=$(CHECK_DIR)/selftest/spares
+
+# the ECO patch on a small case, then on a new netlist with an extra register and on one that changes a port
+ECO_CASE = python3 flow/eco_patch.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --final $(CASES)/eco_final.v
+
+check-eco-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/eco
+	$(ECO_CASE) --new $(CASES)/eco_new.v --out $(CHECK_DIR)/selftest/eco/patch.json > $(CHECK_DIR)/selftest/eco/patch.log
+	$(EXPECT_FAILURE) "only in the new netlist" \
+		$(ECO_CASE) --new $(CASES)/eco_new_extra_register.v --out $(CHECK_DIR)/selftest/eco/extra_register.json
+	$(EXPECT_FAILURE) "no spare rewiring can serve them: y" \
+		$(ECO_CASE) --new $(CASES)/eco_new_port.v --out $(CHECK_DIR)/selftest/eco/port.json

@@ -6,9 +6,10 @@ synth = "build/synth-b/tomato_sra.v"
 def = "build/flow-b/6_final.def"
 gds = "build/flow-b/6_final.gds"
 
-# stepping B against stepping A: the ID change is made in metal alone, on spare cells
+# Stepping B against stepping A: the same cells in the same places, fill included, and the wires and vias
+# of M1 to M4 alone changed. The layers listed keep every shape.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "outline", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "stepping B changes the identity register's read value by rewiring spare cells"
