@@ -22,7 +22,7 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run views port-margins pin-map clean \
+.PHONY: help bench mutants early ci signoff signoff-run stepping-b check-stepping-b views port-margins pin-map clean \
 	ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
@@ -32,9 +32,10 @@ help:
 	@echo "make place      floorplan, scan and placement into build/flow"
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
 	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
+	@echo "make stepping-b stepping B: its netlist, and the metal-only change of both outlines into build/flow*-b"
 	@echo "make views      hand-off views of both outlines into build/views, and their read-back"
 	@echo "make early      early sign-off of the placed design"
-	@echo "make signoff    both outlines from a clean checkout, then sign-off and the own checks on each"
+	@echo "make signoff    both steppings of both outlines from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
@@ -85,9 +86,9 @@ ci-floorplan: check-floorplan check-floorplan-cases
 ci-checks: $(FLOW_RESULTS)/2_place.odb
 	$(MAKE) --no-print-directory check-selftest SPARE_DEF=$(FLOW_RESULTS)/2_place.def
 
-# sign-off from a clean checkout: both outlines rebuilt, then the command and the own checks on each, and the
-# hand-off views with their read-back; only a SIGNOFF PASS on both, with every own check passing, makes the
-# target pass
+# sign-off from a clean checkout: both steppings of both outlines rebuilt, then the command and the own checks on
+# each, and the hand-off views with their read-back; only a SIGNOFF PASS on all four, with every own check
+# passing, makes the target pass
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
 B_CONFIG := signoff/tomato_sra_b.toml
 NARROW_B_CONFIG := signoff/tomato_sra_narrow_b.toml
@@ -96,23 +97,38 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory finish picture
 	$(MAKE) --no-print-directory narrow
+	$(MAKE) --no-print-directory stepping-b
 	$(MAKE) --no-print-directory signoff-run
+
+# stepping B: its own netlist, then the metal-only change of each outline's stepping A layout
+stepping-b:
+	$(MAKE) --no-print-directory synth STEPPING=B
+	$(MAKE) --no-print-directory eco-b
+	$(MAKE) --no-print-directory eco-b OUTLINE=narrow
+
+# The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
+# pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.
+check-stepping-b:
+	$(MAKE) --no-print-directory check-spares check-scan check-reset-x FLOW_RESULTS=$(FLOW_RESULTS)-b \
+	  CHECK_DIR=build/checks/$(OUTLINE)-b RESET_NETLISTS="build/synth-b/tomato_sra.v $(FLOW_RESULTS)-b/6_final.v"
 
 define signoff_outline
 	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
 	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS" || { echo "signoff: $(1) is not signed off"; status=1; }; \
-	$(MAKE) --no-print-directory check-all OUTLINE=$(3) || { echo "signoff: own checks fail on the $(3) outline"; status=1; }
+	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) || { echo "signoff: own checks fail on $(1)"; status=1; }
 endef
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	$(call signoff_outline,tomato_sra,$(CONFIG),base); \
-	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow); \
-	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases || status=1; \
+	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all); \
+	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all); \
+	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b); \
+	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b); \
+	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases eco-b-cases || status=1; \
 	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
 	  || { echo "signoff: the hand-off views fail"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "signoff: both outlines signed off, own checks pass"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: both steppings of both outlines signed off, own checks pass"; fi; \
 	exit $$status
 
 # hand-off views of both outlines, read back against the layouts and the flat blocks
