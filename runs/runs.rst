@@ -99,3 +99,39 @@ standard-cell area.
      - 0
      - 5,007, 4,998
      - Release 1.0 sign-off
+   * - base outline, spare cells (stepping A)
+     - GDS, sign-off pass
+     - +54.7
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,122
+     - Release 1.1 sign-off
+   * - narrowed revision, spare cells (stepping A)
+     - GDS, sign-off pass
+     - +47.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,097
+     - Release 1.1 sign-off
+   * - base outline, stepping B, metal only
+     - GDS, sign-off pass
+     - +54.7
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,122
+     - Stepping B by a metal-only change
+   * - narrowed revision, stepping B, metal only
+     - GDS, sign-off pass
+     - +47.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,097
+     - Stepping B by a metal-only change
