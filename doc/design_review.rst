@@ -24,7 +24,8 @@ given in Tomato-SRA design, section "Macro area and outline".
 Runs of the testbench are named by their plusargs in the last column, and a
 physical check by the floorplan check script or the report of the whole
 sign-off run that shows it. Later work that changes the architecture is
-reviewed in the same way.
+reviewed in the same way. Rows 14 to 16 are the items that release 1.0 left
+open.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,27 @@ reviewed in the same way.
      - ``+test=core_reset`` (host return to a context valid before the
        reset, offered as the reset ends, and the words read back after a
        quiet reset)
+   * - 14
+     - A core reset reaches the ring node while it waits for the core's
+       answer to a read, a write or a ``COMMAND`` write. No test cut an access
+       there, so a lost answer, a stale or spurious response, or a command
+       that runs twice would not have been seen.
+     - medium
+     - None needed: the RTL passes. Tomato-SRA interface, section "Resets",
+       now states the outcome of an access in flight.
+     - ``+test=ring_core_reset`` (reads, writes, a range-word ``COMMAND`` and
+       an ``INJECT``, each cut at 80 points of the wait)
+   * - 15
+     - The revision's timing model gave ``evt_ready`` a hold figure at SS
+       4.4 ps away from the flat block's, for a cause not found.
+     - low
+     - The model session timed two inputs of one gate that carry one signal
+       as switching together. The views are now written with inputs timed
+       one at a time, as sign-off times them.
+     - run record "Read-back of the hand-off views"
+   * - 16
+     - A top that runs scan across its blocks had no timing model of the
+       shift mode.
+     - medium
+     - Shift-mode models at SS and FF are written for both outlines.
+     - run record "Read-back of the hand-off views"

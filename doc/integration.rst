@@ -289,7 +289,8 @@ outline, is about three times that.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. The chains shift at 100 MHz in the
+Every functional flip-flop is a scan flip-flop. The 100 spare flip-flops
+are not on the chains. The chains shift at 100 MHz in the
 shift mode (``scan_en`` at 1), with 4 ns budgets on ``scan_in`` and
 ``scan_out``. Outside the shift mode the top must hold ``scan_en`` at 0 and
 may leave the scan inputs at any value, which the block times like its other
@@ -452,6 +453,24 @@ Their payload handles are not returned, so DMA placement must reclaim the
 handles that were outstanding at the reset, and software reinstalls every
 stream. A ring reset alone leaves the core running. Software repeats every
 ring access that had no response.
+
+Steppings
+---------
+
+Release 1.1 delivers two steppings of each outline. Stepping A has the logic
+of release 1.0 and 50 groups of spare cells, and its ``ID`` register reads
+0x53524101. Stepping B reads 0x53524102 and is otherwise the same. It is made
+from stepping A's final layout by a change in metal alone, so the two share
+every base layer, and stepping B needs new masks only for V1, M2, V2, M3, V3
+and M4 in the base outline, and for V1 to M5 in the revision. The spare
+cells and the change are described in Tomato-SRA design, section "Steppings
+and metal-only changes".
+
+The views are written from stepping A. Stepping B has the same cells, pins,
+ports and clock nets, and its change lies between two registers inside the
+block, so the abstract, the timing models and the constraints serve both
+steppings. Stepping B's GDS is ``build/flow-b/6_final.gds`` (revision:
+``build/flow-narrow-b/6_final.gds``), built by ``make stepping-b``.
 
 Sign-off status
 ---------------

@@ -819,6 +819,59 @@ group, the ties and clock pins, the largest distance from a row point
 outside the macros and channels to the nearest group, and that no spare
 stands in a channel.
 
+Steppings and metal-only changes
+--------------------------------
+
+Stepping A is the first tapeout, with the logic of release 1.0 and the
+spare cells. Stepping B differs from it only in the ``ID`` register, which
+reads 0x53524102 (version 2) in place of 0x53524101. The identity is the one
+constant that the steppings do not share: it comes from the package
+``sra_stepping_pkg``, which ``rtl/stepping/`` holds once for each stepping.
+``design.json`` builds stepping A and ``design_b.json`` stepping B, whose
+testbench runs carry ``+stepping=B`` so that the testbench expects the
+stepping's own identity. ``make synth STEPPING=B`` writes stepping B's netlist
+to ``build/synth-b``.
+
+Stepping B is made in metal alone from stepping A's final layout of each
+outline (``make stepping-b``). The stage works in these steps:
+
+1. The registers whose next state differs between stepping A's final
+   netlist and stepping B's netlist are found by random simulation, with
+   the register outputs, macro outputs and inputs shared by name. Stepping
+   B's netlist is synthesized anew and shares no gate names with stepping A.
+2. Each changed register gets a small function of its old data net and of
+   nets in that net's own fan-in cone that stepping A already has. A
+   candidate is proven equal to stepping B's next state by BDD before it is
+   used, and the smallest proven one is kept. It is then expressed in the
+   spare kinds.
+3. The gates are mapped onto the free spares of the group nearest to the
+   register, their inputs are moved off the tie net, and the register's
+   data pin is moved to the patch.
+4. Only the nets whose pins changed are routed. Every other net, the clock
+   nets included, is held as special wiring, so that the router cannot move
+   it. The route is tried with each top layer from M3 to M7, and the
+   cleanest try that changes the fewest layers is kept.
+5. The routed nets are spliced into stepping A's DEF, whose other lines stay
+   identical, and the GDS is merged. Its masks are compared with stepping
+   A's GDS, and both steppings are timed at SS and FF with extracted wires.
+
+No cell moves and none is added or removed, fill included. The old data
+gates of the changed registers stay in place with their outputs open.
+
+The sign-off configurations of stepping B compare its final DEF with
+stepping A's under ``[frozen]``. They keep the base layers, ports, pins and
+outline, and hold every layer above the change. ``files.synth`` is stepping
+B's netlist, so that the equivalence check judges the patch.
+
+The next metal-only change is made the same way. Its RTL change goes into
+its own stepping package and design file, its netlist is synthesized, and
+the stage runs with ``ECO_NEW_NETLIST`` naming that netlist and
+``ECO_BASE`` naming the final layout of the stepping that it changes, whose
+used spares are no longer free. The stage stops when a gate kind has no
+free spare or a route leaves violations. In that case the change needs new
+base layers. A change that needs a register on ``ring_clk``, or a gated
+clock, cannot use the spare flip-flops, which are clocked by ``clk`` alone.
+
 Resets
 ------
 
@@ -883,4 +936,7 @@ The RTL is frozen as of commit 631d2c2. The testbench covers 98.5% of the
 lines and 98.4% of the branches, and the mutation run detects 28 of 30
 mutants, 19 of the 20 in control logic. Both checks pass. From then on an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit names that reason.
+commit names that reason. The identity constant of ``sra_csr`` has since
+moved into the stepping package, so that stepping B can be built from the
+same checkout, and stepping A's netlist is unchanged by it. The test of a
+core reset during a ring access found no fault, so no logic has changed.
