@@ -22,7 +22,7 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run stepping-b check-stepping-b views port-margins pin-map clean \
+.PHONY: help bench mutants early ci signoff signoff-run stepping-b check-stepping-b spare-picture views port-margins pin-map clean \
 	ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 help:
@@ -39,6 +39,7 @@ help:
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
+	@echo "make spare-picture  the spare groups of a final layout in build/flow*/spares.png"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
 	@echo "make port-margins  setup and hold left at each interface's ports, both outlines, SS and FF"
 
@@ -150,6 +151,14 @@ port-margins: view-files
 	    echo "$$outline:"; grep "^margins:" build/margins/$${outline}_$$corner.log; \
 	  done; \
 	done
+
+# the spare groups of a final layout, with the 25 um bound around each
+SPARE_PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+spare-picture: $(FLOW_RESULTS)/6_final.odb
+	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd "lef_files=$(SPARE_PICTURE_LEFS)" \
+	  -rd out_file=$(FLOW_RESULTS)/spares.png
 
 # the pin map in the integration notes is generated from both final layouts
 pin-map:

@@ -1,0 +1,102 @@
+# Draws the die, the macros, the placement blockages and the spare groups of a final DEF, each group as a
+# dot at the mean of its cells with a circle of the 25 um spread bound. Run by KLayout:
+#   klayout -zz -r flow/spare_picture.py -rd def_file=DEF -rd lef_files="LEF ..." -rd out_file=PNG
+import re
+
+import pya
+
+units = 1000.0
+masters = {}
+for path in lef_files.split():
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            name = words[1]
+        elif name and len(words) >= 4 and words[0] == "SIZE":
+            masters[name] = (float(words[1]), float(words[3]))
+            name = None
+
+die = None
+macros = []
+blockages = []
+groups = {}
+section = None
+for line in open(def_file):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        units = float(line.split()[3])
+    elif line.startswith("DIEAREA"):
+        numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+        die = [value / units for value in numbers[:4]]
+    elif line.startswith(("COMPONENTS", "BLOCKAGES")):
+        section = line.split()[0]
+    elif line.startswith("END "):
+        section = None
+    elif section == "COMPONENTS":
+        match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        x, y = float(x) / units, float(y) / units
+        if master.startswith("fake"):
+            width, height = masters[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((x, y, x + width, y + height))
+        spare = re.match(r"spare_(\d\d)_", name)
+        if spare:
+            width, height = masters.get(master, (0.0, 0.0))
+            groups.setdefault(spare.group(1), []).append((x + width / 2, y + height / 2))
+    elif section == "BLOCKAGES":
+        numbers = [float(value) / units for value in re.findall(r"-?\d+", line.split("RECT")[-1])] if "RECT" in line else []
+        if len(numbers) == 4:
+            blockages.append(numbers)
+
+if die is None or not groups:
+    raise RuntimeError("spare picture: no die or no spare group in " + def_file)
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("spares")
+die_layer = layout.layer(1, 0)
+macro_layer = layout.layer(2, 0)
+blockage_layer = layout.layer(3, 0)
+group_layer = layout.layer(4, 0)
+reach_layer = layout.layer(5, 0)
+
+
+def box(x0, y0, x1, y1):
+    return pya.DBox(x0, y0, x1, y1)
+
+
+top.shapes(die_layer).insert(box(*die))
+for shape in macros:
+    top.shapes(macro_layer).insert(box(*shape))
+for shape in blockages:
+    top.shapes(blockage_layer).insert(box(*shape))
+for cells in groups.values():
+    x = sum(cell[0] for cell in cells) / len(cells)
+    y = sum(cell[1] for cell in cells) / len(cells)
+    top.shapes(group_layer).insert(box(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
+    top.shapes(reach_layer).insert(pya.DPolygon.ellipse(box(x - 25, y - 25, x + 25, y + 25), 64))
+
+view = pya.LayoutView()
+index = view.create_layout(False)
+view.active_cellview_index = index
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell_name = "spares"
+styles = [(die_layer, 0x808080, 1), (macro_layer, 0x4060c0, 2), (blockage_layer, 0xc0a040, 3),
+          (reach_layer, 0x40a040, 1), (group_layer, 0xd02020, 0)]
+for layer, color, pattern in styles:
+    properties = pya.LayerPropertiesNode()
+    info = layout.get_info(layer)
+    properties.source = "{}/{}@1".format(info.layer, info.datatype)
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+view.set_config("background-color", "#ffffff")
+view.max_hier()
+view.zoom_box(box(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
+view.save_image(out_file, 1200, int(1200 * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
+print("spare picture: {} groups, {} macros, {} blockages into {}".format(len(groups), len(macros), len(blockages), out_file))
