@@ -135,3 +135,12 @@ standard-cell area.
      - 0
      - 5,097
      - Stepping B by a metal-only change
+   * - both steppings of both outlines, release 1.1
+     - GDS, sign-off pass
+     - +54.7, +47.8
+     - 0
+     - +13.9, +12.5
+     - 0
+     - 0
+     - 5,122, 5,097
+     - Release 1.1 sign-off

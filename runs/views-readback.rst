@@ -1,12 +1,22 @@
 Read-back of the hand-off views
 ===============================
 
-The views of both outlines were rewritten with the shift-mode models and
-read back by ``make view-files views-readback views-readback-selftest``, in
-a run of its own after the clean-checkout sign-off (run record
-"Clean-checkout sign-off of both outlines"). The layouts are that run's,
-with final DEFs of checksums 0fb3c0ec (base) and d80a8f57 (revision). The
-figures below are from the last ``make views-readback`` of that run.
+The views of stepping A of both outlines, with the functional and the
+shift-mode models, were built and read back by ``make view-files
+views-readback views-readback-selftest`` in the release 1.1 sign-off run
+(run record "Release 1.1 sign-off"), on final DEFs of checksums 7d4327b8
+(base) and d74c4873 (revision). The sections "Results" and "The
+revision's evt_ready hold" come from an earlier run of the same
+commands on the release 1.0 layouts, with final DEFs of checksums 0fb3c0ec
+and d80a8f57, made when the shift-mode models were added.
+
+In the release 1.1 run every difference lies within 0.83 ps, and all four
+self-tests fail on their bad inputs::
+
+    readback: base func PASS, 0 faults; largest differences SS +0.83 ps over 1936 figures, FF +0.71 ps over 1936 figures
+    readback: base shift PASS, 0 faults; largest differences SS -0.61 ps over 104 figures, FF -0.67 ps over 104 figures
+    readback: narrow func PASS, 0 faults; largest differences SS -0.63 ps over 1936 figures, FF +0.63 ps over 1936 figures
+    readback: narrow shift PASS, 0 faults; largest differences SS -0.63 ps over 104 figures, FF -0.63 ps over 104 figures
 
 The abstract's pins were compared with the final DEF by name, layer and
 rectangle. At SS and FF, each in a session of its own, the timing model and
