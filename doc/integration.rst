@@ -475,8 +475,9 @@ steppings. Stepping B's GDS is ``build/flow-b/6_final.gds`` (revision:
 Sign-off status
 ---------------
 
-Both outlines are signed off. Release 1.0 (commit 3680d07) gave SIGNOFF PASS
-on both configurations with the release bars, from a clean checkout, and the
-project's own checks and the views' read-back passed on both layouts (run
-record "Release 1.0 sign-off"). Every figure in these notes comes from that
-layout.
+Both steppings of both outlines are signed off. Release 1.1 (commit
+edd1062) gave SIGNOFF PASS on all four configurations with the release bars,
+from a clean checkout, and the project's own checks and the views' read-back
+passed on every layout (run record "Release 1.1 sign-off"). Every figure in
+these notes that is not marked otherwise comes from that run's layouts.
+Release 1.0 (commit 3680d07) has no spare cells.

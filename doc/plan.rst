@@ -799,8 +799,10 @@ and eight rounds then move each site to the centre of the points nearest to
 it. The cells of a group are lined up at their site and legalized with the
 rest of the design. No group stands in a channel between facing macros,
 because the channels carry the 128-bit buses and take only repair and hold
-cells. Every other row point has a group within 25 um. A change inside a
-channel is served from the groups at its north end.
+cells. Every other row point has a group within 25 um: the largest
+distance is 16.9 um in the base outline and 16.1 um in the revision (run
+record "Release 1.1 sign-off"). A change inside a channel is served from the
+groups at its north end, up to 94 um away at the channel's south mouth.
 
 Every gate input and flip-flop data pin of a group is on the group's tie
 net, driven by its ``TIELOx1``, and every output is open. The gates and the

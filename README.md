@@ -15,13 +15,13 @@ delivered in a base outline and a revision whose east edge is 5% further in.
 
 ## Targets and results
 
-Release 1.1 adds spare cells to both outlines (stepping A) and carries one
+Release 1.1 is commit edd1062, tagged `v1.1`. It adds spare cells to both outlines (stepping A) and carries one
 metal-only change, the identity register's version, through sign-off as
 stepping B. Every figure below comes from its release sign-off run (run
 record "Release 1.1 sign-off"), which gave SIGNOFF PASS on both steppings of
 both outlines from a clean checkout, with every own check passing. SRAM
 timing and power rest on typical-only views and are estimates. Release 1.0
-stays buildable at tag `v1.0`.
+stays buildable at its commit 3680d07, tagged `v1.0`.
 
 | Target | Specification | Base outline | Revision |
 |---|---|---|---|
@@ -32,6 +32,7 @@ stays buildable at tag `v1.0`.
 | Clock skew | <= 80 ps | 27.3 ps | 26.5 ps |
 | Throughput (`mops`) | >= 425 M/s | 425.17 | 425.17 |
 | Release latency (`release_latency_cycles`) | <= 12 cycles | 10 | 10 |
+| SLVT share of cells | <= 35% | 0.5% | 0.6% |
 | Utilization, spares counted | 50%, revision about 55% | 50.55% | 53.19% |
 | Die | 1.6:1, area <= 37,000 um2; revision 5% narrower | 242.78 x 151.74 um, 36,840 um2 | 230.63 x 151.74 um |
 | Static IR drop per rail, bumps 50 um apart | <= 2% | 1.62% (11.3 mV) | 1.63% (11.4 mV) |
