@@ -8,6 +8,25 @@ netlist (``make synth STEPPING=B``, 26,113 cells, synthesized anew from
 comes from those runs and from the sign-off runs with ``--record`` of
 ``signoff/tomato_sra_b.toml`` and ``signoff/tomato_sra_narrow_b.toml``.
 
+Testbench
+---------
+
+Every testbench run ends with a read of the ``ID`` register, and the value
+that it expects comes from the run's ``+stepping`` plusarg, never from the
+RTL. All 12 runs pass on both steppings. Stepping A's RTL run with
+``+test=fin +stepping=B`` fails as it must::
+
+    BENCH FAIL 33678 ns: register 000 reads 53524101, expected 53524102
+
+The new run ``+test=ring_core_reset`` cuts ring reads, writes, a range-word
+``COMMAND`` and an ``INJECT`` with a core reset at 80 points of the ring
+node's wait for the core, and passes on the frozen RTL. On two altered
+copies of the RTL, kept outside the repository, it failed: one whose ring
+node ignores the core reset while it waits (an ``EVENT_MASK`` read got no
+answer), and one that keeps a pending table request across the reset (the
+range word read back neither its old nor its written value). Line coverage
+rose from 98.5% to 99.4% and branch coverage from 98.4% to 99.0%.
+
 Patch
 -----
 
