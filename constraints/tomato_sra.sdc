@@ -1,3 +1,6 @@
+# Tomato-SRA constraints of both modes and both grades. A mode file sets core_period, scan_shift and
+# scan_delay and sources a grade file, which sets the functional period and the port budgets, before this one.
+
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -40,39 +43,39 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # frames, west
-set_input_delay {*}$core_clock -max 530 [get_ports {frm_valid frm_desc*}]
+set_input_delay {*}$core_clock -max $frame_budget [get_ports {frm_valid frm_desc*}]
 set_input_delay {*}$core_clock -min 0 [get_ports {frm_valid frm_desc*}]
-set_output_delay {*}$core_clock -max 530 [get_ports frm_ready]
+set_output_delay {*}$core_clock -max $frame_budget [get_ports frm_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports frm_ready]
 
 # host returns, west
-set_input_delay {*}$core_clock -max 590 [get_ports {hret_valid hret_data*}]
+set_input_delay {*}$core_clock -max $return_budget [get_ports {hret_valid hret_data*}]
 set_input_delay {*}$core_clock -min 0 [get_ports {hret_valid hret_data*}]
-set_output_delay {*}$core_clock -max 590 [get_ports hret_ready]
+set_output_delay {*}$core_clock -max $return_budget [get_ports hret_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports hret_ready]
 
 # release, east
-set_output_delay {*}$core_clock -max 640 [get_ports {rel_valid rel_desc*}]
+set_output_delay {*}$core_clock -max $release_budget [get_ports {rel_valid rel_desc*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {rel_valid rel_desc*}]
-set_input_delay {*}$core_clock -max 640 [get_ports rel_ready]
+set_input_delay {*}$core_clock -max $release_budget [get_ports rel_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports rel_ready]
 
 # window updates, east
-set_output_delay {*}$core_clock -max 590 [get_ports {wup_valid wup_data*}]
+set_output_delay {*}$core_clock -max $window_budget [get_ports {wup_valid wup_data*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {wup_valid wup_data*}]
-set_input_delay {*}$core_clock -max 590 [get_ports wup_ready]
+set_input_delay {*}$core_clock -max $window_budget [get_ports wup_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports wup_ready]
 
 # slow path, north
-set_output_delay {*}$core_clock -max 470 [get_ports {slow_valid slow_desc*}]
+set_output_delay {*}$core_clock -max $slow_budget [get_ports {slow_valid slow_desc*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {slow_valid slow_desc*}]
-set_input_delay {*}$core_clock -max 470 [get_ports slow_ready]
+set_input_delay {*}$core_clock -max $slow_budget [get_ports slow_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports slow_ready]
 
 # events, north
-set_output_delay {*}$core_clock -max 470 [get_ports {evt_valid evt_data*}]
+set_output_delay {*}$core_clock -max $slow_budget [get_ports {evt_valid evt_data*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {evt_valid evt_data*}]
-set_input_delay {*}$core_clock -max 470 [get_ports evt_ready]
+set_input_delay {*}$core_clock -max $slow_budget [get_ports evt_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports evt_ready]
 
 # register ring, south
@@ -84,18 +87,18 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 # the ring and core clocks are asynchronous; ring commands and core results are held while the
 # four-phase handshake crosses, so every path from the ring clock to the core clock is bounded by one
 # functional core period
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the held command is sampled only after its synchronized request, so this crossing has no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the result and acknowledge back to the ring node get the same bound of one core period
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the held result is sampled only after its synchronized acknowledge, so it has no hold check either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets, south
 # each reset pin is asynchronous and enters a two-flip-flop synchronizer of its own domain, so its path
 # is bounded by one core period from the pin
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # the synchronizer's first stage takes the reset at any time, so the pins have no hold check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -114,3 +117,11 @@ set_input_delay {*}$ring_clock -max $scan_delay [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_clock -max $scan_delay [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[16]}]
+
+# shift mode
+if {$scan_shift} {
+    # nothing outside drives or samples the functional ports while the chains shift
+    set_false_path -from [get_ports {frm_valid frm_desc* hret_valid hret_data* rel_ready wup_ready slow_ready evt_ready ring_in_*}]
+    # the same holds for the functional outputs, which only follow the shifted data
+    set_false_path -to [get_ports {frm_ready hret_ready rel_valid rel_desc* wup_valid wup_data* slow_valid slow_desc* evt_valid evt_data* ring_out_*}]
+}
