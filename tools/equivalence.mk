@@ -1,6 +1,6 @@
-EQUIV_NETLIST ?= build/synth/tomato_sra.v
-EQCHECK_STAGES ?= build/synth/stages
-EQCHECK_SCAN ?= $(if $(filter build/synth/%,$(EQUIV_NETLIST)),0,1)
+EQUIV_NETLIST ?= $(SYNTH_DIR)/tomato_sra.v
+EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
+EQCHECK_SCAN ?= $(if $(filter $(SYNTH_DIR)/%,$(EQUIV_NETLIST)),0,1)
 EQCHECK_GOLDEN_X ?= free
 EQCHECK_DIR = $(realpath build)/eqcheck/$(subst /,_,$(patsubst build/%,%,$(basename $(EQUIV_NETLIST))))
 

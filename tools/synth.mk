@@ -1,3 +1,10 @@
+# GRADE=1g: the 1 GHz grade, stepping B's RTL synthesized at 1.000 ns into build/synth-1g
+GRADE ?= 850
+ifeq ($(GRADE),1g)
+DESIGN := design_1g.json
+SYNTH_DIR := build/synth-1g
+SYNTH_SDC := constraints/func_1g.sdc
+endif
 DESIGN ?= design.json
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
@@ -29,7 +36,8 @@ FORCE:
 
 synth: $(SYNTH_DIR)/tomato_sra.v
 
-$(SYNTH_DIR)/tomato_sra.v: $(call synth_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc $(DESIGN) $(SYNTH_FILES))
+$(SYNTH_DIR)/tomato_sra.v: $(call synth_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) constraints/tomato_sra.sdc constraints/grade_$(GRADE).sdc \
+  $(DESIGN) $(SYNTH_FILES))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_RANGES)" $(SYNTH_FILES) \

@@ -9,26 +9,31 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 8
 
+# GRADE=1g lays out the 1 GHz grade from its own netlist and constraints into build/flow-1g and
+# build/flow-narrow-1g, with the 850 MHz grade's floorplan
+GRADE ?= 850
+GRADE_SUFFIX := $(if $(filter 1g,$(GRADE)),-1g)
+GRADE_FILE_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g)
 OUTLINE ?= base
-BASE_RESULTS := build/flow
+BASE_RESULTS := build/flow$(GRADE_SUFFIX)
 ifeq ($(OUTLINE),base)
 FLOW_RESULTS := $(BASE_RESULTS)
 else
-FLOW_RESULTS := build/flow-$(OUTLINE)
+FLOW_RESULTS := build/flow-$(OUTLINE)$(GRADE_SUFFIX)
 endif
 FLOW_REPORTS := $(FLOW_RESULTS)/reports
 FLOW_LOGS := $(FLOW_RESULTS)/logs
 FLOW_STAMPS := $(FLOW_RESULTS)/stamps
 
-NETLIST ?= build/synth/tomato_sra.v
-SDC_FILE ?= constraints/func.sdc
-SDC_INPUTS := $(wildcard constraints/*.sdc)
+NETLIST ?= build/synth$(GRADE_SUFFIX)/tomato_sra.v
+SDC_FILE ?= constraints/func$(GRADE_FILE_SUFFIX).sdc
+SDC_INPUTS := constraints/tomato_sra.sdc constraints/grade_$(GRADE).sdc $(foreach mode,func shift,constraints/$(mode)$(GRADE_FILE_SUFFIX).sdc)
 
 # laypnr's tree builder spends skew on timing unless it is bounded
 CTS_ARGS ?= -max_skew 60
 
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
-  NUM_CORES=$(NUM_CORES) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE) CTS_ARGS="$(CTS_ARGS)"
+  NUM_CORES=$(NUM_CORES) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE) GRADE=$(GRADE) CTS_ARGS="$(CTS_ARGS)"
 
 stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
 
@@ -71,13 +76,27 @@ $(FLOW_RESULTS)/2_place.odb: \
   $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
 	$(call run_stage,place)
 
-$(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl $(FLOW_RESULTS)/2_place.odb)
+# The 1 GHz grade is a drop-in for the 850 MHz layout of the same outline, and its tree aims at that layout's
+# mean clock arrival at this stage.
+# mean clock arrival at this stage, and at the ECO stage on the routed layout.
+ifeq ($(GRADE),1g)
+CLOCK_REFERENCE := $(patsubst %-1g,%,$(FLOW_RESULTS))/reports/3_cts_latency.rpt
+CLOCK_REFERENCE_FINAL := $(patsubst %-1g,%,$(FLOW_RESULTS))/reports/6_final_latency.rpt
+FLOW_ENV += CLOCK_REFERENCE=$(CLOCK_REFERENCE) CLOCK_REFERENCE_FINAL=$(CLOCK_REFERENCE_FINAL)
+$(CLOCK_REFERENCE) $(CLOCK_REFERENCE_FINAL):
+	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 OUTLINE=base place
+	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 OUTLINE=$(OUTLINE) finish
+endif
+
+$(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl flow/clock_arrival.tcl $(FLOW_RESULTS)/2_place.odb \
+  $(CLOCK_REFERENCE))
 	$(call run_stage,cts)
 
 $(FLOW_RESULTS)/4_route.odb: $(call stamp,$(SETUP_INPUTS) flow/route.tcl $(FLOW_RESULTS)/3_cts.odb)
 	$(call run_stage,route)
 
-$(FLOW_RESULTS)/5_eco.odb: $(call stamp,$(SETUP_INPUTS) flow/eco.tcl $(FLOW_RESULTS)/4_route.odb)
+$(FLOW_RESULTS)/5_eco.odb: $(call stamp,$(SETUP_INPUTS) flow/eco.tcl flow/clock_arrival.tcl $(FLOW_RESULTS)/4_route.odb \
+  $(CLOCK_REFERENCE_FINAL))
 	$(call run_stage,eco)
 
 $(FLOW_RESULTS)/6_final.odb: $(call stamp,$(SETUP_INPUTS) flow/finish.tcl $(FLOW_RESULTS)/5_eco.odb)

@@ -13,7 +13,8 @@ VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_CHECK := build/views-check
-VIEW_OUTLINES := base narrow
+# the layouts: both outlines of the 850 MHz grade, and of the 1 GHz grade (base-1g, narrow-1g)
+VIEW_OUTLINES := base narrow base-1g narrow-1g
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_MODEL_CORNERS_func := SS TT FF
@@ -25,7 +26,9 @@ VIEW_SDC_INPUTS := $(wildcard constraints/*.sdc)
 VIEW_SETTINGS := tools/views_timing.tcl
 PNR_VIEW = VIEW_SETTINGS=$(VIEW_SETTINGS) $(PNR)
 
-view_results = $(if $(filter base,$(1)),build/flow,build/flow-$(1))
+view_results = $(patsubst build/flow-base%,build/flow%,build/flow-$(1))
+# each grade's constraint files: func.sdc and shift.sdc, or func_1g.sdc and shift_1g.sdc
+view_sdc_suffix = $(if $(filter %-1g,$(1)),_1g)
 view_stamp = $(addprefix $(VIEWS_STAMPS)/,$(addsuffix .md5,$(1)))
 # timing model of mode $(1) at corner $(2); the functional ones keep the plain names
 view_liberty = tomato_sra$(if $(filter func,$(1)),,_$(1))_$(2).lib
@@ -81,12 +84,12 @@ $$($(1)_VIEWS)/tomato_sra.lef $$($(1)_VIEWS)/tomato_sra.v $$($(1)_VIEWS)/tomato_
 $$($(1)_WORK)/%_reference.tcl: $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_WORK)/extracted.spef \
   flow/views.tcl $(VIEW_SETTINGS) $(VIEW_SDC_INPUTS))
 	$$(call run_view,$(1),$$*_reference,$$($(1)_ENV) VIEW_STEP=reference VIEW_CORNERS="$(VIEW_CORNERS)" \
-	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=constraints/$$*.sdc VIEW_REFERENCE=$$@ \
+	  VIEW_SPEF=$$($(1)_WORK)/extracted.spef VIEW_SDC=constraints/$$*$(call view_sdc_suffix,$(1)).sdc VIEW_REFERENCE=$$@ \
 	  $(PNR_VIEW) -exit flow/views.tcl)
 
 $$($(1)_VIEWS)/tomato_sra_%.sdc: $$(call view_stamp,$$($(1)_WORK)/%_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
 	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -reference $$($(1)_WORK)/$$*_reference.tcl \
-	  constraints/$$*.sdc $$@
+	  constraints/$$*$(call view_sdc_suffix,$(1)).sdc $$@
 
 .NOTINTERMEDIATE: $$(foreach mode,$(VIEW_MODES),$$($(1)_WORK)/$$(mode)_reference.tcl \
   $$(call view_stamp,$$($(1)_WORK)/$$(mode)_reference.tcl))
@@ -100,7 +103,7 @@ endef
 define model_rules
 $$($(1)_WORK)/$(2)_model.sdc: $$(call view_stamp,$$($(1)_WORK)/$(2)_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
 	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -variant model \
-	  -reference $$($(1)_WORK)/$(2)_reference.tcl constraints/$(2).sdc $$@
+	  -reference $$($(1)_WORK)/$(2)_reference.tcl constraints/$(2)$(call view_sdc_suffix,$(1)).sdc $$@
 
 # One session a corner. laypnr's model leaves the derates out of its clock-to-output arcs, and counts the clock
 # latency into the checks of the resets, whose bound ignores it; flow/views_liberty.py puts both right.
@@ -127,11 +130,13 @@ view-files: $(VIEW_FILES)
 VIEWS_READBACK = python3 checks/views_readback.py --openroad "$(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit"
 
 views-readback: view-files
-	@status=0; for outline in $(VIEW_OUTLINES); do for mode in $(VIEW_MODES); do \
-	  $(VIEWS_READBACK) --outline $$outline --mode $$mode --views $(VIEWS_DIR)/$$outline \
-	    --def $$(if [ $$outline = base ]; then echo build/flow; else echo build/flow-$$outline; fi)/6_final.def \
-	    --work $(VIEWS_CHECK)/$$outline/$$mode || status=1; \
-	done; done; exit $$status
+	@status=0; for entry in $(foreach outline,$(VIEW_OUTLINES),$(outline):$(call view_results,$(outline))); do \
+	  outline=$${entry%%:*}; results=$${entry#*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEWS_READBACK) --outline $$outline --mode $$mode --views $(VIEWS_DIR)/$$outline --def $$results/6_final.def \
+	      --work $(VIEWS_CHECK)/$$outline/$$mode || status=1; \
+	  done; \
+	done; exit $$status
 
 # bad views of the base outline that the read-back must refuse: a pin moved in the abstract, the timing models
 # of both modes as laypnr writes them, and one written from constraints that keep the clocks' driving cell
