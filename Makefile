@@ -22,8 +22,9 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run stepping-b check-stepping-b spare-picture views port-margins pin-map clean \
-	ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
+.PHONY: help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
+	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
+	ci-place-1g
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -33,15 +34,22 @@ help:
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
 	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
 	@echo "make stepping-b stepping B: its netlist, and the metal-only change of both outlines into build/flow*-b"
-	@echo "make views      hand-off views of both outlines into build/views, and their read-back"
-	@echo "make early      early sign-off of the placed design"
-	@echo "make signoff    both steppings of both outlines from a clean checkout, then sign-off and the own checks on each"
+	@echo "make grade-1g   the 1 GHz grade: its netlist and both outlines into build/synth-1g and build/flow*-1g"
+	@echo "make views      hand-off views of both outlines of both grades into build/views, and their read-back"
+	@echo "make early      early sign-off of the placed design (GRADE=1g: of the 1 GHz grade)"
+	@echo "make signoff    both steppings and both grades of both outlines from a clean checkout, then sign-off and the"
+	@echo "                own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
 	@echo "make spare-picture  the spare groups of a final layout in build/flow*/spares.png"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
 	@echo "make port-margins  setup and hold left at each interface's ports, both outlines, SS and FF"
+
+# GRADE=1g selects the 1 GHz grade's configuration
+GRADE_CONFIG := signoff/tomato_sra_1g.toml
+NARROW_GRADE_CONFIG := signoff/tomato_sra_narrow_1g.toml
+EARLY_CONFIG := $(if $(filter 1g,$(GRADE)),$(GRADE_CONFIG),$(CONFIG))
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
@@ -50,10 +58,10 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants -j 4
 
 early: $(FLOW_RESULTS)/2_place.odb
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early -j 4
+	signoff run $(EARLY_CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX) -j 4
 
 # continuous integration: each step is counted, and the last line gives the totals
-CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g ci-place-1g
 
 ci:
 	@passed=0; failed=0; \
@@ -87,6 +95,15 @@ ci-floorplan: check-floorplan check-floorplan-cases
 ci-checks: $(FLOW_RESULTS)/2_place.odb
 	$(MAKE) --no-print-directory check-selftest SPARE_DEF=$(FLOW_RESULTS)/2_place.def
 
+# the 1 GHz grade's bench at its own periods, then its base outline through global placement, with its early
+# sign-off and the equivalence of its placed netlist
+ci-bench-1g:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1g -j 4
+
+ci-place-1g:
+	$(MAKE) --no-print-directory place early GRADE=1g
+	$(MAKE) --no-print-directory equivalence GRADE=1g EQUIV_NETLIST=build/flow-1g/2_place.v
+
 # sign-off from a clean checkout: both steppings of both outlines rebuilt, then the command and the own checks on
 # each, and the hand-off views with their read-back; only a SIGNOFF PASS on all four, with every own check
 # passing, makes the target pass
@@ -99,7 +116,15 @@ signoff:
 	$(MAKE) --no-print-directory finish picture
 	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory stepping-b
+	$(MAKE) --no-print-directory grade-1g
 	$(MAKE) --no-print-directory signoff-run
+
+# the 1 GHz grade: stepping B's RTL synthesized at 1.000 ns, laid out in both outlines as drop-ins for the
+# 850 MHz layouts
+grade-1g:
+	$(MAKE) --no-print-directory synth GRADE=1g
+	$(MAKE) --no-print-directory finish picture GRADE=1g
+	$(MAKE) --no-print-directory narrow GRADE=1g
 
 # stepping B: its own netlist, then the metal-only change of each outline's stepping A layout
 stepping-b:
@@ -116,7 +141,7 @@ check-stepping-b:
 define signoff_outline
 	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
 	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS" || { echo "signoff: $(1) is not signed off"; status=1; }; \
-	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) || { echo "signoff: own checks fail on $(1)"; status=1; }
+	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) $(5) || { echo "signoff: own checks fail on $(1)"; status=1; }
 endef
 
 signoff-run:
@@ -126,16 +151,20 @@ signoff-run:
 	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all); \
 	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b); \
 	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b); \
+	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g); \
+	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g); \
 	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases eco-b-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-dropin-cases GRADE=1g || status=1; \
 	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
 	  || { echo "signoff: the hand-off views fail"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "signoff: both steppings of both outlines signed off, own checks pass"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: both steppings and both grades of both outlines signed off, own checks pass"; fi; \
 	exit $$status
 
-# hand-off views of both outlines, read back against the layouts and the flat blocks
+# hand-off views of both outlines of both grades, read back against the layouts and the flat blocks
 views:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory narrow
+	$(MAKE) --no-print-directory grade-1g
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory views-readback views-readback-selftest
 

@@ -1,4 +1,16 @@
+# The 1 GHz grade's layouts are drop-ins for the 850 MHz layouts of the same outline: they are held to their
+# die, rows and pins, and to their mean clock arrival.
+ifeq ($(GRADE),1g)
+CHECK_DIR ?= build/checks/$(OUTLINE)-1g
+DROPIN_RESULTS := $(patsubst %-1g,%,$(FLOW_RESULTS))
+CHECK_DROPIN_DEF := $(DROPIN_RESULTS)/6_final.def
+CLOCK_SDC ?= constraints/func_1g.sdc
+CLOCK_REFERENCE_DEF ?= $(DROPIN_RESULTS)/6_final.def
+CLOCK_REFERENCE_SPEF ?= $(DROPIN_RESULTS)/extracted.spef
+RESET_NETLISTS ?= build/synth-1g/tomato_sra.v $(FLOW_RESULTS)/6_final.v
+endif
 CHECK_DIR ?= build/checks/$(OUTLINE)
+CHECK_DROPIN_DEF ?=
 CHECK_TOP := tomato_sra
 OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
 
@@ -38,7 +50,7 @@ include tools/checks.mk
 .PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
 	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
 	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares check-spares-selftest check-eco-selftest
+	check-spares check-spares-selftest check-eco-selftest check-floorplan-dropin-cases
 
 check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree check-spares
 
@@ -51,11 +63,12 @@ check-floorplan: $(FLOW_RESULTS)/2_place.odb
 	CHECK_DEF=$(FLOW_RESULTS)/2_place.def CHECK_BASE_DEF=$(BASE_RESULTS)/2_place.def $(FLOORPLAN_CHECK)
 
 check-floorplan-final: $(FLOW_RESULTS)/6_final.odb
-	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_BASE_DEF=$(BASE_RESULTS)/6_final.def $(FLOORPLAN_CHECK)
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_BASE_DEF=$(BASE_RESULTS)/6_final.def CHECK_DROPIN_DEF=$(CHECK_DROPIN_DEF) \
+	  $(FLOORPLAN_CHECK)
 
 # each case is sourced after the layout is read, and must make the check fail
 FLOORPLAN_CASE = run_case() { \
-	  CHECK_CASE=$$1 CHECK_DEF=$$2 CHECK_BASE_DEF=$$3 PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$$4 \
+	  CHECK_CASE=$$1 CHECK_DEF=$$2 CHECK_BASE_DEF=$$3 PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$$4 CHECK_DROPIN_DEF=$$5 \
 	    $(OPENROAD_SCRIPT) checks/floorplan_check.tcl > $(CHECK_DIR)/case.log 2>&1; \
 	  if grep -q '^FAIL' $(CHECK_DIR)/case.log && grep -q 'floorplan check: [0-9]* failed' $(CHECK_DIR)/case.log; then \
 	    echo "$$1: rejected: $$(grep -m1 '^FAIL' $(CHECK_DIR)/case.log)"; \
@@ -76,6 +89,12 @@ check-floorplan-layout-cases:
 	for case in $(wildcard $(CASES)/floorplan_revision_*.tcl); do \
 	  run_case $$case build/flow-narrow/6_final.def $(BASE_RESULTS)/6_final.def narrow || exit 1; \
 	done
+
+# the drop-in comparison of a 1 GHz layout with a pin moved
+check-floorplan-dropin-cases:
+	@mkdir -p $(CHECK_DIR)
+	@$(FLOORPLAN_CASE); run_case $(CASES)/floorplan_dropin_moved_pin.tcl $(FLOW_RESULTS)/6_final.def "" $(OUTLINE) \
+	  $(CHECK_DROPIN_DEF) || exit 1
 
 # scan chains traced, then shifted
 check-scan: check-scan-flush
@@ -114,12 +133,29 @@ check-slvt:
 		[ -z "$$status" ] && grep -q "^threshold: PASS" $(CHECK_DIR)/threshold.log
 
 # clock tree on the routed layout, one corner a run
+# A drop-in layout is also held to the mean arrival of each clock in the layout that it replaces
+# (CLOCK_REFERENCE_DEF with CLOCK_REFERENCE_SPEF), measured the same way at the same corner.
+CLOCK_REFERENCE_DEF ?=
+CLOCK_REFERENCE_SPEF ?=
+CLOCK_REFERENCE_SDC ?= constraints/func.sdc
+CLOCK_MEAN_LIMIT ?= 10
+
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)/clock_tree
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		log=$(CHECK_DIR)/clock_tree/routed_$$corner.log; \
+		means=""; \
+		if [ -n "$(CLOCK_REFERENCE_DEF)" ]; then \
+			reference_log=$(CHECK_DIR)/clock_tree/reference_$$corner.log; \
+			CLOCK_SDC=$(CLOCK_REFERENCE_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+			CLOCK_DESIGN=$(CLOCK_REFERENCE_DEF) CLOCK_PARASITICS=$(CLOCK_REFERENCE_SPEF) \
+			CLOCK_CORNER=$$corner $(OPENROAD_SCRIPT) checks/clock_tree.tcl > $$reference_log 2>&1; \
+			means=$$(sed -n "s/^clock tree: $$corner \(\S*\) mean arrival \([-0-9.]*\) ps$$/\1 \2/p" $$reference_log | tr '\n' ' '); \
+			echo "clock tree: $$corner reference $(CLOCK_REFERENCE_DEF): $$means"; \
+			[ -n "$$means" ] || { echo "clock tree: FAIL, no reference mean arrival at $$corner, see $$reference_log"; status=1; continue; }; \
+		fi; \
 		$(CLOCK_ENV) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner \
-			$(OPENROAD_SCRIPT) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+			CLOCK_REFERENCE_MEANS="$$means" CLOCK_MEAN_LIMIT=$(CLOCK_MEAN_LIMIT) $(OPENROAD_SCRIPT) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
 		grep "^clock tree:" $$log || { grep -v STA-1212 $$log | tail -3; status=1; }; \
 		grep -q "^clock tree: $$corner " $$log || status=1; \
 	done; \
@@ -161,6 +197,12 @@ check-clock-tree-selftest:
 	$(EXPECT_FAILURE) "FAIL, clk skew" \
 		$(CHECK_MAKE) check-clock-tree CLOCK_DESIGN=$(CASES)/clock_skew.def \
 		CLOCK_PARASITICS=$(CASES)/clock_skew.spef CLOCK_SDC=$(CASES)/clock_skew.sdc CLOCK_CORNERS=TT \
+		CHECK_DIR=$(CHECK_DIR)/selftest
+	$(EXPECT_FAILURE) "FAIL, clk mean arrival differs from the reference" \
+		$(CHECK_MAKE) check-clock-tree CLOCK_DESIGN=$(CASES)/clock_mean.def \
+		CLOCK_PARASITICS=$(CASES)/clock_skew.spef CLOCK_SDC=$(CASES)/clock_skew.sdc CLOCK_CORNERS=TT \
+		CLOCK_REFERENCE_DEF=$(CASES)/clock_skew.def CLOCK_REFERENCE_SPEF=$(CASES)/clock_skew.spef \
+		CLOCK_REFERENCE_SDC=$(CASES)/clock_skew.sdc \
 		CHECK_DIR=$(CHECK_DIR)/selftest
 
 check-spares-selftest:

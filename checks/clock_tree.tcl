@@ -6,6 +6,17 @@ set corner $::env(CLOCK_CORNER)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 
+# A drop-in layout holds the mean arrival of the layout that it replaces: CLOCK_REFERENCE_MEANS gives that
+# layout's mean of each clock at this corner, and CLOCK_MEAN_LIMIT the distance allowed.
+set reference_means {}
+if {[info exists ::env(CLOCK_REFERENCE_MEANS)]} {
+  set reference_means $::env(CLOCK_REFERENCE_MEANS)
+  if {[llength $reference_means] % 2 || ![info exists ::env(CLOCK_MEAN_LIMIT)]} {
+    puts "clock tree: FAIL, the reference means '$reference_means' are not clock and value pairs, or no limit is set"
+    exit 1
+  }
+}
+
 foreach path [list $design $::env(CLOCK_SDC) $parasitics] {
   if {$path ne "estimate" && ![file exists $path]} {
     error "$path does not exist"
@@ -94,6 +105,26 @@ foreach clock [all_clocks] {
 
   # the memories' clock lead over the flip-flops' mean arrival
   set mean [expr {$sum / $sinks}]
+  puts [format "clock tree: %s %s mean arrival %.1f ps" $corner $name $mean]
+  if {[llength $reference_means]} {
+    if {![dict exists $reference_means $name]} {
+      puts "clock tree: FAIL, no reference mean arrival of $name at $corner"
+      set failed 1
+    } else {
+      set reference [dict get $reference_means $name]
+      set difference [expr {$mean - $reference}]
+      set verdict pass
+      if {abs($difference) > $::env(CLOCK_MEAN_LIMIT)} {
+        set verdict FAIL
+        set failed 1
+      }
+      puts [format "clock tree: %s %s mean arrival %.1f ps against the reference's %.1f ps: %+.1f ps, limit %s ps  %s" \
+        $corner $name $mean $reference $difference $::env(CLOCK_MEAN_LIMIT) $verdict]
+      if {$verdict eq "FAIL"} {
+        puts [format "clock tree: FAIL, %s mean arrival differs from the reference by %+.1f ps at %s" $name $difference $corner]
+      }
+    }
+  }
   foreach pin $macro_pins {
     set midway [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     puts [format "clock tree: %s %s macro %s at %.1f ps, %.1f ps ahead of the flip-flops' mean %.1f ps" \

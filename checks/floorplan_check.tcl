@@ -272,6 +272,60 @@ if {$outline eq "narrow" && [info exists ::env(CHECK_BASE_DEF)]} {
     "$signal_count pins against the base, $east_count on the east edge; [join [lrange $revision_faults 0 9] {, }]"
 }
 
+# A drop-in layout against the layout that it replaces (CHECK_DROPIN_DEF): the same die, the same rows over the
+# same core, and every signal pin on the same layer with the same shape at the same place.
+proc read_def_rows {path} {
+  set in [open $path]
+  set rows {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $line -> x y count step]} {
+      lappend rows [list $x $y [expr {$x + $count * $step}]]
+    }
+  }
+  close $in
+  lsort $rows
+}
+
+if {[info exists ::env(CHECK_DROPIN_DEF)] && $::env(CHECK_DROPIN_DEF) ne ""} {
+  lassign [read_def_pins $::env(CHECK_DROPIN_DEF)] reference_die reference_pins
+  set dropin_faults {}
+  if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $reference_die} {
+    lappend dropin_faults "die ([um [$die xMin]], [um [$die yMin]]) ([um [$die xMax]], [um [$die yMax]]) against $reference_die"
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set box [$row getBBox]
+    lappend rows [list $x $y [$box xMax]]
+  }
+  set reference_rows [read_def_rows $::env(CHECK_DROPIN_DEF)]
+  if {[lsort $rows] ne $reference_rows} {
+    lappend dropin_faults "[llength $rows] rows against [llength $reference_rows], not the same core"
+  }
+  set matched 0
+  set signal_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_count
+    set name [$bterm getName]
+    if {![dict exists $reference_pins $name]} { lappend dropin_faults "$name not in the reference"; continue }
+    lassign [dict get $reference_pins $name] layer lx ly ux uy px py orient
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[[$box getTechLayer] getName] ne $layer || [$box xMin] != $px + $lx || [$box yMin] != $py + $ly ||
+        [$box xMax] != $px + $ux || [$box yMax] != $py + $uy} {
+      lappend dropin_faults [format "%s at (%.3f, %.3f) on %s, reference (%.3f, %.3f) on %s" $name \
+        [um [$box xMin]] [um [$box yMin]] [[$box getTechLayer] getName] [um [expr {$px + $lx}]] [um [expr {$py + $ly}]] $layer]
+      continue
+    }
+    incr matched
+  }
+  if {$signal_count != [dict size $reference_pins]} {
+    lappend dropin_faults "$signal_count signal pins against [dict size $reference_pins] in the reference"
+  }
+  verdict drop-in [expr {[llength $dropin_faults] == 0}] \
+    "$matched of [dict size $reference_pins] pins, die and [llength $rows] rows as in the reference; [join [lrange $dropin_faults 0 9] {, }]"
+}
+
 # layers: signal pins and the router's signal layers up to M7, supply pins on M9
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set top_signal [lindex [lsort -command {apply {{a b} {expr {[lsearch $::layer_order $a] - [lsearch $::layer_order $b]}}}} [lsort -unique $signal_layers]] end]

@@ -48,31 +48,7 @@ read_constraints $::env(SDC_FILE)
 set_wire_values
 estimate_parasitics -placement
 
-# arrival of a rising clock edge at a pin, midway between early and late
-proc clock_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  foreach line [split $text "\n"] {
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  return ""
-}
-
-proc flop_mean_arrival {scene} {
-  set sum 0.0
-  set count 0
-  set index 0
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {![string match */CLK [get_full_name $pin]]} continue
-    if {[incr index] % 5} continue
-    set arrival [clock_arrival $pin $scene]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  expr {$sum / $count}
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # SRAM clock lead
 # The SRAMs get a branch of their own off the root net: one buffer beside the trunk buffer, then one buffer
@@ -146,6 +122,38 @@ dict for {side far} $groups {
 detailed_placement
 set_dont_touch [get_cells sram_clock_r*]
 estimate_parasitics -placement
+
+# A drop-in layout keeps the mean clock arrival of the layout that it replaces, so that the top's balancing
+# holds. CLOCK_REFERENCE names that layout's latency report of this stage. The root buffer of clk takes the
+# size and threshold, and the buffers of the ring clock's tree the threshold, that bring the mean arrival of
+# each clock at both corners nearest to the reference's.
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+  set reference [read_arrival_reference $::env(CLOCK_REFERENCE)]
+  set root_inst [$block findInst [get_full_name $root]]
+
+  # clk: the size and threshold of the tree's root buffer
+  $root_inst setDoNotTouch 0
+  set original [[$root_inst getMaster] getName]
+  set best [list {*}[arrival_error clk $reference] $original]
+  puts "cts: clk mean arrival [lindex $best 1] against the reference, root $original"
+  foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+      BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+      BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+    if {$size eq $original} continue
+    $root_inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set trial [list {*}[arrival_error clk $reference] $size]
+    if {[lindex $trial 0] < [lindex $best 0]} { set best $trial }
+  }
+  $root_inst swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+  $root_inst setDoNotTouch 1
+  puts "cts: clk root [lindex $best 2], mean arrival [lindex $best 1]"
+
+  # ring_clk: the threshold of the buffers of its small tree
+  tune_tree_threshold ring_clk [clock_tree_buffers ring_clk] $reference
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 set flop_mean [flop_mean_arrival fast]
 set aim [expr {$flop_mean - $sram_lead}]

@@ -78,6 +78,22 @@ write_db $results/5_eco.odb
 if {$setup_miss || $hold_miss} {
   extract_wires
 }
+
+# A drop-in layout holds the mean clock arrival of the routed layout that it replaces (CLOCK_REFERENCE_FINAL,
+# that layout's final latency report). The tree was aimed at it before routing; here threshold swaps of the
+# buffers nearest each clock's root, which keep every footprint and wire, take up what routing moved.
+if {[info exists ::env(CLOCK_REFERENCE_FINAL)] && $::env(CLOCK_REFERENCE_FINAL) ne ""} {
+  source [file join [file dirname [info script]] clock_arrival.tcl]
+  set reference [read_arrival_reference $::env(CLOCK_REFERENCE_FINAL)]
+  set clock_buffers {}
+  foreach inst [clock_tree_buffers clk] {
+    if {[regexp {^sram_clock_} [$inst getName]]} continue
+    lappend clock_buffers $inst
+  }
+  tune_tree_threshold clk [lrange $clock_buffers 0 9] $reference {}
+  tune_tree_threshold ring_clk [clock_tree_buffers ring_clk] $reference {}
+  write_db $results/5_eco.odb
+}
 report_worst_slack -max -digits 1 > $reports/5_eco_wns.rpt
 report_tns -max -digits 1 > $reports/5_eco_tns.rpt
 report_worst_slack -min -digits 1 > $reports/5_eco_hold.rpt

@@ -41,9 +41,16 @@ foreach {corner tag} {slow SS fast FF} {
 }
 suppress_message STA 1212
 
-# No scan twin exists for DFFHQx4, and the platform bars the thin cells. Repairs keep to RVT and LVT so that
-# SLVT stays under its share of the cells; the HB delay cells are freed for hold repair alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+# No scan twin exists for DFFHQx4, and the platform bars the thin cells. At 850 MHz repairs keep to RVT and
+# LVT, so that SLVT stays far under its share of the cells; the 1 GHz grade's repairs may take SLVT cells on
+# the paths that need them. The HB delay cells are freed for hold repair alone.
+set grade 850
+if {[info exists ::env(GRADE)]} { set grade $::env(GRADE) }
+if {$grade eq "1g"} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+}
 set hold_cells {}
 foreach vt {R L} {
   foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {

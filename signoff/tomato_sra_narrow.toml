@@ -1,4 +1,4 @@
-include = ["signoff/tomato_sra.limits.toml", "signoff/tomato_sra.common.toml", "signoff/power_narrow.toml"]
+include = ["signoff/tomato_sra.limits.toml", "signoff/tomato_sra.common.toml", "signoff/modes.toml", "signoff/power_narrow.toml"]
 design = "design.json"
 
 [files]
