@@ -18,7 +18,7 @@ if {[file exists $results/extracted.spef] && $stage in {4_route 5_eco 6_final}} 
 
 set macros [get_cells -filter "ref_name =~ fake*"]
 set classes [list \
-  merge_loop   [list -to [get_cells {u_merge.m8_* u_merge.w9_*}]] \
+  merge_loop   [list -from [get_cells {u_merge.m8_* u_merge.w9_*}] -to [get_cells {u_merge.m8_* u_merge.w9_*}]] \
   sram_read    [list -from $macros] \
   release      [list -through [get_ports {rel_*}]] \
   window       [list -through [get_ports {wup_*}]] \
@@ -28,17 +28,19 @@ set classes [list \
 ]
 
 set out [open $reports/${stage}_classes.rpt w]
-puts $out "worst setup path of each class at the slow corner, $stage"
-foreach {class filter} $classes {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 {*}$filter]
-  if {![llength $paths]} {
-    puts $out [format "%-12s no path" $class]
-    continue
+foreach {check corner} {max slow min fast} {
+  puts $out "worst [expr {$check eq "max" ? "setup" : "hold"}] path of each class at the $corner corner, $stage"
+  foreach {class filter} $classes {
+    set paths [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 1 {*}$filter]
+    if {![llength $paths]} {
+      puts $out [format "%-12s no path" $class]
+      continue
+    }
+    set path [lindex $paths 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $out [format "%-12s %8.1f ps  %s -> %s" $class [get_property $path slack] $start $end]
   }
-  set path [lindex $paths 0]
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  puts $out [format "%-12s %8.1f ps  %s -> %s" $class [get_property $path slack] $start $end]
 }
 close $out
 

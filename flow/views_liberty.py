@@ -59,6 +59,58 @@ def format_rows(rows):
     return ", \\\n".join('"' + ",".join(f"{value:.3f}" for value in row) + '"' for row in rows)
 
 
+# index values of every table template
+def read_templates(text):
+    templates = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", text, re.S):
+        indices = {}
+        for number, values in re.findall(r'index_(\d)\s*\(\s*"([^"]*)"\s*\)', match.group(2)):
+            indices[int(number)] = [float(value) for value in values.split(",")]
+        templates[match.group(1)] = (indices.get(1, [0.0]), indices.get(2, [0.0]))
+    return templates
+
+
+def interpolate(axis, value):
+    """the cell below value on an axis and the weight of the one above, or None outside the axis"""
+    if value < axis[0] - 1e-9 or value > axis[-1] + 1e-9:
+        return None
+    if len(axis) == 1:
+        return 0, 0.0
+    for index in range(len(axis) - 1):
+        if value <= axis[index + 1] + 1e-9:
+            return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+    return len(axis) - 2, 1.0
+
+
+def lookup(indices, rows, x, y):
+    """a table's value at (x, y) by bilinear interpolation, or None outside its indices"""
+    first, second = indices
+    at_x, at_y = interpolate(first, x), interpolate(second, y)
+    if at_x is None or at_y is None:
+        return None
+    (i, u), (j, v) = at_x, at_y
+    row = lambda k: rows[min(k, len(rows) - 1)]
+    value = lambda k, m: row(k)[min(m, len(row(k)) - 1)]
+    return ((1 - u) * (1 - v) * value(i, j) + u * (1 - v) * value(i + 1, j)
+            + (1 - u) * v * value(i, j + 1) + u * v * value(i + 1, j + 1))
+
+
+def early_not_later(early_table, late_table):
+    """whether the early table lies at or below the late one at every index point of each, within 1 ps where
+    the two tables have different indices and one is read between its points"""
+    (early_indices, early_rows), (late_indices, late_rows) = early_table, late_table
+    if early_indices == late_indices:
+        return not any(a > b + 1e-6 for row_a, row_b in zip(early_rows, late_rows) for a, b in zip(row_a, row_b))
+    for indices, rows, other_indices, other_rows, sign in ((early_indices, early_rows, late_indices, late_rows, 1),
+                                                           (late_indices, late_rows, early_indices, early_rows, -1)):
+        for i, x in enumerate(indices[0]):
+            for j, y in enumerate(indices[1]):
+                other = lookup(other_indices, other_rows, x, y)
+                if other is not None and sign * (rows[i][j] - other) > 1.0:
+                    return False
+    return True
+
+
 # the design-wide derates of cells and nets, which must agree
 def read_derates(path):
     factors = {"early": set(), "late": set()}
@@ -74,6 +126,7 @@ def read_derates(path):
 
 raw_file, constraints_file, latency_file, out_file = sys.argv[1:5]
 text = open(raw_file).read()
+templates = read_templates(text)
 early, late = read_derates(constraints_file)
 latencies = {}
 for line in open(latency_file):
@@ -109,7 +162,8 @@ for pin in (group for group in walk(read_groups(text)) if group.kind == "pin"):
                 raise ValueError(f"{pin.name}: an arc from {related} has no single {name}")
             (early_start, early_end, early_rows), (late_start, late_end, late_rows) = \
                 (table(text, found[0]) for found in tables)
-            if any(a > b + 1e-6 for row_a, row_b in zip(early_rows, late_rows) for a, b in zip(row_a, row_b)):
+            early_indices, late_indices = (templates.get(found[0].name, ([0.0], [0.0])) for found in tables)
+            if not early_not_later((early_indices, early_rows), (late_indices, late_rows)):
                 raise ValueError(f"{pin.name}: the first {name} arc from {related} is not the early one")
             edits.append((early_start, early_end, [[value * early for value in row] for row in early_rows]))
             edits.append((late_start, late_end, [[value * late for value in row] for row in late_rows]))
