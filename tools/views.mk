@@ -166,3 +166,16 @@ views-readback-selftest: view-files
 	  $(VIEWS_SELFTEST)/clock_driver/latencies_SS.txt $(VIEWS_SELFTEST)/clock_driver/tomato_sra_SS.lib
 	bash checks/expect_failure.sh "port ring_rst_n setup differs" $(VIEWS_SELFTEST_READBACK) \
 	  --work $(VIEWS_SELFTEST)/clock_driver --liberty $(VIEWS_SELFTEST)/clock_driver/tomato_sra_SS.lib --corners SS
+# the Liberty fix-up refuses a model whose late clock-to-output arc comes first, with the two arcs on the same
+# table indices (850 MHz base, SS) and on different ones (1 GHz base, TT)
+	@mkdir -p $(VIEWS_SELFTEST)/swapped_arcs
+	python3 tests/cases/views_swap_arcs.py $(base_WORK)/func_model_SS.lib "rel_desc[122]" \
+	  $(VIEWS_SELFTEST)/swapped_arcs/model_SS.lib
+	bash checks/expect_failure.sh "the first cell_rise arc from clk is not the early one" python3 flow/views_liberty.py \
+	  $(VIEWS_SELFTEST)/swapped_arcs/model_SS.lib $(base_WORK)/func_model.sdc $(base_WORK)/func_latencies_SS.txt \
+	  $(VIEWS_SELFTEST)/swapped_arcs/tomato_sra_SS.lib
+	python3 tests/cases/views_swap_arcs.py $(base-1g_WORK)/func_model_TT.lib "rel_desc[122]" \
+	  $(VIEWS_SELFTEST)/swapped_arcs/model_1g_TT.lib
+	bash checks/expect_failure.sh "the first cell_rise arc from clk is not the early one" python3 flow/views_liberty.py \
+	  $(VIEWS_SELFTEST)/swapped_arcs/model_1g_TT.lib $(base-1g_WORK)/func_model.sdc $(base-1g_WORK)/func_latencies_TT.txt \
+	  $(VIEWS_SELFTEST)/swapped_arcs/tomato_sra_1g_TT.lib
