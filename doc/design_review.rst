@@ -25,7 +25,9 @@ Runs of the testbench are named by their plusargs in the last column, and a
 physical check by the floorplan check script or the report of the whole
 sign-off run that shows it. Later work that changes the architecture is
 reviewed in the same way. Rows 14 to 16 are the items that release 1.0 left
-open.
+open. Rows 17 to 19 are the findings of the review of the 1 GHz grade's plan
+and limits, which was made before work on the grade by one reviewer who had
+no part in them (Tomato-SRA design, section "Speed grade at 1 GHz").
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,41 @@ open.
      - medium
      - Shift-mode models at SS and FF are written for both outlines.
      - run record "Read-back of the hand-off views"
+   * - 17
+     - The release budget of 640 ps runs across the spine, whose wires do
+       not become faster with the clock. Scaled whole to 544 ps it cut DMA
+       placement's share by far more than the clock's 15%; kept whole, it
+       left the block 325 ps, and the revision's ``rel_ready`` path, which
+       used 453 ps at 850 MHz, would miss by about 128 ps.
+     - high
+     - The release budget is the abutting 530 ps scaled to 451 ps, plus the
+       110 ps of spine held: 561 ps, leaving 404 ps inside.
+     - sign-off's port budgets of ``rel_*`` in ``tomato_sra_1g`` and
+       ``tomato_sra_narrow_1g``; the worst ``rel_ready`` path in run record
+       "Closure of the 1 GHz grade"
+   * - 18
+     - The grade's clock tree was bounded only by 350 ps. A tree with a mean
+       arrival of 300 ps at SS, against the released 262 ps, sends every
+       output 38 ps later than a top balanced for the 850 MHz layout
+       assumes, and a faster tree takes the same from the inputs and from
+       the neighbours' hold at FF.
+     - medium
+     - The grade's mean arrival at its registers at SS and at FF stays
+       within 10 ps of the 850 MHz layout of the same outline. The tree is
+       aimed at that layout's arrival, and the integration notes give both
+       figures.
+     - own clock-tree check on both outlines of the grade against the
+       850 MHz layouts (``make check-clock-tree GRADE=1g``), seen to fail on
+       ``tests/cases/clock_mean.def``
+   * - 19
+     - At exactly 1.000 ns the testbench's 10 ns ring clock is ten core
+       cycles, so every ring edge lands at one phase of the core clock for
+       the whole run, and the ring, crossing and reset runs test one
+       alignment of the handshake.
+     - medium
+     - The workload and paced runs use 1.000 ns, for ``mops`` and the
+       latency; the ring, crossing and reset runs use 0.997 ns, which
+       sweeps the phase through a core cycle every 33 ring cycles.
+     - the runs of ``design_1g.json``: ``+test=ring``, ``+test=core_reset``,
+       ``+test=ring_reset`` and ``+test=ring_core_reset`` with
+       ``+period_ns=0.997``, the others with ``+period_ns=1.0``

@@ -28,7 +28,8 @@ freely. All outputs are driven from registers.
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz in the functional mode
+     - core clock in the functional mode: 850 MHz, or 1 GHz in the 1 GHz
+       grade
    * - ``rst_n``
      - in
      - 1
@@ -107,6 +108,62 @@ freely. All outputs are driven from registers.
      - scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
 ``scan_out`` is driven low by the RTL. The chains are stitched in the layout.
+
+Speed grades and port budgets
+-----------------------------
+
+The block is delivered in two speed grades with the same ports and
+behaviour: the 850 MHz grade (``clk`` at 1.176 ns in the functional mode) and
+the 1 GHz grade (1.000 ns). In both, ``clk`` runs at 100 MHz in the shift
+mode and ``ring_clk`` at 100 MHz. A budget is the time that the top may use
+outside the block, counted from the mean clock arrival at the block's
+registers, and applies to both directions of its interface, the ready signal
+included. The 1 GHz grade keeps each interface's share of the period, except
+that the release budget is the frame budget plus 110 ps of spine, which does
+not scale with the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - 850 MHz grade
+     - 1 GHz grade
+     - Output load (fF)
+   * - ``frm_``
+     - 530 ps
+     - 451 ps
+     - 5
+   * - ``hret_``
+     - 590 ps
+     - 502 ps
+     - 5
+   * - ``rel_``
+     - 640 ps
+     - 561 ps
+     - 10
+   * - ``wup_``
+     - 590 ps
+     - 502 ps
+     - 5
+   * - ``slow_``, ``evt_``
+     - 470 ps
+     - 400 ps
+     - 5
+   * - ``ring_in_``, ``ring_out_``
+     - 4 ns of ``ring_clk``
+     - 4 ns of ``ring_clk``
+     - 5
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 4 ns of ``clk``
+     - 4 ns of ``clk``
+     - 5
+
+Inputs are driven by a cell no weaker than ``BUFx2_ASAP7_75t_R``, and the
+clocks by ``BUFx4_ASAP7_75t_R``. The throughput and latency that Tomato-SRA
+design gives for the 850 MHz grade hold in cycles in both grades: one frame
+or host return every two cycles, 425 M/s at 850 MHz and 500 M/s at 1 GHz,
+and at most 12 cycles from acceptance to release.
 
 Frame descriptor
 ----------------

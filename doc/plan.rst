@@ -874,6 +874,216 @@ free spare or a route leaves violations. In that case the change needs new
 base layers. A change that needs a register on ``ring_clk``, or a gated
 clock, cannot use the spare flip-flops, which are clocked by ``clk`` alone.
 
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade closes the block a second time, at a ``clk`` period of
+1.000 ns, for parts whose transport pipes run their core clock at 1 GHz. It
+is a new mask set and is built from the newest RTL, stepping B's, without
+change, so its ``ID`` register reads 0x53524102. It is synthesized anew at
+1.000 ns (``make synth GRADE=1g`` into ``build/synth-1g``) and laid out in
+both outlines (``make grade-1g`` into ``build/flow-1g`` and
+``build/flow-narrow-1g``). The revision is laid out from the grade's base
+netlist with the grade's base chains, as the 850 MHz revision is from its
+base. The 850 MHz grade stays as released, and the same checkout builds and
+signs off both.
+
+Each layout of the grade is a drop-in replacement for the 850 MHz layout of
+the same outline: the die, the rows of the core and every pin (layer, shape
+and place) are the same, and the mean clock arrival at the registers at SS
+and at FF stays within 10 ps of that layout's, so that the top's floorplan,
+clock balancing and routing do not change.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk``, functional mode
+     - 1.176 ns
+     - 1.000 ns
+   * - ``clk``, shift mode; ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 35 ps, 8 ps
+     - 35 ps, 8 ps
+   * - Ring crossing and reset pins, maximum delay
+     - 1.176 ns
+     - 1.000 ns
+
+Jitter and margin do not shrink with the period, so the uncertainty stays.
+The ring crossing and the reset pins are bounded by one functional period,
+and the constraints write that bound from the period.
+
+The neighbours run on the same clock and are closed at the same speed, so
+each port budget keeps its share of the period: it is scaled by
+1000 / 1176. The release budget is the exception. Its 640 ps at 850 MHz are
+the abutting budget of 530 ps plus 110 ps for the spine to DMA placement,
+whose wires and repeaters do not become faster with the clock, so only the
+530 ps part is scaled. The time left inside the block is the period less the
+budget and the 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Budget, 850 MHz (ps)
+     - Inside, 850 MHz (ps)
+     - Budget, 1 GHz (ps)
+     - Inside, 1 GHz (ps)
+   * - ``frm_``
+     - 530
+     - 611
+     - 451
+     - 514
+   * - ``hret_``
+     - 590
+     - 551
+     - 502
+     - 463
+   * - ``rel_``
+     - 640
+     - 501
+     - 561 (451 + 110)
+     - 404
+   * - ``wup_``
+     - 590
+     - 551
+     - 502
+     - 463
+   * - ``slow_``, ``evt_``
+     - 470
+     - 671
+     - 400
+     - 565
+   * - ``ring_in_``, ``ring_out_``
+     - 4,000 of 10,000
+     - 5,965
+     - 4,000 of 10,000
+     - 5,965
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 4,000 of 10,000
+     - 5,965
+     - 4,000 of 10,000
+     - 5,965
+
+The constraints of the grade are ``constraints/func_1g.sdc`` and
+``constraints/shift_1g.sdc``. They differ from the 850 MHz grade's only in
+the file ``constraints/grade_1g.sdc``, which gives the functional period and
+the port budgets. The release interface is the tightest: ``rel_ready``
+drives about 130 loads, the output register's clock-gate enable among them,
+in 404 ps, where the revision's worst path used about 453 ps at 850 MHz.
+
+The throughput and latency hold in cycles: one operation every two cycles of
+1.000 ns gives 500 M operations a second, so the goal of at least 500 frames
+and host returns a microsecond allows no lost slot in the measured window,
+and the latency stays at most 12 cycles. The grade's design file,
+``design_1g.json``, runs the locked testbench with ``+period_ns=1.0`` for
+every run but the ring, crossing and reset runs (``ring``, ``core_reset``,
+``ring_reset``, ``ring_core_reset``), which use 0.997 ns. At exactly 1 ns a
+core cycle divides the testbench's 10 ns ring clock, and every ring edge
+would meet the core clock at one phase; at 0.997 ns the phase sweeps through
+a whole core cycle every 33 ring cycles.
+
+Static drop
+~~~~~~~~~~~
+
+The macros' power is dynamic, so their planning values scale with the clock
+by 1000 / 850. The grid, its straps and the bump sites are those of the
+850 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Master
+     - Count
+     - Power each (mW)
+     - Power (mW)
+     - Current at 0.7 V (mA)
+   * - ``fakeram7_256x256``
+     - 2
+     - 3.53
+     - 7.06
+     - 10.1
+   * - ``fakeram_256x128``
+     - 4
+     - 2.36
+     - 9.44
+     - 13.5
+   * - ``fakeram7_128x64``
+     - 2
+     - 1.18
+     - 2.36
+     - 3.4
+   * - ``fakeregfile_128x64``
+     - 2
+     - 1.18
+     - 2.36
+     - 3.4
+   * - Total
+     - 10
+     -
+     - 21.22
+     - 30.3
+
+The macro current rises from 25.7 to 30.3 mA, about 2 mA for each of the 15
+sites of a rail, and the cells' share rises with the clock and with the
+faster cells' leakage. At 850 MHz the worse rail dropped 1.62%, so about
+1.9% is expected, with little left below 2%. The grid is strengthened only
+if the measured drop comes near the limit; the measured figures are in the
+run record "Closure of the 1 GHz grade".
+
+Closure
+~~~~~~~
+
+The grade uses the flow of the 850 MHz grade with three differences, each
+taken from the paths and arrivals of the first layout at 1.000 ns (run record
+"Closure of the 1 GHz grade"):
+
+- Synthesis takes the 1.000 ns constraints, and picks LVT and SLVT cells
+  where its estimate of a path needs them.
+- Repairs after placement, after the tree and at global route may take SLVT
+  cells. At 850 MHz they keep to RVT and LVT. The worst paths of the first
+  layout ran through full-adder chains and compare logic that were already
+  LVT, with no faster cell left to the repair. SLVT stays within its share
+  of 35% of the cells.
+- The tree is aimed at the mean arrival of the 850 MHz layout of the same
+  outline. After the tree is built, the root buffer of ``clk`` takes the
+  size and threshold, and the first buffers of the ``ring_clk`` tree the
+  threshold, that bring each clock's mean arrival at SS and FF nearest to
+  the 850 MHz layout's at the same stage. On the routed layout the ECO stage
+  does the same with threshold swaps alone, which keep every footprint and
+  wire, against the 850 MHz layout's final arrivals.
+
+The macro read (218 ps in the typical view, about 240 ps at SS with the
+derate) and its 50 ps setup, the SRAM clock lead and the hold plan (+10 ps at
+FF in both modes) are those of the 850 MHz grade. The outline is fixed, so
+the utilization targets of the 850 MHz grade hold: threshold swaps cost no
+area, and sizing and buffering had about 310 um2 of cell area before the
+base passes 51%.
+
+Spare cells are placed as in stepping A: 50 groups of 14 cells, with a group
+within 25 um of every row point outside the channels.
+
+The grade's configurations are ``signoff/tomato_sra_1g.toml`` and
+``signoff/tomato_sra_narrow_1g.toml``. Both include the specification's
+limits of the grade. The base's ``[frozen]`` table starts from the 850 MHz
+base layout and keeps ports, pins, pin order and outline, so sign-off judges
+the drop-in rule. The revision's starts from the grade's base layout and
+keeps ports, logic, pins and pin order but for the east pins, as the
+850 MHz revision's does. The own floorplan check holds each layout of the
+grade to the 850 MHz layout of its outline (die, rows and every pin), and
+the own clock-tree check holds its mean arrival of each clock at SS, TT and
+FF within 10 ps of that layout's, measured the same way.
+
 Resets
 ------
 
