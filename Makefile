@@ -168,14 +168,18 @@ views:
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory views-readback views-readback-selftest
 
-# margins left at the ports of each interface, at SS and FF, for the integration notes
+# margins left at the ports of each interface, at SS and FF, for the integration notes: both outlines of both
+# grades, each with its grade's constraints
+MARGIN_LAYOUTS := base:build/flow:func narrow:build/flow-narrow:func base-1g:build/flow-1g:func_1g \
+  narrow-1g:build/flow-narrow-1g:func_1g
+
 port-margins: view-files
 	@mkdir -p build/margins
-	@for outline in base narrow; do \
-	  results=build/flow$$([ $$outline = base ] || echo -$$outline); \
+	@for entry in $(MARGIN_LAYOUTS); do \
+	  outline=$${entry%%:*}; rest=$${entry#*:}; results=$${rest%%:*}; sdc=$${rest#*:}; \
 	  for corner in SS FF; do \
 	    MARGIN_CORNER=$$corner MARGIN_DEF=$$results/6_final.def MARGIN_SPEF=build/views/$$outline/tomato_sra_$$corner.spef \
-	      MARGIN_SDC=constraints/func.sdc openroad -no_init -no_splash -exit flow/port_margins.tcl \
+	      MARGIN_SDC=constraints/$$sdc.sdc openroad -no_init -no_splash -exit flow/port_margins.tcl \
 	      > build/margins/$${outline}_$$corner.log 2>&1 || { tail -5 build/margins/$${outline}_$$corner.log; exit 1; }; \
 	    echo "$$outline:"; grep "^margins:" build/margins/$${outline}_$$corner.log; \
 	  done; \

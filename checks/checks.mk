@@ -57,7 +57,8 @@ check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock
 # floorplan, pins and scan targets, on the placed design and on the routed layout; the revision is also held to
 # the base layout's pins
 FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(OPENROAD_SCRIPT) checks/floorplan_check.tcl
-FLOORPLAN_CASES := $(filter-out $(CASES)/floorplan_revision_% $(CASES)/floorplan_final_%,$(wildcard $(CASES)/floorplan_*.tcl))
+FLOORPLAN_CASES := $(filter-out $(CASES)/floorplan_revision_% $(CASES)/floorplan_final_% $(CASES)/floorplan_dropin_%,\
+  $(wildcard $(CASES)/floorplan_*.tcl))
 
 check-floorplan: $(FLOW_RESULTS)/2_place.odb
 	CHECK_DEF=$(FLOW_RESULTS)/2_place.def CHECK_BASE_DEF=$(BASE_RESULTS)/2_place.def $(FLOORPLAN_CHECK)

@@ -2,18 +2,22 @@ Tomato-SRA integration notes
 ============================
 
 Tomato-SRA is delivered as a hardened flat block, ``tomato_sra``, in two
-outlines built from one frozen netlist. The DPU holds four copies, one for
-each 200 Gb/s transport pipe. The behaviour at the ports is specified in
+outlines and two speed grades, 850 MHz and 1 GHz. The two outlines of a grade
+are built from one netlist, and each layout of the 1 GHz grade is a drop-in
+replacement for the 850 MHz layout of the same outline (section "Speed
+grades"). The DPU holds four copies, one for each 200 Gb/s transport pipe. The behaviour at the ports is specified in
 Tomato-SRA interface and the implementation in Tomato-SRA design.
 
 Views
 -----
 
-Every view is delivered for the base outline and for the revision, each
-written from the final layout of its outline. ``make views`` brings both
-layouts up to date and writes the views into ``build/views/base/`` and
-``build/views/narrow/``. A view is written again only when the content of
-one of its inputs changes.
+Every view is delivered for the base outline and for the revision of each
+grade, each written from the final layout of its outline. ``make views``
+brings the four layouts up to date and writes the views into
+``build/views/base/`` and ``build/views/narrow/`` (850 MHz) and
+``build/views/base-1g/`` and ``build/views/narrow-1g/`` (1 GHz). A view is
+written again only when the content of one of its inputs changes. The
+1 GHz grade's constraints and timing models hold its own period and budgets.
 
 .. list-table::
    :header-rows: 1
@@ -158,45 +162,53 @@ clocks) and load each output with no more than the load given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 20 24 22
+   :widths: 18 10 16 16 24 16
 
    * - Interface
      - Side
-     - Budget (func)
+     - Budget, 850 MHz
+     - Budget, 1 GHz
      - Neighbour
      - Load (fF)
    * - ``frm_``
      - west
      - 530 ps
+     - 451 ps
      - decryption pipe, abutting
      - 5
    * - ``hret_``
      - west
      - 590 ps
+     - 502 ps
      - host interface
      - 5
    * - ``rel_``
      - east
      - 640 ps
+     - 561 ps
      - DMA placement, across the spine
      - 10
    * - ``wup_``
      - east
      - 590 ps
+     - 502 ps
      - transmit side
      - 5
    * - ``slow_``, ``evt_``
      - north
      - 470 ps
+     - 400 ps
      - slow path, events
      - 5
    * - ``ring_in_``, ``ring_out_``
      - south
      - 4 ns of ``ring_clk``
+     - 4 ns of ``ring_clk``
      - register ring
      - 5
    * - ``scan_in``, ``scan_out``
      - south
+     - 4 ns (shift mode)
      - 4 ns (shift mode)
      - test
      - 5
@@ -207,11 +219,14 @@ functional mode.
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-The slack left inside the block at each interface, with the budgets above
-counted from the mean clock arrival, is given below for the base outline and
-the revision (``make port-margins``, on the layouts of the run record
-"Clean-checkout sign-off of both outlines"). Setup is at SS and hold at FF,
-in ps, the worst over the interface's inputs and over its outputs.
+The slack left inside the block at each interface, with the budgets of its
+grade counted from the mean clock arrival, is given below for the base
+outline and the revision of each grade (``make port-margins``, on the
+layouts of release 1.2, run record "Release 1.2 sign-off"). Setup is at SS
+and hold at FF, in ps, the worst over the interface's inputs and over its
+outputs.
+
+850 MHz grade:
 
 .. list-table::
    :header-rows: 1
@@ -225,66 +240,139 @@ in ps, the worst over the interface's inputs and over its outputs.
      - Setup in (rev.)
      - Hold in (rev.)
    * - ``frm_``
-     - 234.2
-     - 304.3
-     - 29.6
-     - 122.1
-     - 235.2
-     - 26.5
+     - 256.4
+     - 296.3
+     - 32.5
+     - 126.7
+     - 239.6
+     - 28.8
    * - ``hret_``
-     - 110.8
-     - 320.9
-     - 27.2
-     - 87.4
-     - 117.4
-     - 26.6
+     - 152.5
+     - 317.7
+     - 28.6
+     - 88.1
+     - 119.5
+     - 23.6
    * - ``rel_``
-     - 77.4
-     - 181.1
-     - 55.4
-     - 68.3
-     - 67.2
-     - 47.9
+     - 84.4
+     - 142.6
+     - 56.7
+     - 62.8
+     - 47.8
+     - 53.0
    * - ``wup_``
-     - 111.5
-     - 244.7
-     - 32.4
-     - 59.2
-     - 143.7
-     - 28.4
+     - 122.0
+     - 258.7
+     - 30.7
+     - 61.3
+     - 113.9
+     - 38.7
    * - ``slow_``
-     - 173.3
-     - 439.7
-     - 31.5
-     - 49.4
-     - 174.0
-     - 31.2
+     - 166.0
+     - 439.2
+     - 38.2
+     - 47.2
+     - 157.3
+     - 34.5
    * - ``evt_``
-     - 286.1
-     - 468.3
-     - 38.5
-     - 52.6
-     - 283.6
-     - 34.1
+     - 250.9
+     - 467.5
+     - 34.7
+     - 51.8
+     - 288.2
+     - 37.4
    * - ``ring_``
-     - 5360.4
-     - 5636.0
-     - 58.4
-     - 98.4
-     - 5262.6
+     - 5374.2
+     - 5630.3
+     - 59.1
+     - 103.7
+     - 5322.5
      - 56.2
    * - ``scan_``
-     - 451.1
-     - 304.4
-     - 18.8
-     - 109.1
-     - 441.1
-     - 29.2
+     - 462.9
+     - 312.5
+     - 28.6
+     - 105.9
+     - 425.6
+     - 23.1
 
-The revision's outputs keep at least 165.8 ps of setup and 48.6 ps of hold.
-A top that reads the block flat sees hold a few ps worse than these figures.
-The smallest hold margin at a port, 18.8 ps at the scan inputs of the base
-outline, is about three times that.
+1 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Interface
+     - Setup in
+     - Setup out
+     - Hold in
+     - Hold out
+     - Setup in (rev.)
+     - Hold in (rev.)
+   * - ``frm_``
+     - 186.2
+     - 282.1
+     - 31.9
+     - 97.7
+     - 167.0
+     - 27.5
+   * - ``hret_``
+     - 119.7
+     - 271.4
+     - 34.6
+     - 79.3
+     - 110.4
+     - 27.4
+   * - ``rel_``
+     - 28.5
+     - 153.7
+     - 51.2
+     - 64.3
+     - 15.1
+     - 55.9
+   * - ``wup_``
+     - 77.4
+     - 206.7
+     - 39.0
+     - 59.5
+     - 98.4
+     - 36.2
+   * - ``slow_``
+     - 83.7
+     - 315.3
+     - 32.8
+     - 45.8
+     - 71.7
+     - 40.1
+   * - ``evt_``
+     - 188.6
+     - 383.2
+     - 32.9
+     - 58.6
+     - 179.0
+     - 35.0
+   * - ``ring_``
+     - 5204.1
+     - 5589.2
+     - 44.3
+     - 96.8
+     - 5350.1
+     - 48.6
+   * - ``scan_``
+     - 246.6
+     - 196.2
+     - 28.0
+     - 112.9
+     - 171.7
+     - 26.8
+
+In the 850 MHz grade the revision's outputs keep at least 198.3 ps of setup
+and 49.2 ps of hold, and in the 1 GHz grade 152.1 ps and 49.8 ps. The 1 GHz
+grade's tightest interface is the release input ``rel_ready``, with 28.5 ps
+of setup in the base outline and 15.1 ps in the revision. A top that reads
+the block flat sees hold a few ps worse than these figures. The smallest
+hold margin at a port, 23.1 ps at the scan inputs of the 850 MHz revision,
+is about four times that.
 
 Scan
 ----
@@ -321,18 +409,21 @@ The inversion of each chain is given by the scan flush check's trace
 Clocks
 ------
 
-``clk`` runs at 850 MHz (1.176 ns) in the functional mode and at 100 MHz in
-the shift mode. ``ring_clk`` runs at 100 MHz in both and is asynchronous to
-``clk``. The block's insertion delay is at most 350 ps (planned at about
-250 ps) and its skew at most 80 ps. The top must balance the block's
-insertion delay against the decryption pipe and DMA placement, because the
-port budgets count from the block's mean clock arrival.
+``clk`` runs at 850 MHz (1.176 ns) in the functional mode of the 850 MHz
+grade and at 1 GHz (1.000 ns) in the 1 GHz grade, and at 100 MHz in the
+shift mode of both. ``ring_clk`` runs at 100 MHz and is asynchronous to
+``clk``. The block's insertion delay is at most 350 ps and its skew at most
+80 ps. The top must balance the block's insertion delay against the
+decryption pipe and DMA placement, because the port budgets count from the
+block's mean clock arrival.
 
 The arrivals at the flip-flops from the block's clock pin, without on-chip
-variation, are given below (own clock tree check, ``make check-clock-tree``,
-on the layouts of the run record "Clean-checkout sign-off of both outlines").
-The memories' clock pins lead the flip-flops' mean by the range given, so
-that data launched next to a memory meets its 50 ps hold time.
+variation, are given below (own clock tree check, ``make check-clock-tree``
+and ``make check-clock-tree GRADE=1g``, on the layouts of release 1.2). The
+memories' clock pins lead the flip-flops' mean by the range given, so that
+data launched next to a memory meets its 50 ps hold time.
+
+850 MHz grade:
 
 .. list-table::
    :header-rows: 1
@@ -346,40 +437,108 @@ that data launched next to a memory meets its 50 ps hold time.
      - Rev. TT
      - Rev. FF
    * - ``clk`` mean arrival
-     - 250.8
-     - 187.2
-     - 152.1
-     - 259.8
-     - 193.1
-     - 156.2
+     - 262.9
+     - 196.1
+     - 158.9
+     - 260.8
+     - 194.0
+     - 157.0
    * - ``clk`` latest arrival
-     - 270.0
-     - 200.4
-     - 163.2
-     - 280.2
-     - 206.8
-     - 166.8
+     - 287.1
+     - 212.4
+     - 170.7
+     - 277.7
+     - 205.7
+     - 166.9
    * - ``clk`` skew
-     - 25.4
-     - 19.2
-     - 17.2
-     - 24.6
-     - 17.3
-     - 15.7
+     - 28.9
+     - 21.1
+     - 16.7
+     - 26.9
+     - 18.4
+     - 14.6
+   * - memory clock lead
+     - 62 to 80
+     - 51 to 66
+     - 43 to 58
+     - 67 to 82
+     - 48 to 60
+     - 37 to 53
+   * - ``ring_clk`` mean arrival
+     - 142.3
+     - 104.5
+     - 83.6
+     - 130.8
+     - 98.7
+     - 81.0
+   * - ``ring_clk`` latest arrival
+     - 147.2
+     - 108.1
+     - 86.4
+     - 135.2
+     - 101.6
+     - 83.4
+
+1 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure (ps)
+     - Base SS
+     - Base TT
+     - Base FF
+     - Rev. SS
+     - Rev. TT
+     - Rev. FF
+   * - ``clk`` mean arrival
+     - 262.9
+     - 194.5
+     - 156.4
+     - 257.9
+     - 188.4
+     - 150.9
+   * - ``clk`` latest arrival
+     - 283.0
+     - 209.2
+     - 168.2
+     - 278.4
+     - 203.2
+     - 164.1
+   * - ``clk`` skew
+     - 26.0
+     - 18.6
+     - 17.0
+     - 33.5
+     - 26.3
+     - 21.9
    * - memory clock lead
      - 58 to 73
      - 42 to 55
      - 33 to 49
-     - 59 to 79
-     - 48 to 63
-     - 41 to 55
+     - 47 to 62
+     - 35 to 48
+     - 28 to 45
+   * - ``ring_clk`` mean arrival
+     - 144.7
+     - 107.5
+     - 87.1
+     - 127.8
+     - 99.2
+     - 83.9
    * - ``ring_clk`` latest arrival
-     - 139.0
-     - 104.6
-     - 85.7
-     - 138.1
-     - 103.4
-     - 85.0
+     - 149.7
+     - 111.4
+     - 90.4
+     - 133.2
+     - 102.7
+     - 86.5
+
+The 1 GHz grade's mean arrival of each clock lies within 10 ps of the
+850 MHz layout of the same outline at every corner, so a top balanced for
+the 850 MHz layout holds for the 1 GHz layout. The largest differences are
+-6.1 ps for ``clk`` (revision, FF) and +3.5 ps for ``ring_clk``.
 
 Power
 -----
