@@ -14,6 +14,21 @@ tomato_sra,setup_slack_ns,0.054694
 tomato_sra,synth_cells,24987
 tomato_sra,timed_endpoints,29823
 tomato_sra,wire_length_um,443511
+tomato_sra_1g,bench_mops,500
+tomato_sra_1g,bench_release_latency_cycles,10
+tomato_sra_1g,cell_area_um2,5114.82
+tomato_sra_1g,core_area_um2,35154.4
+tomato_sra_1g,die_area_um2,36840
+tomato_sra_1g,excepted_endpoints,1056
+tomato_sra_1g,exceptions,9
+tomato_sra_1g,hold_slack_ns,0.013233
+tomato_sra_1g,max_delays_ns,1
+tomato_sra_1g,period_ns,1
+tomato_sra_1g,power_mw,60.4262
+tomato_sra_1g,setup_slack_ns,0.028468
+tomato_sra_1g,synth_cells,25355
+tomato_sra_1g,timed_endpoints,29823
+tomato_sra_1g,wire_length_um,439900
 tomato_sra_b,bench_mops,425.17
 tomato_sra_b,bench_release_latency_cycles,10
 tomato_sra_b,cell_area_um2,5121.74
@@ -44,6 +59,21 @@ tomato_sra_narrow,setup_slack_ns,0.047837
 tomato_sra_narrow,synth_cells,24987
 tomato_sra_narrow,timed_endpoints,29823
 tomato_sra_narrow,wire_length_um,440595
+tomato_sra_narrow_1g,bench_mops,500
+tomato_sra_narrow_1g,bench_release_latency_cycles,10
+tomato_sra_narrow_1g,cell_area_um2,5122.1
+tomato_sra_narrow_1g,core_area_um2,33363.2
+tomato_sra_narrow_1g,die_area_um2,34996.4
+tomato_sra_narrow_1g,excepted_endpoints,1056
+tomato_sra_narrow_1g,exceptions,9
+tomato_sra_narrow_1g,hold_slack_ns,0.015781
+tomato_sra_narrow_1g,max_delays_ns,1
+tomato_sra_narrow_1g,period_ns,1
+tomato_sra_narrow_1g,power_mw,60.363
+tomato_sra_narrow_1g,setup_slack_ns,0.015101
+tomato_sra_narrow_1g,synth_cells,25355
+tomato_sra_narrow_1g,timed_endpoints,29823
+tomato_sra_narrow_1g,wire_length_um,440725
 tomato_sra_narrow_b,bench_mops,425.17
 tomato_sra_narrow_b,bench_release_latency_cycles,10
 tomato_sra_narrow_b,cell_area_um2,5097.21
