@@ -580,6 +580,43 @@ computed again on them. The macros are counted at 3 mW for each 256x256
 macro, 2 mW for each 256x128 macro and 1 mW for each 128x64 macro, 18 mW in
 total. The cells' power comes from the sustained workload run.
 
+The 1 GHz grade has the same grid and is computed on the same sites, with
+the macros counted at 1000/850 of those figures (3.53, 2.36 and 1.18 mW,
+21.2 mW in total), since their power is dynamic. Its base outline drops
+7.31 mV (1.04%) on VDD and 13.3 mV (1.90%) on VSS, and its revision 7.37 mV
+(1.05%) and 13.4 mV (1.91%), worst at the west intake FIFO, and the block
+draws 60.4 mW on the sustained workload at 1 GHz and TT in each outline
+(run record "Closure of the 1 GHz grade"). Little is left below 2%, so the
+top must count the 1 GHz block's drop at these figures.
+
+Speed grades
+------------
+
+The 1 GHz grade is a drop-in replacement for the 850 MHz layout of the same
+outline. Each of its layouts has the die, the core rows and every pin
+(layer, shape and place) of the 850 MHz layout, the same supply pins and
+bump sites, and a mean clock arrival at the registers within 10 ps of it at
+SS, TT and FF for both clocks (section "Clocks"). To use either grade the
+top must:
+
+1. Place the abstract of the grade and outline in the same place; the
+   floorplan, the pins' routes and the top grid do not change.
+2. Run ``clk`` at the grade's period: 1.176 ns for the 850 MHz grade,
+   1.000 ns for the 1 GHz grade. The shift mode and ``ring_clk`` stay at
+   10 ns.
+3. Close the block's neighbours on the grade's port budgets (section "Port
+   budgets and loads"). The release interface's budget of the 1 GHz grade,
+   561 ps, holds the 110 ps of spine of the 850 MHz grade.
+4. Keep the clock balancing: it holds for both grades, since the mean
+   arrival is the same within 10 ps.
+5. Read the grade's own timing models and constraints (``build/views/*-1g``
+   for the 1 GHz grade), and count the grade's static drop (section
+   "Power").
+
+The 1 GHz grade is built from stepping B's RTL, so its ``ID`` register
+reads 0x53524102. It has its own spare cells, in the same mix and spread as
+stepping A's, for metal-only changes of its own.
+
 Register ring
 -------------
 
@@ -634,9 +671,12 @@ steppings. Stepping B's GDS is ``build/flow-b/6_final.gds`` (revision:
 Sign-off status
 ---------------
 
-Both steppings of both outlines are signed off. Release 1.1 (commit
-edd1062) gave SIGNOFF PASS on all four configurations with the release bars,
-from a clean checkout, and the project's own checks and the views' read-back
-passed on every layout (run record "Release 1.1 sign-off"). Every figure in
-these notes that is not marked otherwise comes from that run's layouts.
-Release 1.0 (commit 3680d07) has no spare cells.
+Both steppings of both outlines of the 850 MHz grade and both outlines of
+the 1 GHz grade are signed off. Release 1.2 runs the whole sign-off of all
+six configurations from a clean checkout (run record "Release 1.2
+sign-off"). The 850 MHz layouts are byte-identical to release 1.1's (commit
+edd1062), which gave SIGNOFF PASS on all four configurations with the
+release bars (run record "Release 1.1 sign-off"). The 1 GHz grade's
+figures come from its recorded sign-off runs (run record "Closure of the
+1 GHz grade"). Every figure in these notes that is not marked otherwise
+comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.

@@ -19,7 +19,10 @@ document specifies the implementation behind them.
 
 The block is implemented flat as ``tomato_sra`` in ASAP7, with about 25,000
 standard cells and ten SRAM macros. It is signed off in two outlines, the base
-outline and the narrowed revision, from one frozen netlist.
+outline and the narrowed revision, from one frozen netlist, and in two speed
+grades, 850 MHz and 1 GHz, whose layouts of one outline are interchangeable
+(section "Speed grade at 1 GHz"). Figures of this document that name no
+grade are the 850 MHz grade's.
 
 Data flow
 ---------
@@ -1071,7 +1074,10 @@ area, and sizing and buffering had about 310 um2 of cell area before the
 base passes 51%.
 
 Spare cells are placed as in stepping A: 50 groups of 14 cells, with a group
-within 25 um of every row point outside the channels.
+within 25 um of every row point outside the channels. They are 2.07% of the
+placed cells in the base outline and 2.06% in the revision, with the
+farthest row point 17.2 and 16.6 um from a group (run record "Closure of the
+1 GHz grade").
 
 The grade's configurations are ``signoff/tomato_sra_1g.toml`` and
 ``signoff/tomato_sra_narrow_1g.toml``. Both include the specification's

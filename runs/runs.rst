@@ -144,3 +144,30 @@ standard-cell area.
      - 0
      - 5,122, 5,097
      - Release 1.1 sign-off
+   * - base outline, 1 GHz grade, 850 MHz flow unchanged
+     - routed, flow's own timing
+     - -28.4
+     - -28.4
+     - +13.5
+     - 0
+     - not run
+     - 5,115
+     - Closure of the 1 GHz grade
+   * - base outline, 1 GHz grade, SLVT repairs and aimed tree
+     - GDS, sign-off pass
+     - +28.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 5,115
+     - Closure of the 1 GHz grade
+   * - narrowed revision, 1 GHz grade, SLVT repairs and aimed tree
+     - GDS, sign-off pass
+     - +15.1
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 5,122
+     - Closure of the 1 GHz grade

@@ -8,32 +8,44 @@ releases one descriptor per frame, in order, to host DMA placement. Host
 consumption returns raise the stream and connection limits and leave as window
 updates. Frames that the block cannot handle leave on a slow path, protocol
 errors as events, and software reaches the tables over an 8-bit register ring.
-It is one flat ASAP7 block, `tomato_sra`, at 850 MHz, with ten SRAM macros,
-delivered in a base outline and a revision whose east edge is 5% further in.
+It is one flat ASAP7 block, `tomato_sra`, with ten SRAM macros, delivered in
+two speed grades, 850 MHz and 1 GHz, each in a base outline and a revision
+whose east edge is 5% further in. Each 1 GHz layout is a drop-in
+replacement for the 850 MHz layout of the same outline: the same die, core
+and pins, and the same mean clock arrival within 10 ps.
 
-![Routed base outline](runs/layout.png)
+![Routed base outline, 850 MHz](runs/layout.png)
 
 ## Targets and results
 
-Release 1.1 is commit edd1062, tagged `v1.1`. It adds spare cells to both outlines (stepping A) and carries one
-metal-only change, the identity register's version, through sign-off as
-stepping B. Every figure below comes from its release sign-off run (run
-record "Release 1.1 sign-off"), which gave SIGNOFF PASS on both steppings of
-both outlines from a clean checkout, with every own check passing. SRAM
-timing and power rest on typical-only views and are estimates. Release 1.0
-stays buildable at its commit 3680d07, tagged `v1.0`.
+Release 1.2 adds the 1 GHz grade, built from stepping B's RTL without
+change and closed at 1.000 ns in both outlines. The 850 MHz grade stays as
+released in 1.1: its netlists and layouts are byte-identical to release
+1.1's (commit edd1062, tagged `v1.1`), and the same checkout builds and
+signs off both grades. Release 1.0 stays buildable at its commit 3680d07,
+tagged `v1.0`. SRAM timing and power rest on typical-only views and are
+estimates. Mean clock arrival, insertion delay, skew, SLVT share and the
+own utilization figure are the own checks' (`make check-all`); the rest are
+the sign-off command's.
+
+### 850 MHz grade
+
+Figures of the release 1.1 sign-off run (run record "Release 1.1 sign-off",
+commit edd1062), whose layouts release 1.2 rebuilds byte for byte; the own
+clock-tree figures are from the run record "Closure of the 1 GHz grade",
+which measured them on the same layouts as the reference of the drop-in.
 
 | Target | Specification | Base outline | Revision |
 |---|---|---|---|
 | Setup slack at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | >= 0 | +54.7 ps | +47.8 ps |
 | Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +13.9 ps | +12.5 ps |
 | Shift mode at 100 MHz, setup at SS | >= 0 | +923.8 ps | +926.3 ps |
-| Mean clock arrival at SS | <= 350 ps | 262 ps | 262 ps |
-| Clock skew | <= 80 ps | 27.3 ps | 26.5 ps |
+| Mean clock arrival at SS, latest arrival (own check) | insertion <= 350 ps | 262.9 ps, 287.1 ps | 260.8 ps, 277.7 ps |
+| Clock skew at SS (own check) | <= 80 ps | 28.9 ps | 26.9 ps |
 | Throughput (`mops`) | >= 425 M/s | 425.17 | 425.17 |
 | Release latency (`release_latency_cycles`) | <= 12 cycles | 10 | 10 |
-| SLVT share of cells | <= 35% | 0.5% | 0.6% |
-| Utilization, spares counted | 50%, revision about 55% | 50.55% | 53.19% |
+| SLVT share of cells (own check) | <= 35% | 0.5% | 0.6% |
+| Utilization, spares counted: sign-off, own check | 50%, revision about 55% | 50.55%, 50.1% | 53.19%, 52.7% |
 | Die | 1.6:1, area <= 37,000 um2; revision 5% narrower | 242.78 x 151.74 um, 36,840 um2 | 230.63 x 151.74 um |
 | Static IR drop per rail, bumps 50 um apart | <= 2% | 1.62% (11.3 mV) | 1.63% (11.4 mV) |
 | Router violations, judged DRC markers | 0 | 0, 0 | 0, 0 |
@@ -46,18 +58,53 @@ stays buildable at its commit 3680d07, tagged `v1.0`.
 | Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | same RTL |
 | Lines and branches covered | >= 90% | 99.4%, 99.0% | same RTL |
 
+### 1 GHz grade
+
+Figures of the recorded sign-off runs of `signoff/tomato_sra_1g.toml` and
+`signoff/tomato_sra_narrow_1g.toml`, both SIGNOFF PASS, and of the own
+checks on the same layouts (run record "Closure of the 1 GHz grade", on
+layouts built by the flow as of commit 729ae38).
+
+| Target | Specification | Base outline | Revision |
+|---|---|---|---|
+| Setup slack at SS, 1.000 ns, 5% OCV, 35 ps uncertainty | >= 0 | +28.5 ps | +15.1 ps |
+| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +13.2 ps | +15.8 ps |
+| Shift mode at 100 MHz, setup at SS | >= 0 | +730.1 ps | +725.6 ps |
+| Port budgets, release with 110 ps of spine held | 451 to 561 ps | met, `rel_ready` +28.5 ps | met, `rel_ready` +15.1 ps |
+| Mean clock arrival at SS, FF against the 850 MHz layout (own check) | within 10 ps | 0.0, -2.5 ps | -2.9, -6.1 ps |
+| Ring clock mean arrival at SS, FF against the 850 MHz layout (own check) | within 10 ps | +2.4, +3.5 ps | -3.0, +2.9 ps |
+| Mean clock arrival at SS, latest arrival (own check) | insertion <= 350 ps | 262.9 ps, 283.0 ps | 257.9 ps, 278.4 ps |
+| Clock skew at SS (own check) | <= 80 ps | 26.0 ps | 33.5 ps |
+| Throughput (`mops`) at 1.000 ns | >= 500 M/s | 500 | 500 |
+| Release latency (`release_latency_cycles`) | <= 12 cycles | 10 | 10 |
+| SLVT share of cells (own check) | <= 35% | 7.1% | 5.9% |
+| Utilization, spares counted: sign-off, own check | as the 850 MHz grade | 50.53%, 50.1% | 53.26%, 52.8% |
+| Die, core and pins against the 850 MHz layout | the same | same die, 2,255 rows and 613 of 613 pins | same die, 2,255 rows and 613 of 613 pins |
+| Static IR drop per rail, macros at 1000/850 of their power | <= 2% | 1.90% (13.3 mV) | 1.91% (13.4 mV) |
+| Router violations, judged DRC markers | 0 | 0, 0 | 0, 0 |
+| Spare cells, largest distance to a group | about 2%, about 25 um | 700 (2.07%), 17.2 um | 700 (2.06%), 16.6 um |
+| Cells | at most 50,000 | 25,355 synthesized | same netlist |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | same RTL |
+| Lines and branches covered | >= 90% | 99.4%, 99.0% | same RTL |
+
+![Routed base outline, 1 GHz](runs/layout-1g.png)
+
 ## Status
 
-Both steppings of both outlines are signed off: `make signoff` from a clean
-checkout gives SIGNOFF PASS on `signoff/tomato_sra.toml`,
-`signoff/tomato_sra_narrow.toml`, `signoff/tomato_sra_b.toml` and
-`signoff/tomato_sra_narrow_b.toml`. The own checks (floorplan and pins, scan
-flush, four-state reset, SLVT share, clock tree, spare cells) pass on the
-layouts and fail on each of their bad inputs, and the hand-off views of both
-outlines, functional and shift, are built and read back within 5 ps of the
-flat block. The RTL is frozen as of commit 631d2c2. Since then only an
-assertion in `sra_queue` has changed, and the identity constant has moved
-into a package of each stepping.
+Both steppings of both outlines of the 850 MHz grade and both outlines of
+the 1 GHz grade are signed off: `make signoff` from a clean checkout runs
+the whole sign-off on `signoff/tomato_sra.toml`,
+`signoff/tomato_sra_narrow.toml`, `signoff/tomato_sra_b.toml`,
+`signoff/tomato_sra_narrow_b.toml`, `signoff/tomato_sra_1g.toml` and
+`signoff/tomato_sra_narrow_1g.toml`, and needs SIGNOFF PASS on each. The
+own checks (floorplan and pins, the drop-in comparison, scan flush,
+four-state reset, SLVT share, clock tree with the drop-in's mean arrival,
+spare cells) pass on the six layouts and fail on each of their bad inputs,
+and the hand-off views of the four layouts, functional and shift, are built
+and read back within 5 ps of the flat block. The RTL is frozen as of commit
+631d2c2. Since then only an assertion in `sra_queue` has changed, and the
+identity constant has moved into a package of each stepping. The testbench
+and the reference model are unchanged since release 1.1.
 
 Open items and known weaknesses:
 
@@ -72,13 +119,19 @@ Open items and known weaknesses:
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
 - The timing models of the views, functional and shift, are read back at SS
-  and FF only; the TT models are not compared. The views are written from
-  stepping A only.
+  and FF only; the TT models are not compared. The 850 MHz views are
+  written from stepping A only.
 - Row points inside the channels between facing macros are up to 94 um from
   a spare group, since the channels hold no spares.
 - The sign-off command counts a V1 via's M1 enclosure as an M1 change, so
   stepping B's configurations cannot hold M1. The GDS comparison of the
   metal-only stage shows the M1 mask unchanged.
+- The 1 GHz grade's static drop is 1.90% and 1.91% against 2%. Most of it
+  lies in M8 and M9, which carry the top's grid and the supply pins of a
+  drop-in, and in M7, so the grid was not changed (run record "Closure of
+  the 1 GHz grade").
+- The 1 GHz grade's revision has 15.1 ps of setup at SS, on the
+  `rel_ready` input into the release credits.
 
 ## Building and testing
 
@@ -89,13 +142,14 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, stepping B's testbench, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests |
+| `make ci` | the test command: testbench, coverage and mutants, stepping B's testbench, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, and for the 1 GHz grade its testbench at its periods, its base outline through placement with early sign-off and the equivalence of its placed netlist |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
 | `make stepping-b` | stepping B's netlist, and its metal-only change of both outlines into `build/flow-b` and `build/flow-narrow-b` |
-| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines into `build/views`, read back against the layouts |
-| `make signoff` | both steppings of both outlines from a clean checkout, the whole sign-off of each, the own checks on every layout and the views |
+| `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
+| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades into `build/views`, read back against the layouts |
+| `make signoff` | both steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade from a clean checkout, the whole sign-off of each, the own checks on every layout and the views |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
 | `make model` | the protocol and pipeline models (outside CI) |
