@@ -1,5 +1,4 @@
-# Tomato-SRA constraints of both modes and both grades. A mode file sets core_period, scan_shift and
-# scan_delay and sources a grade file, which sets the functional period and the port budgets, before this one.
+# the mode file sets core_period, scan_shift and scan_delay, and its grade file the period and budgets
 
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]

@@ -1,6 +1,3 @@
-# Clock arrival at the flip-flops, and the tuning that holds a drop-in layout's mean arrival to the mean of the
-# layout that it replaces.
-
 # arrival of a rising clock edge at a pin, midway between early and late
 proc clock_arrival {pin scene {clock clk}} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }

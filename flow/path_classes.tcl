@@ -1,8 +1,6 @@
-# The worst setup path of each class of a saved stage, at the slow corner, for the closure record: the
-# two-cycle merge loop, memory reads, each interface's port paths, and the rest. PATH_STAGE names the stage
-# (2_place, 3_cts, 4_route, 6_final); routed stages are timed on their extracted wires.
 source [file join [file dirname [info script]] setup.tcl]
 
+# saved stage, timed on extracted wires once routed
 set stage $::env(PATH_STAGE)
 if {$stage ne "2_place"} {
   set ::clock_tree_built 1
@@ -16,6 +14,7 @@ if {[file exists $results/extracted.spef] && $stage in {4_route 5_eco 6_final}} 
   estimate_parasitics -placement
 }
 
+# path classes
 set macros [get_cells -filter "ref_name =~ fake*"]
 set classes [list \
   merge_loop   [list -from [get_cells {u_merge.m8_* u_merge.w9_*}] -to [get_cells {u_merge.m8_* u_merge.w9_*}]] \

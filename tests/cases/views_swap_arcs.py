@@ -1,5 +1,4 @@
-# A bad timing model for the Liberty fix-up: the early and late clock-to-output arcs of one pin trade places,
-# so that the late arc comes first. Usage: views_swap_arcs.py RAW_LIB PIN OUT_LIB
+# late clock-to-output arc of one pin ahead of its early arc
 import re
 import sys
 
