@@ -261,6 +261,11 @@ and the block's supply pins and must stay as they are for a drop-in, and in
 M7, which carries signals over the macros. The grid was therefore not
 changed, and the drop has 0.09 points in hand.
 
+Pictures of the routed layouts of the grade are ``runs/layout-1g.png`` and
+``runs/layout-narrow-1g.png``, and of their spare groups with the 25 um bound
+around each ``runs/spares-1g.png`` and ``runs/spares-narrow-1g.png``
+(``make picture spare-picture GRADE=1g``, and ``OUTLINE=narrow``).
+
 What failed or went unchecked
 -----------------------------
 
