@@ -281,5 +281,6 @@ What failed or went unchecked
   floorplan cases picked up the drop-in case, which needs a reference
   layout. That case now runs only in ``make signoff``.
 - The DRC deck ran on 80 of the base's 400 windows and 77 of the revision's
-  384. The SRAM macros have typical views only, so every figure that
+  384. One more draw on each outline (``--only drc --seed 2``) found no
+  judged marker. The SRAM macros have typical views only, so every figure that
   involves them is an estimate.
