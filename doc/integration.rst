@@ -672,11 +672,9 @@ Sign-off status
 ---------------
 
 Both steppings of both outlines of the 850 MHz grade and both outlines of
-the 1 GHz grade are signed off. Release 1.2 runs the whole sign-off of all
-six configurations from a clean checkout (run record "Release 1.2
-sign-off"). The 850 MHz layouts are byte-identical to release 1.1's (commit
-edd1062), which gave SIGNOFF PASS on all four configurations with the
-release bars (run record "Release 1.1 sign-off"). The 1 GHz grade's
-figures come from its recorded sign-off runs (run record "Closure of the
-1 GHz grade"). Every figure in these notes that is not marked otherwise
-comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.
+the 1 GHz grade are signed off. Release 1.2 (commit 476610a) gave SIGNOFF
+PASS on all six configurations with the release bars, from a clean
+checkout, and the project's own checks and the views' read-back passed on
+every layout (run record "Release 1.2 sign-off"). Its 850 MHz layouts are
+byte-identical to those of release 1.1 (commit edd1062). Every figure in
+these notes that is not marked otherwise comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.

@@ -171,3 +171,12 @@ standard-cell area.
      - 0
      - 5,122
      - Closure of the 1 GHz grade
+   * - both grades of both outlines, release 1.2
+     - GDS, sign-off pass
+     - +54.7, +47.8, +28.5, +15.1
+     - 0
+     - +13.9, +12.5, +13.2, +15.8
+     - 0
+     - 0
+     - 5,122, 5,097, 5,115, 5,122
+     - Release 1.2 sign-off

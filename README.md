@@ -18,9 +18,12 @@ and pins, and the same mean clock arrival within 10 ps.
 
 ## Targets and results
 
-Release 1.2 adds the 1 GHz grade, built from stepping B's RTL without
-change and closed at 1.000 ns in both outlines. The 850 MHz grade stays as
-released in 1.1: its netlists and layouts are byte-identical to release
+Release 1.2 is commit 476610a, tagged `v1.2`. It adds the 1 GHz grade,
+built from stepping B's RTL without change and closed at 1.000 ns in both
+outlines. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit gave SIGNOFF PASS on all six configurations, with every own
+check and the views' read-back passing (run record "Release 1.2 sign-off").
+The 850 MHz grade stays as released in 1.1: its netlists and layouts are byte-identical to release
 1.1's (commit edd1062, tagged `v1.1`), and the same checkout builds and
 signs off both grades. Release 1.0 stays buildable at its commit 3680d07,
 tagged `v1.0`. SRAM timing and power rest on typical-only views and are
@@ -31,9 +34,10 @@ the sign-off command's.
 ### 850 MHz grade
 
 Figures of the release 1.1 sign-off run (run record "Release 1.1 sign-off",
-commit edd1062), whose layouts release 1.2 rebuilds byte for byte; the own
-clock-tree figures are from the run record "Closure of the 1 GHz grade",
-which measured them on the same layouts as the reference of the drop-in.
+commit edd1062), which the release 1.2 sign-off run (commit 476610a)
+repeated on byte-identical layouts; the own clock-tree figures are from the
+run record "Closure of the 1 GHz grade", which measured them on the same
+layouts as the reference of the drop-in.
 
 | Target | Specification | Base outline | Revision |
 |---|---|---|---|
@@ -60,10 +64,11 @@ which measured them on the same layouts as the reference of the drop-in.
 
 ### 1 GHz grade
 
-Figures of the recorded sign-off runs of `signoff/tomato_sra_1g.toml` and
-`signoff/tomato_sra_narrow_1g.toml`, both SIGNOFF PASS, and of the own
-checks on the same layouts (run record "Closure of the 1 GHz grade", on
-layouts built by the flow as of commit 729ae38).
+Figures of the release 1.2 sign-off run of `signoff/tomato_sra_1g.toml`
+and `signoff/tomato_sra_narrow_1g.toml` (run record "Release 1.2 sign-off",
+commit 476610a), which rebuilt the layouts of the recorded runs byte for
+byte, and of the own checks on the same layouts (run record "Closure of the
+1 GHz grade").
 
 | Target | Specification | Base outline | Revision |
 |---|---|---|---|
