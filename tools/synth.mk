@@ -1,8 +1,9 @@
-# GRADE=1g: the 1 GHz grade, stepping B's RTL synthesized at 1.000 ns into build/synth-1g
+# GRADE=1g: the 1 GHz grade, stepping B's RTL synthesized at 1.000 ns into build/synth-1g (STEPPING=C names
+# stepping C's design file and folder of the grade first)
 GRADE ?= 850
 ifeq ($(GRADE),1g)
-DESIGN := design_1g.json
-SYNTH_DIR := build/synth-1g
+DESIGN ?= design_1g.json
+SYNTH_DIR ?= build/synth-1g
 SYNTH_SDC := constraints/func_1g.sdc
 endif
 DESIGN ?= design.json
@@ -22,14 +23,14 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
 	$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
 
-# synthesis is redone only when an input's checksum changes, not its date
+# synthesis is redone only when an input's checksum changes, not its date; two syntheses may stamp one file
+# at the same time, so each writes its own temporary file
 SYNTH_STAMPS := build/stamps
 synth_stamp = $(addprefix $(SYNTH_STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(SYNTH_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: synth FORCE
 FORCE:
