@@ -13,6 +13,21 @@ DESIGN := design_b.json
 SYNTH_DIR := build/synth-b
 endif
 
+# stepping C is stepping B with the patches of eco/stepping_c/ applied to a copy of rtl/, tb/ and model/ in
+# build/stepping-c; it has a design file and a netlist for each grade
+C_SOURCE := build/stepping-c
+C_PATCHES := $(sort $(wildcard eco/stepping_c/*.patch))
+C_ORIGINALS := $(wildcard rtl/*.sv rtl/stepping/*.sv tb/*.sv model/*.sv)
+ifeq ($(STEPPING),C)
+ifeq ($(GRADE),1g)
+DESIGN := design_1g_c.json
+SYNTH_DIR := build/synth-1g-c
+else
+DESIGN := design_c.json
+SYNTH_DIR := build/synth-c
+endif
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/ranges.mk
@@ -22,7 +37,7 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
+.PHONY: stepping-c-source help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
 	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
 	ci-place-1g
 
@@ -50,6 +65,13 @@ help:
 GRADE_CONFIG := signoff/tomato_sra_1g.toml
 NARROW_GRADE_CONFIG := signoff/tomato_sra_narrow_1g.toml
 EARLY_CONFIG := $(if $(filter 1g,$(GRADE)),$(GRADE_CONFIG),$(CONFIG))
+
+$(C_SOURCE)/applied: eco/apply.sh $(C_PATCHES) $(C_ORIGINALS)
+	bash eco/apply.sh $(C_SOURCE) $(C_PATCHES)
+
+$(C_SOURCE)/%: $(C_SOURCE)/applied ;
+
+stepping-c-source: $(C_SOURCE)/applied
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
