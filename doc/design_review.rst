@@ -27,7 +27,10 @@ sign-off run that shows it. Later work that changes the architecture is
 reviewed in the same way. Rows 14 to 16 are the items that release 1.0 left
 open. Rows 17 to 19 are the findings of the review of the 1 GHz grade's plan
 and limits, which was made before work on the grade by one reviewer who had
-no part in them (Tomato-SRA design, section "Speed grade at 1 GHz").
+no part in them (Tomato-SRA design, section "Speed grade at 1 GHz"). Rows
+20 to 24 are the findings of the review of stepping C, which sends no stream
+window update for a host return on a stream whose final size is known
+(Tomato-SRA interface, section "Host return processing").
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +272,70 @@ no part in them (Tomato-SRA design, section "Speed grade at 1 GHz").
      - the runs of ``design_1g.json``: ``+test=ring``, ``+test=core_reset``,
        ``+test=ring_reset`` and ``+test=ring_core_reset`` with
        ``+period_ns=0.997``, the others with ``+period_ns=1.0``
+   * - 20
+     - A host return on a stream whose final size is known reserves two
+       update queue entries at issue and pushes one, so it must give one
+       back, or each such return leaks a credit until host returns stall.
+       In every released netlist the give-back term of the update queue's
+       credit counter takes only the values 0 and 2. A plain give-back of
+       one needs a 5-bit incrementer of about 11 gates at the counter, which
+       stands beside the issue stage about 120 um from the queue.
+     - high
+     - The give-back is written with terms that the counter already has:
+       two given back and one reserved, in the write cycle of the last merge
+       stage, in which no reservation falls. An assertion checks that no
+       reservation falls in that cycle. The counter is a timed endpoint of
+       the patch.
+     - the assertion of stepping C's RTL patch, checked in every testbench
+       run; ``+test=collide +stepping=C`` (returns on streams whose final
+       size is known, with ``wup_ready`` toggled at random, ending with the
+       update credits full); the gates and spare groups of each layout's
+       patch record; setup at SS of the counter's paths in the four layouts
+   * - 21
+     - Stepping C is written into the released RTL as one source for all
+       steppings, and the testbench and model are unlocked for it. Synthesis
+       run again can then move the netlists and layouts of steppings A and B
+       and of the 1 GHz grade, and stepping C's frozen comparison would be
+       made against a rebuilt stepping B, not against the layouts whose
+       masks were made.
+     - high
+     - The released RTL, testbench and model stay as released. Stepping C's
+       changes are patches in ``eco/``, applied to a copy that stepping C's
+       configurations judge. The netlists and layouts of steppings A and B
+       and of the 1 GHz grade rebuild byte-identical.
+     - checksums of the netlists and final DEFs of the six released
+       configurations in the release record, against those of release 1.2;
+       ``signoff lock`` on every configuration
+   * - 22
+     - The nets where stepping C first differs are register outputs whose
+       trees also feed scan-in pins. ``w9_return_update`` reaches a scan-in
+       pin in the parser through a hold buffer, and ``w9_add`` one in the
+       merge stage through a rebuffer. If the whole net took the new
+       function, every shift would corrupt the chain, while the equivalence
+       check and the RTL runs, with ``scan_en`` held low, would still pass.
+     - medium
+     - Only functional loads move to a patch. Every scan-in pin stays on its
+       old net.
+     - scan shift simulation through every chain of the four layouts of
+       stepping C (``make check-scan``)
+   * - 23
+     - The patch roots drive large trees. ``w9_add`` is an x4 scan flip-flop
+       that drives about 170 pins through 11 buffers. A spare gate of drive
+       1 as the new root would miss setup at 1 GHz, where the base outline
+       and the revision close with 28.5 and 15.1 ps at SS, and a change in
+       metal alone can neither resize nor move a cell.
+     - medium
+     - The slack of each patched path is read at the period of each grade
+       before the cut is chosen. Cuts are taken below the root buffer, with
+       a spare buffer for each subtree that carries the new function.
+     - setup at SS before and after the patch of every patched endpoint in
+       the four layouts, in the patch record; sign-off setup of
+       ``tomato_sra_c``, ``tomato_sra_narrow_c``, ``tomato_sra_1g_c`` and
+       ``tomato_sra_narrow_1g_c``
+   * - 24
+     - A patch that used a spare flip-flop would leave that bit off the scan
+       chains, since the spare flip-flops have no scan, against full scan.
+     - low
+     - A patch that needs a register needs new base layers.
+     - own scan check on the four layouts of stepping C
+       (``make check-scan``), which fails on a spare flip-flop in use

@@ -615,7 +615,8 @@ top must:
 
 The 1 GHz grade is built from stepping B's RTL, so its ``ID`` register
 reads 0x53524102. It has its own spare cells, in the same mix and spread as
-stepping A's, for metal-only changes of its own.
+stepping A's, for metal-only changes of its own. Stepping C is one of them
+(section "Steppings").
 
 Register ring
 -------------
@@ -668,6 +669,43 @@ block, so the abstract, the timing models and the constraints serve both
 steppings. Stepping B's GDS is ``build/flow-b/6_final.gds`` (revision:
 ``build/flow-narrow-b/6_final.gds``), built by ``make stepping-b``.
 
+Stepping C changes the window updates of a host return on a stream whose
+final size is known (Tomato-SRA interface, section "Host return
+processing"). It is made in metal alone on the four layouts that ship:
+stepping B's layout of each outline at 850 MHz and the 1 GHz grade's layout
+of each outline. Pins, ports, outline and port budgets are those of the
+layout that it changes, and so are the throughput and the latency.
+``make stepping-c`` builds its layouts into ``build/flow-c``,
+``build/flow-narrow-c``, ``build/flow-1g-c`` and ``build/flow-narrow-1g-c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Stepping
+     - ``ID``
+     - Grades
+     - Return on a stream whose final size is known
+   * - A
+     - 0x53524101
+     - 850 MHz
+     - MAX_STREAM_DATA, then MAX_DATA
+   * - B
+     - 0x53524102
+     - 850 MHz and 1 GHz
+     - MAX_STREAM_DATA, then MAX_DATA
+   * - C
+     - 0x53524103
+     - 850 MHz and 1 GHz
+     - MAX_DATA only
+
+RFC 9000, section 13.3, asks an endpoint to stop sending MAX_STREAM_DATA once
+the receiving part of a stream is in the "Size Known" state. Steppings A and
+B still send it for every host return that updates the stream's context, so
+the transmit side may drop a MAX_STREAM_DATA from them for a stream in that
+state. Software tells the behaviours apart by ``ID``. The MAX_DATA of the
+return is sent by every stepping and must be kept.
+
 Sign-off status
 ---------------
 
@@ -678,3 +716,8 @@ checkout, and the project's own checks and the views' read-back passed on
 every layout (run record "Release 1.2 sign-off"). Its 850 MHz layouts are
 byte-identical to those of release 1.1 (commit edd1062). Every figure in
 these notes that is not marked otherwise comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.
+
+Stepping C is not part of release 1.2. Its four layouts are judged by
+configurations of their own, ``tomato_sra_c`` and ``tomato_sra_narrow_c``
+against stepping B's layouts and ``tomato_sra_1g_c`` and
+``tomato_sra_narrow_1g_c`` against the 1 GHz grade's.

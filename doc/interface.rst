@@ -161,9 +161,9 @@ not scale with the clock.
 
 Inputs are driven by a cell no weaker than ``BUFx2_ASAP7_75t_R``, and the
 clocks by ``BUFx4_ASAP7_75t_R``. The throughput and latency that Tomato-SRA
-design gives for the 850 MHz grade hold in cycles in both grades: one frame
-or host return every two cycles, 425 M/s at 850 MHz and 500 M/s at 1 GHz,
-and at most 12 cycles from acceptance to release.
+design gives for the 850 MHz grade hold in cycles in both grades and every
+stepping: one frame or host return every two cycles, 425 M/s at 850 MHz and
+500 M/s at 1 GHz, and at most 12 cycles from acceptance to release.
 
 Frame descriptor
 ----------------
@@ -284,6 +284,14 @@ Window update
    * - ``reserved``
      - 63:58
      - 0
+
+Window updates come from host returns and from ``CONNECTION_ADD`` alone, and
+leave in the order in which their operations took slots. A connection add
+sends one connection record. A valid host return sends its stream's record
+and then its connection's, next to each other on the port, except in
+stepping C on a context whose final size is known, where it sends the
+connection's record alone. A stale return sends none (section "Host return
+processing").
 
 Event
 -----
@@ -547,13 +555,40 @@ Host return processing
 ----------------------
 
 A host return raises the stream limit of ``context`` by ``consumed`` and the
-data limit of ``slot`` by the same amount, and sends two window updates, the
-stream's first and then the connection's, each with the new absolute limit.
-The stream limit is clamped to 2^20 bytes past the delivered point, with a
-``RETURN_CLAMPED`` event, and the connection limit is still raised by the
-whole amount. A return whose context is not valid, whose context
-belongs to another slot, or whose connection is not valid has no effect on
-any table and gives only a ``STALE_RETURN`` event.
+data limit of ``slot`` by the same amount, and sends window updates with the
+new absolute limits. The stream limit is clamped to 2^20 bytes past the
+delivered point, with a ``RETURN_CLAMPED`` event, and the connection limit is
+still raised by the whole amount. A return whose context is not valid, whose
+context belongs to another slot, or whose connection is not valid has no
+effect on any table and gives only a ``STALE_RETURN`` event.
+
+The updates of a valid return depend on the stepping and on the context
+state word's ``final_known`` bit as the return finds it. RFC 9000, section
+13.3, asks an endpoint to stop sending MAX_STREAM_DATA once the receiving
+part of a stream is in the "Size Known" state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``final_known``
+     - Steppings A and B
+     - Stepping C
+   * - 0
+     - stream update, then connection update
+     - stream update, then connection update
+   * - 1
+     - stream update, then connection update
+     - connection update only
+
+In stepping C a return on a context whose final size is known still raises
+and clamps the stream limit in the context state word, and still gives its
+``RETURN_CLAMPED`` event, although no stream update shows the new limit.
+The return sees the final size of every frame that took a slot before it,
+including a FIN frame of its stream in the slot just before it and a FIN
+frame that left with ``RANGE_OVERFLOW``. In every stepping a host return
+claims a slot only when the window update queue has room for two records,
+and ``UPDATES`` counts the records sent.
 
 Operation order
 ---------------
@@ -684,8 +719,9 @@ registers are answered ``ERROR``.
    * - 0x000
      - ``ID``
      - RO
-     - ASCII "SRA" and the version, 0x53524101 (version 1) in stepping A and
-       0x53524102 (version 2) in stepping B
+     - ASCII "SRA" and the version: 0x53524101 (version 1) in stepping A,
+       0x53524102 (version 2) in stepping B and 0x53524103 (version 3) in
+       stepping C, the same in both speed grades
    * - 0x001
      - ``STATUS``
      - RO
