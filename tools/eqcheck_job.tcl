@@ -5,23 +5,34 @@ set libraries [lrange $argv 5 end]
 file mkdir $run_dir/in
 file delete -force $run_dir/in/stages
 file copy $stages $run_dir/in/stages
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-
 # scan outputs are rewired by the layout and left out of the comparison
-if {$scan} {
-    if {![regexp -indices {module\s+tomato_sra\s*\(([^;]*)\)\s*;} $text -> header]} {
-        error "no module tomato_sra in $netlist"
+proc read_netlist {netlist scan} {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    if {$scan} {
+        if {![regexp -indices {module\s+tomato_sra\s*\(([^;]*)\)\s*;} $text -> header]} {
+            error "no module tomato_sra in $netlist"
+        }
+        set ports [lmap port [split [string range $text {*}$header] ","] { string trim $port }]
+        set ports [lsearch -all -inline -not -exact $ports scan_out]
+        set text [string replace $text {*}$header [join $ports ",\n    "]]
+        regsub {output\s*(\[16:0\])\s*scan_out\s*;} $text {wire \1 scan_out;} text
     }
-    set ports [lmap port [split [string range $text {*}$header] ","] { string trim $port }]
-    set ports [lsearch -all -inline -not -exact $ports scan_out]
-    set text [string replace $text {*}$header [join $ports ",\n    "]]
-    regsub {output\s*(\[16:0\])\s*scan_out\s*;} $text {wire \1 scan_out;} text
+    return $text
 }
+
+set text [read_netlist $netlist $scan]
 set channel [open $run_dir/in/netlist.v w]
 puts -nonewline $channel $text
 close $channel
+
+# a netlist in place of the RTL's reference, such as the synthesized netlist that a metal-only change must equal
+if {[info exists ::env(EQCHECK_GOLDEN_NETLIST)] && $::env(EQCHECK_GOLDEN_NETLIST) ne ""} {
+    set channel [open $run_dir/in/ref.v w]
+    puts -nonewline $channel [read_netlist $::env(EQCHECK_GOLDEN_NETLIST) $scan]
+    close $channel
+}
 
 # physical cells without a function
 set physical [lsort -unique [regexp -all -inline -line {^\s*(?:TAPCELL|FILLER|DECAP)\w*} $text]]
