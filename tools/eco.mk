@@ -1,4 +1,5 @@
-# Metal-only ECO of stepping B on stepping A's final layout: flow/eco_patch.py derives the logic patch,
+# Metal-only ECO of stepping B on stepping A's final layout, and of stepping C on stepping B's and the 1 GHz
+# grade's final layouts: flow/eco_patch.py or flow/eco_net_patch.py derives the logic patch,
 # flow/eco_spares.py maps it onto free spare cells, laypnr routes the changed nets with every other wire held
 # (flow/eco_route.tcl), flow/eco_splice.py writes stepping B's DEF and KLayout its GDS. laypnr times both
 # steppings (flow/eco_timing.tcl). Each step is redone only when the content of one of its inputs changes.
@@ -9,6 +10,9 @@ ECO_BASE ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= $(FLOW_RESULTS)-b
 ECO_NEW_NETLIST ?= build/synth-b/tomato_sra.v
 ECO_PATCH ?= $(ECO_RESULTS)/eco_patch.json
+# stepping B patches each changed register at its input, stepping C at the nets where its netlist first differs
+ECO_PATCHER ?= flow/eco_patch.py
+ECO_STEPPING ?= B
 ECO_THREADS := 4
 # the route is tried with each of these as its top layer, and the one that changes the fewest layers is kept
 ECO_LAYERS := M3 M4 M5 M6 M7
@@ -43,11 +47,11 @@ define run_eco
 	  || (grep -v -e '^read ' -e 'STA-11[24][02]' $(ECO_LOGS)/$(1).log | tail -30; false)
 endef
 
-.PHONY: eco-b eco-b-cases
+.PHONY: eco-b eco-c eco-b-cases
 
-$(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py) \
+$(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py $(ECO_PATCHER)) \
   $(call eco_input,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def $(ECO_NEW_NETLIST))
-	$(call run_eco,patch,python3 flow/eco_patch.py --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) \
+	$(call run_eco,patch,python3 $(ECO_PATCHER) --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) \
 	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --def $(ECO_BASE)/6_final.def --out $@)
 
 $(ECO_RESULTS)/eco_edits.txt: $(call eco_stamp,flow/eco_spares.py $(ECO_PATCH)) $(call eco_input,$(ECO_BASE)/6_final.def)
@@ -101,7 +105,7 @@ $(ECO_REPORTS)/eco_timing.rpt: $(call eco_stamp,flow/eco_timing.tcl flow/setup.t
 	@before=$(call wiring_faults,timing_a); after=$(call wiring_faults,timing_b); \
 	echo "wiring faults: $${before:-0} before, $${after:-0} after" >> $@.new; \
 	if [ "$${after:-0}" -gt "$${before:-0}" ]; then \
-	  echo "eco: stepping B has $${after} opens or dead ends of wiring, stepping A $${before:-0}"; exit 1; fi
+	  echo "eco: the new layout has $${after} opens or dead ends of wiring, the base layout $${before:-0}"; exit 1; fi
 	@mv $@.new $@
 
 # masks that differ from stepping A's GDS around the rerouted nets
@@ -112,11 +116,11 @@ $(ECO_REPORTS)/eco_masks.rpt: $(call eco_stamp,$(ECO_RESULTS)/6_final.gds flow/e
 	  -rd nets_report=$(ECO_REPORTS)/eco_nets.rpt -rd out_file=$@)
 	@tail -1 $(ECO_LOGS)/masks.log
 
-$(ECO_REPORTS)/eco_b.rpt: $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_timing.rpt
-	@{ echo "Stepping B from $(ECO_BASE)/6_final.def with $(ECO_PATCH)"; echo; \
+$(ECO_REPORTS)/eco.rpt: $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_timing.rpt
+	@{ echo "Stepping $(ECO_STEPPING) from $(ECO_BASE)/6_final.def with $(ECO_PATCH)"; echo; \
 	  echo "Spares"; cat $(ECO_REPORTS)/eco_spares.rpt; echo; \
 	  echo "Route"; cat $(ECO_REPORTS)/eco_nets.rpt; echo; \
-	  echo "Masks against stepping A's GDS"; cat $(ECO_REPORTS)/eco_masks.rpt; echo; \
+	  echo "Masks against the base layout's GDS"; cat $(ECO_REPORTS)/eco_masks.rpt; echo; \
 	  echo "Router violations"; \
 	  for layer in $(ECO_LAYERS); do \
 	    report=$(ECO_RESULTS)/tries/$$layer/reports/eco_route.rpt; \
@@ -133,7 +137,31 @@ $(ECO_REPORTS)/eco_b.rpt: $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_timing
 
 $(ECO_RESULTS)/6_final.v: $(ECO_REPORTS)/eco_timing.rpt
 
-eco-b: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_b.rpt
+eco-b: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco.rpt
+
+# Stepping C's patch must be refused by its own proof when the pins that reach only the update credit counter
+# stay on their old nets (the give-back left at zero), and the patched layout's netlist is proven equal to the
+# new netlist by eqcheck.
+ECO_REFUSE ?= u_update_queue\.credits
+ECO_CHECK_ARGS = --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+  --def $(ECO_BASE)/6_final.def
+
+$(ECO_REPORTS)/eco_refusal.rpt: $(call eco_stamp,$(ECO_PATCH) $(ECO_PATCHER))
+	@mkdir -p $(ECO_REPORTS)
+	bash checks/expect_failure.sh "differs from the new netlist" python3 $(ECO_PATCHER) --check $(ECO_PATCH) \
+	  --leave-out '$(ECO_REFUSE)' $(ECO_CHECK_ARGS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(ECO_REPORTS)/eco_equivalence.rpt: $(call eco_stamp,$(ECO_RESULTS)/6_final.v $(ECO_NEW_NETLIST))
+	@mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence STEPPING=C GRADE=$(GRADE) \
+	  EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_GOLDEN=$(ECO_NEW_NETLIST) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+eco-c: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/eco_refusal.rpt \
+  $(ECO_REPORTS)/eco_equivalence.rpt
 
 # each bad patch must stop the stage with its message; the last one reaches the routing session
 ECO_CASE_DIR ?= build/eco-cases
