@@ -37,9 +37,9 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: stepping-c-source help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
+.PHONY: stepping-c stepping-c-source help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
 	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
-	ci-place-1g
+	ci-place-1g ci-bench-c
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -49,6 +49,8 @@ help:
 	@echo "make finish     clock tree, routing, ECO, final database and GDS"
 	@echo "make narrow     the narrowed revision from the base netlist into build/flow-narrow"
 	@echo "make stepping-b stepping B: its netlist, and the metal-only change of both outlines into build/flow*-b"
+	@echo "make stepping-c stepping C: its netlist of each grade, and the metal-only change of the four layouts"
+	@echo "                that ship into build/flow*-c"
 	@echo "make grade-1g   the 1 GHz grade: its netlist and both outlines into build/synth-1g and build/flow*-1g"
 	@echo "make views      hand-off views of both outlines of both grades into build/views, and their read-back"
 	@echo "make early      early sign-off of the placed design (GRADE=1g: of the 1 GHz grade)"
@@ -83,7 +85,8 @@ early: $(FLOW_RESULTS)/2_place.odb
 	signoff run $(EARLY_CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX) -j 4
 
 # continuous integration: each step is counted, and the last line gives the totals
-CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g ci-place-1g
+CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g ci-place-1g \
+  ci-bench-c
 
 ci:
 	@passed=0; failed=0; \
@@ -101,6 +104,14 @@ ci-function:
 # stepping B's testbench, which checks its identity
 ci-bench-b:
 	signoff run $(B_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-b -j 4
+
+# stepping C's bench on the patched copy, at both grades
+C_CONFIG := signoff/tomato_sra_c.toml
+C_GRADE_CONFIG := signoff/tomato_sra_1g_c.toml
+
+ci-bench-c: stepping-c-source
+	signoff run $(C_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-c -j 4
+	signoff run $(C_GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1g-c -j 4
 
 ci-synth: synth
 
@@ -153,6 +164,20 @@ stepping-b:
 	$(MAKE) --no-print-directory synth STEPPING=B
 	$(MAKE) --no-print-directory eco-b
 	$(MAKE) --no-print-directory eco-b OUTLINE=narrow
+
+# stepping C: its netlist of each grade, then the metal-only change of stepping B's two layouts and of the
+# 1 GHz grade's two layouts
+C_ECO = $(MAKE) --no-print-directory eco-c ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py
+
+stepping-c: stepping-c-source
+	$(MAKE) --no-print-directory synth STEPPING=C
+	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
+	$(C_ECO) ECO_BASE=build/flow-b ECO_RESULTS=build/flow-c ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+	$(C_ECO) OUTLINE=narrow ECO_BASE=build/flow-narrow-b ECO_RESULTS=build/flow-narrow-c \
+	  ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+	$(C_ECO) GRADE=1g ECO_BASE=build/flow-1g ECO_RESULTS=build/flow-1g-c ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+	$(C_ECO) GRADE=1g OUTLINE=narrow ECO_BASE=build/flow-narrow-1g ECO_RESULTS=build/flow-narrow-1g-c \
+	  ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
 
 # The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
 # pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.

@@ -910,8 +910,9 @@ class Mapper:
 
 # spare gates for one or more registers, shared where they can be
 class Patch:
-    def __init__(self, mapper):
+    def __init__(self, mapper, prefix="eco_"):
         self.mapper = mapper
+        self.prefix = prefix
         self.gates = []
         self.index = {}
         self.built = {}
@@ -943,9 +944,9 @@ class Patch:
                 inputs = sorted(inputs[:2]) + inputs[2:]
             key = (kind, tuple(inputs))
             if key not in self.index:
-                output = f"eco_net_{len(self.gates)}"
+                output = f"{self.prefix}net_{len(self.gates)}"
                 self.index[key] = output
-                self.gates.append({"id": f"g{len(self.gates)}", "kind": kind,
+                self.gates.append({"id": f"{self.prefix[4:]}g{len(self.gates)}", "kind": kind,
                                    "pins": dict(zip(SPARE_CELLS[kind][1], inputs)), "output": output})
                 self.depths[output] = 1 + max(self.depths.get(signal, 0) for signal in inputs)
             signal = self.index[key]
