@@ -1090,6 +1090,92 @@ grade to the 850 MHz layout of its outline (die, rows and every pin), and
 the own clock-tree check holds its mean arrival of each clock at SS, TT and
 FF within 10 ps of that layout's, measured the same way.
 
+Stepping C: a change of function in metal
+-----------------------------------------
+
+Stepping C is the first change of function after tapeout. It is made in
+metal alone on the four layouts that ship: stepping B's final layout of each
+outline at 850 MHz and the 1 GHz grade's final layout of each outline. The
+identity reads 0x53524103 in both grades.
+
+The change answers a finding against the specification. RFC 9000, section
+13.3, says that an endpoint should stop sending MAX_STREAM_DATA once the
+receiving part of a stream is in the "Size Known" state, and steppings A and
+B send a stream window update for every host return that updates its
+context. In stepping C a host return on a valid context whose final size is
+known sends only the connection's update (Tomato-SRA interface, section
+"Host return processing").
+
+Source. The released ``rtl/``, ``tb/`` and ``model/`` stay as they are, so
+that make rebuilds steppings A and B and the 1 GHz grade byte-identical.
+Stepping C's changes are the patches in ``eco/stepping_c/``, which
+``make stepping-c-source`` applies to a copy in ``build/stepping-c``.
+``design_c.json`` and ``design_1g_c.json`` judge that copy at 1.176 ns and
+1.000 ns, and ``make synth STEPPING=C`` (with ``GRADE=1g`` for the faster
+grade) writes ``build/synth-c`` and ``build/synth-1g-c``.
+
+RTL. The change is written where a metal fix is smallest, at the release
+unit's push from the last merge stage. A size-known return joins the
+connection add, which already pushes the connection's record alone, in the
+push count and in the choice of the first record. The return still reserves
+two update entries at issue, because the final size is read in the last
+stage, and gives one back there. The update queue's credit counter has a
+give-back term of 0 or 2 only, so a give-back of one is written as two given
+back and one reserved in the same cycle. This holds only because
+reservations fall in issue cycles and the last merge stage writes in the
+cycles between, and an assertion in the patched top level fails any
+simulation in which a reservation meets a write of the last stage.
+
+Testbench and model. The patched model predicts the connection's update
+alone for a size-known return, in slot order. The patched testbench runs
+stepping C's directed cases after the released cases of the ``fin``,
+``overflow``, ``collide`` and ``core_reset`` runs, so that stepping A and B's
+cases still run unchanged. Because a size-known return no longer shows the
+delivered point, the scoreboard keeps a checkpoint wherever two slot orders
+explain the outputs, and replays from it when a later output rules its
+choice out.
+
+Patch method. The change reaches the update queue's entries, pointers,
+clock-gate enables and credits in the same cycle, so the metal-only stage
+(``flow/eco_net_patch.py``) patches at the nets where the function first
+differs rather than register by register:
+
+1. The compare points that differ are found by random simulation, with
+   register outputs, macro outputs and inputs shared by name.
+2. Both netlists are sampled on the same vectors. A net of stepping C's
+   netlist first differs when no net of the final layout has its values and
+   every one of its inputs has a counterpart, so it can be built from nets
+   the layout already has.
+3. A root is a net of the final layout that, combined with such a net by
+   AND, OR or XOR, gives a net of stepping C's netlist. Its buffer and
+   inverter tree is followed to the cells that read it, and each reading
+   cell may move to the new function.
+4. The loads are chosen by simulation: each root with all its loads, then
+   the roots that together remove the most differences, less each load
+   whose move makes things worse. A load that feeds the patch's own inputs
+   never moves, and scan-in pins always stay on their old nets.
+5. The choice is proven point by point by BDD, and mended where the proof
+   finds a point that the samples missed.
+6. A subtree whose every load moves is cut below its own buffer, which a
+   spare buffer then drives, so that no spare gate of drive 1 drives a whole
+   tree. The patched netlist is proven against stepping C's netlist again
+   before use, and the equivalence check proves the patched layout's
+   netlist equal to it as a step of its own.
+
+A patch that needs a register needs new base layers, because the spare
+flip-flops are not on the scan chains. The configurations
+``tomato_sra_c``, ``tomato_sra_narrow_c``, ``tomato_sra_1g_c`` and
+``tomato_sra_narrow_1g_c`` hold ports, pins, outline and base layers to the
+layout that each changes, with the layers above the change unchanged, and
+judge the patch against stepping C's netlist of the grade.
+
+Status. The stage does not yet derive a proven patch on any of the four
+layouts (run record "Stepping C"). Steps 1 to 4 find the two expected roots,
+``w9_add`` and ``w9_return_update``, and leave 6 of 1,017 changed points
+different on the samples, but the proof finds about 590 points that differ
+in states the samples did not reach. Spares are therefore not yet used, and
+the four layouts of stepping C are not built.
+
 Resets
 ------
 

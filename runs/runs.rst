@@ -180,3 +180,12 @@ standard-cell area.
      - 0
      - 5,122, 5,097, 5,115, 5,122
      - Release 1.2 sign-off
+   * - stepping C, metal-only stage on the four layouts
+     - logic patch, not proven (about 590 changed points differ)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Stepping C

@@ -1,0 +1,127 @@
+Stepping C
+==========
+
+Stepping C changes the window updates of a host return on a context whose
+final size is known, in metal alone on the four layouts that ship
+(Tomato-SRA design, section "Stepping C: a change of function in metal").
+This record gives what was run on its source, testbench and netlists, the
+first runs of the metal-only stage on the four layouts, why they did not
+give a patch, and what is left. None of the four layouts of stepping C is
+built yet.
+
+Source, testbench and netlists
+------------------------------
+
+The patches in ``eco/stepping_c/`` apply cleanly to a copy of the released
+sources, which stay byte-identical. The six released netlists and final DEFs
+were rebuilt from a clean build folder and match release 1.2's checksums
+(7d4327b8, d74c4873, e25b8465, 62582b0b, 300408a4 and 63f04d1c for the final
+DEFs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``make ci-bench-c`` (lock, design, bench)
+     - 16 of 16 items, ``mops`` 425.17, latency 10 cycles
+     - 16 of 16 items, ``mops`` 500, latency 10 cycles
+   * - time of all twelve runs
+     - 9.4 s
+     - 11.2 s
+   * - netlist (``make synth STEPPING=C``)
+     - 24,821 cells
+     - built, not yet counted here
+
+The directed cases fail on the released RTL with only the identity changed
+to 0x53524103: seven of the twelve runs fail, with lines such as::
+
+    host return before the final size is reached: 2 window updates sent, 1 expected
+    before the bursts: 10 host returns that push 1 updates each were taken with wup_ready low, not 18
+
+The mutation run on stepping C (``--only lock,design,bench,coverage,mutants``
+on ``tomato_sra_c``) caught 29 of 30 mutants (96.7%) and 19 of 20 in control
+logic (95%), with 99.4% of lines and 99.0% of branches covered. The two
+survivors are the two listed in the README. No mutant of the default draw
+lies in the changed lines. The draw of seed 3 put one there (the give-back
+term of ``unreserve_updates`` inverted), which the bench caught, but that
+draw as a whole caught only 80% of all mutants, under the bar of 85%. Six
+mutants of the changed lines written by hand were all caught.
+
+Weaknesses found while writing the cases:
+
+- A size-known return no longer shows the delivered point, so the released
+  scoreboard could not order it against a frame of the same stream. It
+  failed the released run ``backpressure +seed=2`` on correct RTL, and 6 of
+  40 seeds. The patched scoreboard keeps up to eight checkpoints and replays
+  from one when a later output rules out its order. A ring read issued after
+  a checkpoint is then checked from the checkpoint on, and traffic hints are
+  not undone on replay.
+- With a FIN frame and a return pending together, the scoreboard alone
+  accepts the stream update, by putting the return first. Only the cases'
+  port-timing checks catch the missing rule there.
+- ``collide +seed=2`` fails on stepping B with the released testbench (a
+  context read judged a value the word never held). It is not one of the
+  released runs.
+- The assertion that no reservation meets a write of the last merge stage
+  cannot fire in normal traffic, so no test has seen it fail.
+- The protocol model ``model/stream_rules.m`` still assumes two updates per
+  return.
+- Gate-level simulation of stepping C was not run.
+
+Metal-only stage
+----------------
+
+``flow/eco_net_patch.py`` was run on stepping B's base layout against
+stepping C's 850 MHz netlist, and on the other three layouts in the same
+way. Figures of the base layout, on 4,096 vectors a round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Compare points that differ
+     - Mismatches
+   * - nothing moved
+     - 1,017
+     - 18,475
+   * - roots ``w9_add`` (AND with a first differing net) and
+       ``w9_return_update`` (OR), 95 loads
+     - 147
+     - 2,427
+   * - second stage, 151 loads on 26 roots
+     - 6
+     - 1,472
+
+Of the 8,681 compare points, 1,017 differ, and 169 nets of stepping C's
+netlist first differ. The two roots that the first stage takes are those
+that the plan expects, and the six points left are the five bits of the
+update credit counter and bit 0 of the identity. Scan-in pins on the roots'
+trees stayed on their old nets.
+
+The BDD proof of that choice, point by point, finds 595 of the 1,017
+changed points different (591 on the narrowed revision, 592 on each 1 GHz
+layout). Random simulation on 65,536 further vectors finds only 65 of them.
+The choice is therefore right in the states that the samples reach and
+wrong in states that they rarely or never reach. The mending step, which
+toggles one load at a time in the cone of twelve failing points and keeps
+the move that the proof likes best, made one point equal in each of its
+first two rounds and then found no single load that helps. The stage now
+stops there with the count of points still different, since patching each
+at its own input would take hundreds of spare gates.
+
+The selection and its proof take 7 to 14 minutes a layout on one thread.
+
+What is open
+------------
+
+- The metal-only patch of the four layouts: the load choice must be made on
+  the proof rather than on samples, or restricted to the three nets of the
+  plan (the two roots and the credit counter's reserve term) with the proof
+  choosing each load.
+- The four configurations of stepping C, with their sign-off, own checks,
+  views and the refusal of a wrong patch (``--check`` with ``--leave-out``),
+  which depend on the patch.
+- A mutant drawn on the new rule within a draw that meets the bars.
+- Release 1.3.

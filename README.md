@@ -111,7 +111,26 @@ and read back within 5 ps of the flat block. The RTL is frozen as of commit
 identity constant has moved into a package of each stepping. The testbench
 and the reference model are unchanged since release 1.1.
 
+Stepping C, which sends only the connection's window update for a host
+return on a context whose final size is known, is not signed off. Its
+source, testbench and model are patches in `eco/stepping_c/` on a copy of
+the released sources, and its bench passes at both grades (16 of 16 items,
+`mops` 425.17 and 500, latency 10 cycles; run record "Stepping C"). The
+metal-only stage does not yet derive a proven patch for any of its four
+layouts: it finds the two expected roots and leaves 6 of 1,017 changed
+points different on its samples, but the proof finds about 590 points that
+differ in states the samples miss. Its four configurations
+(`signoff/tomato_sra_c.toml`, `signoff/tomato_sra_narrow_c.toml`,
+`signoff/tomato_sra_1g_c.toml`, `signoff/tomato_sra_narrow_1g_c.toml`) stand
+in `signoff/pending` for every check that needs a layout, and release 1.3
+is not made.
+
 Open items and known weaknesses:
+
+- Stepping C: no mutant of the default draw lies in its changed lines. The
+  draw of seed 3 puts one there, which is caught, but that draw catches
+  80% of all mutants, under the bar of 85%. Gate-level simulation of
+  stepping C and the protocol model's update count are not yet updated.
 
 - Two drawn mutants survive, both equivalent at the specified clocks: the
   ring crossing's discard of a request that falls and rises again within two
@@ -147,11 +166,12 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, stepping B's testbench, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, and for the 1 GHz grade its testbench at its periods, its base outline through placement with early sign-off and the equivalence of its placed netlist |
+| `make ci` | the test command: testbench, coverage and mutants, stepping B's testbench, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, for the 1 GHz grade its testbench at its periods, its base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's testbench at both grades on the patched copy |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
 | `make stepping-b` | stepping B's netlist, and its metal-only change of both outlines into `build/flow-b` and `build/flow-narrow-b` |
+| `make stepping-c-source`, `make synth STEPPING=C` | stepping C's patched sources into `build/stepping-c`, and its netlist (`GRADE=1g` for the 1 GHz grade) |
 | `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
 | `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades into `build/views`, read back against the layouts |
 | `make signoff` | both steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade from a clean checkout, the whole sign-off of each, the own checks on every layout and the views |
