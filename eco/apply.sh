@@ -14,6 +14,16 @@ for patch_file in "$@"; do
     exit 1
   fi
 done
+
+# copy what changed, and drop what the copy no longer holds
 mkdir -p "$out"
-rsync -r --checksum --delete --exclude applied "$work"/ "$out"/
+(cd "$work" && find . -type f) | while read -r file; do
+  if ! cmp -s "$work/$file" "$out/$file"; then
+    mkdir -p "$(dirname "$out/$file")"
+    cp "$work/$file" "$out/$file"
+  fi
+done
+(cd "$out" && find . -type f ! -name applied) | while read -r file; do
+  [ -e "$work/$file" ] || rm "$out/$file"
+done
 touch "$out"/applied
