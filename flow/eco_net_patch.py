@@ -312,8 +312,8 @@ def main():
     index_b = {}
     for net in unmatched:
         value = samples_b.values[net]
-        index_b.setdefault(value, net)
-        index_b.setdefault(full ^ value, net)
+        index_b.setdefault(value, (net, 0))
+        index_b.setdefault(full ^ value, (net, 1))
     fanout = Fanout(design_a)
     patch = base.Patch(base.Mapper(logic, lambda name: None), arguments.prefix)
     candidates = []
@@ -322,6 +322,16 @@ def main():
     scan_pins = set()
     trees = {}
     seen = set()
+
+    # a root's new function must equal its counterpart in the new netlist exactly, not only on the samples
+    def exact(node, net, inverted):
+        diagrams = base.Diagrams(arguments.point_nodes * 10)
+        try:
+            left = base.Prover(diagrams, design_a).logic(logic, node, {})
+            right = base.Prover(diagrams, design_b).net(net)
+        except OverflowError:
+            return False
+        return left == (diagrams.negate(right) if inverted else right)
 
     def find(cone, first, strict, where):
         found = []
@@ -357,8 +367,36 @@ def main():
                                       other_node)
                     if polarity:
                         node = logic.make("not", node)
+                    if strict and not exact(node, *index_b[result ^ (full if polarity else 0)]):
+                        continue
                     found.append(Root(root, node, operation, name))
         return found
+
+    def forward_points(unit_list, keys):
+        found = set()
+        seen = set()
+        stack = [units[unit][1] for unit in unit_list]
+        while stack:
+            name = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            cell, pins = design_a.instances[name]
+            if cell.kind != "logic":
+                found.update(key for key in (("reg", name), ("gate", name)) if key in keys)
+                continue
+            for pin, net in pins.items():
+                if pin.split("[")[0] in cell.outputs:
+                    stack.extend(reader for reader, _ in fanout.readers.get(net, []))
+                    if ("port", net) in keys:
+                        found.add(("port", net))
+        return sorted(found)
+
+    def proof_bad(design, selects, selection, keys):
+        for name in selects:
+            design.constants[name] = int(int(name.rsplit("_", 1)[1]) in selection)
+        outcome = base.prove(design, design_b, keys, arguments.proof_nodes)
+        return {key for key, verdict in outcome.items() if verdict is not True}
 
     def add_units(candidate):
         number = len(candidates)
@@ -432,7 +470,8 @@ def main():
         supports = {net for candidate in candidates for net in logic.support(candidate.node)}
         shadowed = {net for net in base.fan_in(design_a, supports) if net in design_a.gates}
         design_t = base.Design(muxed_netlist(final, moves, patch.gates, design_a, shadowed), cells, "trial",
-                               constants)
+                               dict(constants))
+        trial_selects = [name for name in design_t.netlist.ports if name.startswith("eco_select_")]
         points_t = base.compare_designs(design_t, design_b, {"scan_out"})
         seed = f"{arguments.seed}/select"
         score = lambda chosen: mismatches(design_t, design_b, points_t, seed, arguments.select_rounds,
@@ -462,6 +501,26 @@ def main():
             own = [unit for unit in candidates[number].units
                    if not {(units[unit][1], pin) for pin in units[unit][2]} & taken
                    and not set(unit_outputs(unit)) & (protected | cone_own)]
+
+            # a candidate of the second stage is right only on the samples, so the proof of every compare point
+            # that its loads reach decides
+            if not strict:
+                keys = forward_points(own, points_t)
+                before = proof_bad(design_t, trial_selects, chosen, keys)
+                trial = chosen | set(own)
+                after = proof_bad(design_t, trial_selects, trial, keys)
+                for unit in own:
+                    fewer = proof_bad(design_t, trial_selects, trial - {unit}, keys)
+                    if len(fewer) < len(after):
+                        trial, after = trial - {unit}, fewer
+                if len(after) < len(before) and after <= before:
+                    chosen, current = trial, score(trial)
+                    taken = {(units[unit][1], pin) for unit in chosen for pin in units[unit][2]}
+                    protected |= cone_own
+                    log(f"stage {stage}: {candidates[number].net} {candidates[number].operation} "
+                        f"{candidates[number].frontier} taken, {len(before)} to {len(after)} of {len(keys)} points "
+                        f"that it reaches differ by proof")
+                continue
             trial = chosen | set(own)
             result = score(trial)
             for unit in own:

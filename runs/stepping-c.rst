@@ -113,6 +113,20 @@ at its own input would take hundreds of spare gates.
 
 The selection and its proof take 7 to 14 minutes a layout on one thread.
 
+Proving the choice of each stage apart located the fault. The first stage
+alone (the two roots, 99 loads) leaves 159 changed points different by
+proof, close to the 147 that the samples show: 144 bits 0 to 9 of the
+entries and 9 of the output register, five credit bits and the identity
+bit. Its two roots' new functions are proven equal to nets of stepping C's
+netlist. The second stage's candidates have no such counterpart and are
+right only on the samples, and they raise the count to 595. The stage now
+proves each root of the first stage against its counterpart before use, and
+takes a second-stage candidate only where the proof of every compare point
+that its loads reach improves. With that rule the first stage is unchanged
+on the base layout, and the second stage, whose proofs reach deep into the
+update queue, had not taken a candidate after 30 minutes when this record
+was written.
+
 What is open
 ------------
 
