@@ -1169,12 +1169,14 @@ flip-flops are not on the scan chains. The configurations
 layout that each changes, with the layers above the change unchanged, and
 judge the patch against stepping C's netlist of the grade.
 
-Status. The stage does not yet derive a proven patch on any of the four
-layouts (run record "Stepping C"). Steps 1 to 4 find the two expected roots,
-``w9_add`` and ``w9_return_update``, and leave 6 of 1,017 changed points
-different on the samples, but the proof finds about 590 points that differ
-in states the samples did not reach. Spares are therefore not yet used, and
-the four layouts of stepping C are not built.
+Status. On stepping B's base layout the stage gives a proven patch (run
+record "Stepping C"). Every changed compare point is proven equal by BDD.
+The patch moves 131 pins on eleven roots, among them ``w9_add`` and
+``w9_return_update``, and leaves two scan-in pins on their old nets. It
+takes 147 spare gates from 34 groups, far more than the plan's 15 to 18,
+because the credit counter is patched bit by bit at its inputs. Its route
+does not yet close, and the other three layouts are not patched, so the
+four layouts of stepping C are not built.
 
 Resets
 ------

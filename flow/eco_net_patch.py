@@ -735,7 +735,8 @@ def main():
     check, patched = verify(final, new, cells, constants, gates, connect, arguments, changed)
     def_nets = base.read_def_nets(arguments.def_path)
     named = {value for gate in gates for value in gate["pins"].values()}
-    absent = sorted(name for name in named if name != "0" and not name.startswith("eco_net_") and name not in def_nets)
+    absent = sorted(name for name in named if name != "0" and not name.startswith(arguments.prefix)
+                    and name not in def_nets)
     if absent:
         raise PatchError(f"nets not in {arguments.def_path}: {', '.join(absent[:10])}")
     usage = {}

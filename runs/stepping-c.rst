@@ -6,8 +6,8 @@ final size is known, in metal alone on the four layouts that ship
 (Tomato-SRA design, section "Stepping C: a change of function in metal").
 This record gives what was run on its source, testbench and netlists, the
 first runs of the metal-only stage on the four layouts, why they did not
-give a patch, and what is left. None of the four layouts of stepping C is
-built yet.
+give a patch at first, the proven patch of the base layout that followed,
+and what is left. None of the four layouts of stepping C is built yet.
 
 Source, testbench and netlists
 ------------------------------
@@ -122,18 +122,64 @@ netlist. The second stage's candidates have no such counterpart and are
 right only on the samples, and they raise the count to 595. The stage now
 proves each root of the first stage against its counterpart before use, and
 takes a second-stage candidate only where the proof of every compare point
-that its loads reach improves. With that rule the first stage is unchanged
-on the base layout, and the second stage, whose proofs reach deep into the
-update queue, had not taken a candidate after 30 minutes when this record
-was written.
+that its loads reach improves.
+
+A proven patch of the base layout
+---------------------------------
+
+With that rule the stage gave a proven patch of stepping B's base layout in
+46 minutes on one thread. The second stage took nine roots, each the AND of
+a gate that selects bits 1 to 9 of the first record with the same first
+differing net as ``w9_add``'s root. Only the five credit bits and identity
+bit 0 were left, and these were patched at their own inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base layout, 850 MHz
+   * - changed compare points proven equal by BDD
+     - 1,017 of 1,017
+   * - all compare points proven, the rest simulated
+     - 8,150 of 8,681 (531 over the node limit, no mismatch on 65,536
+       vectors)
+   * - roots (loads moved)
+     - ``w9_add`` (138), ``w9_return_update`` (13), nine first-record
+       select gates (15)
+   * - pins moved, subtrees cut below their buffer
+     - 131, 4 (11 spare buffers in all)
+   * - spare gates
+     - 147 (36 nand2, 30 nor2, 24 oai21, 23 aoi21, 23 inv, 11 buf) from 34
+       groups
+   * - scan-in pins on the roots' trees
+     - 2, both left on their old nets
+   * - gates of the patches at the credit counter's inputs
+     - cuts of 8 to 16 nets for each of the five bits
+
+The patch is far larger than the 15 to 18 gates that the plan expects.
+Most of it is the credit counter, patched bit by bit at its inputs, because
+no root was found at its reserve term. The plan's give-back of two with a
+reservation of one needs the reserve term of the counter's adder as a
+root. That term is spread over several nets of the final netlist, so no
+single net combines with a first differing net into a net of stepping C's
+netlist.
+
+The route of the 223 changed nets, with every other net held, stops on
+DRT-0073 when it is held to M3, M4 or M5: 16 moved load pins have no access
+point among the held wires. Up to M6 and up to M7 it leaves three
+violations on M2 (two end-of-line keep-outs and one end-of-line spacing),
+so no session closed and no DEF of stepping C was written. Timing, masks,
+the refusal check and the equivalence proof were therefore not run. The
+other three layouts were not run with the proof-based second stage.
 
 What is open
 ------------
 
-- The metal-only patch of the four layouts: the load choice must be made on
-  the proof rather than on samples, or restricted to the three nets of the
-  plan (the two roots and the credit counter's reserve term) with the proof
-  choosing each load.
+- The metal-only patch of the four layouts: a root at the credit counter's
+  reserve term, which would take the patch from 147 gates towards the
+  plan's 15 to 18; a route that closes, by destroying and rerouting the
+  wires around the load pins that have no access point; then the other
+  three layouts.
 - The four configurations of stepping C, with their sign-off, own checks,
   views and the refusal of a wrong patch (``--check`` with ``--leave-out``),
   which depend on the patch.

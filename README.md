@@ -115,11 +115,12 @@ Stepping C, which sends only the connection's window update for a host
 return on a context whose final size is known, is not signed off. Its
 source, testbench and model are patches in `eco/stepping_c/` on a copy of
 the released sources, and its bench passes at both grades (16 of 16 items,
-`mops` 425.17 and 500, latency 10 cycles; run record "Stepping C"). The
-metal-only stage does not yet derive a proven patch for any of its four
-layouts: it finds the two expected roots and leaves 6 of 1,017 changed
-points different on its samples, but the proof finds about 590 points that
-differ in states the samples miss. Its four configurations
+`mops` 425.17 and 500, latency 10 cycles; run record "Stepping C"). On
+stepping B's base layout the metal-only stage gives a patch that is proven
+equal to stepping C's netlist at all 1,017 changed points. It takes 147
+spare gates, against the plan's 15 to 18, because the credit counter is
+patched bit by bit. Its route leaves three M2 violations, and the other
+three layouts are not yet patched. Its four configurations
 (`signoff/tomato_sra_c.toml`, `signoff/tomato_sra_narrow_c.toml`,
 `signoff/tomato_sra_1g_c.toml`, `signoff/tomato_sra_narrow_1g_c.toml`) stand
 in `signoff/pending` for every check that needs a layout, and release 1.3
