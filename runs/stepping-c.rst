@@ -168,8 +168,15 @@ The route of the 223 changed nets, with every other net held, stops on
 DRT-0073 when it is held to M3, M4 or M5: 16 moved load pins have no access
 point among the held wires. Up to M6 and up to M7 it leaves three
 violations on M2 (two end-of-line keep-outs and one end-of-line spacing),
-so no session closed and no DEF of stepping C was written. Timing, masks,
-the refusal check and the equivalence proof were therefore not run. The
+so no session closed and no DEF of stepping C was written. Timing, masks
+and the equivalence proof of a routed netlist were therefore not run.
+
+The patch's own proof was run on the patch as a check of its own
+(``--check``), and passed with the same 8,150 points proven. With the moved
+pins that reach only the update credit counter left on their old nets
+(``--leave-out 'u_update_queue\.credits'``, the give-back left as in
+stepping B) the same check failed as it must, with "the patched netlist
+differs from the new netlist". The
 other three layouts were not run with the proof-based second stage.
 
 What is open
