@@ -37,7 +37,7 @@ include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
 
-.PHONY: stepping-c stepping-c-source help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
+.PHONY: stepping-c stepping-c-source check-stepping-c help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
 	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
 	ci-place-1g ci-bench-c
 
@@ -150,6 +150,7 @@ signoff:
 	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory stepping-b
 	$(MAKE) --no-print-directory grade-1g
+	$(MAKE) --no-print-directory stepping-c
 	$(MAKE) --no-print-directory signoff-run
 
 # the 1 GHz grade: stepping B's RTL synthesized at 1.000 ns, laid out in both outlines as drop-ins for the
@@ -166,16 +167,27 @@ stepping-b:
 	$(MAKE) --no-print-directory eco-b OUTLINE=narrow
 
 # stepping C: its netlist of each grade, then the metal-only change of stepping B's two layouts and of the
-# 1 GHz grade's two layouts
+# 1 GHz grade's two layouts, the four side by side (each patch search runs on one thread, the route on four)
 C_ECO = $(MAKE) --no-print-directory eco-c ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py
+C_LAYOUTS := stepping-c-base stepping-c-narrow stepping-c-base-1g stepping-c-narrow-1g
+.PHONY: $(C_LAYOUTS)
 
 stepping-c: stepping-c-source
 	$(MAKE) --no-print-directory synth STEPPING=C
 	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
+	$(MAKE) --no-print-directory -j 4 $(C_LAYOUTS)
+
+stepping-c-base:
 	$(C_ECO) ECO_BASE=build/flow-b ECO_RESULTS=build/flow-c ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+
+stepping-c-narrow:
 	$(C_ECO) OUTLINE=narrow ECO_BASE=build/flow-narrow-b ECO_RESULTS=build/flow-narrow-c \
 	  ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+
+stepping-c-base-1g:
 	$(C_ECO) GRADE=1g ECO_BASE=build/flow-1g ECO_RESULTS=build/flow-1g-c ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+
+stepping-c-narrow-1g:
 	$(C_ECO) GRADE=1g OUTLINE=narrow ECO_BASE=build/flow-narrow-1g ECO_RESULTS=build/flow-narrow-1g-c \
 	  ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
 
@@ -185,26 +197,74 @@ check-stepping-b:
 	$(MAKE) --no-print-directory check-spares check-scan check-reset-x FLOW_RESULTS=$(FLOW_RESULTS)-b \
 	  CHECK_DIR=build/checks/$(OUTLINE)-b RESET_NETLISTS="build/synth-b/tomato_sra.v $(FLOW_RESULTS)-b/6_final.v"
 
+# Stepping C's layouts get every own check of a final layout, read from the patched DEF, its netlist and its own
+# extraction. Its spares are counted with the patch's gates as used. A 1 GHz layout is held, as a drop-in, to
+# stepping C's 850 MHz layout of its outline, and the narrowed revision to the base outline's pins.
+C_RESULTS = $(FLOW_RESULTS)-c
+C_BASE_RESULTS = build/flow$(GRADE_SUFFIX)-c
+C_DROPIN_RESULTS = $(patsubst %-1g,%,$(FLOW_RESULTS))-c
+C_CHECK_DIR = build/checks/$(OUTLINE)$(GRADE_SUFFIX)-c
+C_CHECK_VARIABLES = CHECK_DIR=$(C_CHECK_DIR) SCAN_NETLIST=$(C_RESULTS)/6_final.v VT_DESIGN=$(C_RESULTS)/6_final.v \
+  SPARE_DEF=$(C_RESULTS)/6_final.def CLOCK_DESIGN=$(C_RESULTS)/6_final.def CLOCK_PARASITICS=$(C_RESULTS)/after.spef \
+  RESET_NETLISTS="build/synth$(GRADE_SUFFIX)-c/tomato_sra.v $(C_RESULTS)/6_final.v" \
+  $(if $(filter 1g,$(GRADE)),CLOCK_REFERENCE_DEF=$(C_DROPIN_RESULTS)/6_final.def \
+    CLOCK_REFERENCE_SPEF=$(C_DROPIN_RESULTS)/after.spef)
+
+check-stepping-c:
+	@mkdir -p $(C_CHECK_DIR)
+	CHECK_DEF=$(C_RESULTS)/6_final.def CHECK_BASE_DEF=$(C_BASE_RESULTS)/6_final.def \
+	  CHECK_DROPIN_DEF=$(if $(filter 1g,$(GRADE)),$(C_DROPIN_RESULTS)/6_final.def) $(FLOORPLAN_CHECK) \
+	  > $(C_CHECK_DIR)/floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|floorplan check" $(C_CHECK_DIR)/floorplan.log; \
+	  [ $$status -eq 0 ] && grep -q "^floorplan check: all passed" $(C_CHECK_DIR)/floorplan.log
+	$(MAKE) --no-print-directory check-scan check-reset-x check-slvt check-clock-tree check-spares $(C_CHECK_VARIABLES)
+
+# One configuration's sign-off into its log, then its own checks into theirs; a lane fails if either fails.
 define signoff_outline
-	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
+	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	echo "signoff: $(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)"; \
 	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS" || { echo "signoff: $(1) is not signed off"; status=1; }; \
-	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) $(5) || { echo "signoff: own checks fail on $(1)"; status=1; }
+	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) $(5) > $(SIGNOFF_OUT)/$(1)_checks.log 2>&1 \
+	  && echo "signoff: $(1): own checks pass" \
+	  || { tail -30 $(SIGNOFF_OUT)/$(1)_checks.log; echo "signoff: own checks fail on $(1), see $(SIGNOFF_OUT)/$(1)_checks.log"; status=1; };
 endef
+
+C_NARROW_CONFIG := signoff/tomato_sra_narrow_c.toml
+C_NARROW_GRADE_CONFIG := signoff/tomato_sra_narrow_1g_c.toml
+SIGNOFF_LANES := signoff-lane-base signoff-lane-narrow
+.PHONY: $(SIGNOFF_LANES)
+
+# The ten configurations run in two lanes side by side, one an outline, each run at SIGNOFF_JOBS threads; a
+# lane's status file tells the whole target whether it passed.
+signoff-lane-base: $(CELL_MODEL_DIR)/cells.f
+	@status=0; \
+	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all) \
+	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b) \
+	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g) \
+	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c) \
+	$(call signoff_outline,tomato_sra_1g_c,$(C_GRADE_CONFIG),base,check-stepping-c,GRADE=1g) \
+	echo $$status > $(SIGNOFF_OUT)/$@.status
+
+signoff-lane-narrow: $(CELL_MODEL_DIR)/cells.f
+	@status=0; \
+	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all) \
+	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b) \
+	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g) \
+	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c) \
+	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g) \
+	echo $$status > $(SIGNOFF_OUT)/$@.status
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,$(SIGNOFF_LANES)))
+	@$(MAKE) --no-print-directory $(CELL_MODEL_DIR)/cells.f
+	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)
 	@status=0; \
-	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all); \
-	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all); \
-	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b); \
-	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b); \
-	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g); \
-	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g); \
+	for lane in $(SIGNOFF_LANES); do [ "$$(cat $(SIGNOFF_OUT)/$$lane.status 2>/dev/null)" = 0 ] || status=1; done; \
 	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases eco-b-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-dropin-cases GRADE=1g || status=1; \
 	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
 	  || { echo "signoff: the hand-off views fail"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "signoff: both steppings and both grades of both outlines signed off, own checks pass"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: all three steppings and both grades of both outlines signed off, own checks pass"; fi; \
 	exit $$status
 
 # hand-off views of both outlines of both grades, read back against the layouts and the flat blocks

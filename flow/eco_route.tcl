@@ -160,6 +160,31 @@ proc route_pass {names level} {
     exit 2
   }
 
+  # A violation that the router leaves is taken up again from scratch, every held net still held: first the
+  # changed nets that the report names lose their wires and are routed anew, then all nets of this pass.
+  set violations [router_violations $::reports/eco_drc.rpt]
+  for {set round 1} {$violations && $round <= 2} {incr round} {
+    set own {}
+    foreach name [expr {$round == 1 ? [violation_nets $::reports/eco_drc.rpt] : $names}] {
+      if {$name in $names} { lappend own $name }
+    }
+    if {![llength $own]} break
+    foreach name $own {
+      set wire [[$::block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: $violations violations up to $layer; round $round routes [llength $own] nets anew: [lsort $own]"
+    if {[catch {global_route -congestion_report_file $::reports/eco_congestion.rpt} message]} {
+      puts "eco: global route up to $layer fails in round $round: $message"
+      exit 2
+    }
+    if {[catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1} message]} {
+      puts "eco: the route up to $layer stops in round $round: $message"
+      exit 2
+    }
+    set violations [router_violations $::reports/eco_drc.rpt]
+  }
+
   set moved {}
   dict for {name signature} $::held {
     if {[shape_signature [$::block findNet $name]] ne $signature} { lappend moved $name }
@@ -167,7 +192,6 @@ proc route_pass {names level} {
   if {[llength $moved]} {
     error "eco: the route changed [llength $moved] held nets: [lrange $moved 0 9]"
   }
-  set violations [router_violations $::reports/eco_drc.rpt]
   puts $::summary "up to $layer: [llength $names] nets routed ([join [lsort $names] {, }]), $violations violations"
   if {$violations} {
     close $::summary
@@ -177,6 +201,21 @@ proc route_pass {names level} {
   foreach name $names {
     hold [$::block findNet $name]
   }
+}
+
+# the nets that the router's report names at its violations
+proc violation_nets {file} {
+  set names [dict create]
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
+      }
+    }
+  }
+  close $in
+  return [dict keys $names]
 }
 
 set summary [open $reports/eco_route.rpt w]

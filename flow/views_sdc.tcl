@@ -1,4 +1,4 @@
-array set option {-variant handoff -outline base}
+array set option {-variant handoff -outline base -layout {}}
 array set option [lrange $argv 0 end-2]
 foreach name {-helper -reference} {
   if {![info exists option($name)]} {
@@ -170,6 +170,9 @@ proc emit {text} {
 
 set mode [file rootname [file tail $source_sdc]]
 emit "# tomato_sra, $mode mode, $option(-outline) outline: constraints of the routed block"
+if {$option(-layout) ne ""} {
+  emit "# layout: $option(-layout)"
+}
 emit "# written from the block's own constraints; times in ps, capacitances in fF"
 if {$option(-variant) eq "model"} {
   emit "# for the timing models, without driving cells on the clock ports"
