@@ -88,6 +88,10 @@ $(ECO_RESULTS)/6_final.gds: $(call eco_stamp,$(ECO_RESULTS)/6_final.def flow/gds
 	  -rd def_file=$(ECO_RESULTS)/6_final.def -rd out_file=$@ -rd "lef_files=$(GDS_LEFS)" \
 	  -rd "gds_files=$(GDS_CELLS)" -rd "allow_empty=fake.*")
 
+# laypnr's database of the patched layout, read from its DEF, for the hand-off views
+$(ECO_RESULTS)/6_final.odb: $(call eco_stamp,$(ECO_RESULTS)/6_final.def flow/eco_database.tcl flow/setup.tcl)
+	$(call run_eco,database,$(ECO_ENV) ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_ODB=$@ $(PNR) -exit flow/eco_database.tcl)
+
 # Setup at SS and hold at FF of both steppings on extracted wires, with each layout checked for violations
 # in the same session. laypnr's check counts opens and dead ends of wiring apart (DRT-9953), which sign-off
 # can fail, so stepping B may have no more of them than stepping A.
@@ -160,7 +164,7 @@ $(ECO_REPORTS)/eco_equivalence.rpt: $(call eco_stamp,$(ECO_RESULTS)/6_final.v $(
 	@mv $@.new $@
 	@tail -1 $@
 
-eco-c: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/eco_refusal.rpt \
+eco-c: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/eco_refusal.rpt \
   $(ECO_REPORTS)/eco_equivalence.rpt
 
 # each bad patch must stop the stage with its message; the last one reaches the routing session

@@ -13,8 +13,9 @@ VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_CHECK := build/views-check
-# the layouts: both outlines of the 850 MHz grade, and of the 1 GHz grade (base-1g, narrow-1g)
-VIEW_OUTLINES := base narrow base-1g narrow-1g
+# the layouts: both outlines of the 850 MHz grade, and of the 1 GHz grade (base-1g, narrow-1g), each as first
+# laid out and as changed in metal for stepping C (base-c, narrow-c, base-1g-c, narrow-1g-c)
+VIEW_OUTLINES := base narrow base-1g narrow-1g base-c narrow-c base-1g-c narrow-1g-c
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_MODEL_CORNERS_func := SS TT FF
@@ -28,7 +29,11 @@ PNR_VIEW = VIEW_SETTINGS=$(VIEW_SETTINGS) $(PNR)
 
 view_results = $(patsubst build/flow-base%,build/flow%,build/flow-$(1))
 # each grade's constraint files: func.sdc and shift.sdc, or func_1g.sdc and shift_1g.sdc
-view_sdc_suffix = $(if $(filter %-1g,$(1)),_1g)
+view_sdc_suffix = $(if $(findstring -1g,$(1)),_1g)
+# which stepping, grade and outline a layout is: the 850 MHz grade's first layouts are stepping A's, the 1 GHz
+# grade's stepping B's, and the metal-only change of either gives stepping C
+view_layout = stepping $(if $(filter %-c,$(1)),C,$(if $(findstring -1g,$(1)),B,A)), \
+  $(if $(findstring -1g,$(1)),1 GHz,850 MHz) grade, $(firstword $(subst -, ,$(1))) outline
 view_stamp = $(addprefix $(VIEWS_STAMPS)/,$(addsuffix .md5,$(1)))
 # timing model of mode $(1) at corner $(2); the functional ones keep the plain names
 view_liberty = tomato_sra$(if $(filter func,$(1)),,_$(1))_$(2).lib
@@ -88,13 +93,21 @@ $$($(1)_WORK)/%_reference.tcl: $$(call view_stamp,$$($(1)_RESULTS)/6_final.odb $
 	  $(PNR_VIEW) -exit flow/views.tcl)
 
 $$($(1)_VIEWS)/tomato_sra_%.sdc: $$(call view_stamp,$$($(1)_WORK)/%_reference.tcl flow/views_sdc.tcl $(VIEW_SDC_INPUTS))
-	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -reference $$($(1)_WORK)/$$*_reference.tcl \
+	tclsh flow/views_sdc.tcl -helper $(SDC_HELPER) -outline $(1) -layout "$(call view_layout,$(1))" \
+	  -reference $$($(1)_WORK)/$$*_reference.tcl \
 	  constraints/$$*$(call view_sdc_suffix,$(1)).sdc $$@
 
 .NOTINTERMEDIATE: $$(foreach mode,$(VIEW_MODES),$$($(1)_WORK)/$$(mode)_reference.tcl \
   $$(call view_stamp,$$($(1)_WORK)/$$(mode)_reference.tcl))
 
-$(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/tomato_sra,.gds .lef .v .pg.v \
+# what the views are written from: the stepping, grade and outline, and the final layout with its checksums
+$$($(1)_VIEWS)/tomato_sra.manifest: $$(call view_stamp,$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds)
+	@mkdir -p $$(dir $$@)
+	{ echo "tomato_sra hand-off views: $(call view_layout,$(1))"; \
+	  echo "written from $$($(1)_RESULTS)/6_final.def and 6_final.gds"; \
+	  md5sum $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds; } > $$@
+
+$(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/tomato_sra,.manifest .gds .lef .v .pg.v \
   $$(foreach corner,$(VIEW_CORNERS),_$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
 VIEW_FILES += $$($(1)_VIEW_FILES)
 endef
