@@ -50,6 +50,53 @@ proc corner_slack {side corner args} {
   return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
+proc read_lines {path} {
+  set in [open $path]
+  set lines [lsearch -all -inline -not -exact [split [read $in] "\n"] ""]
+  close $in
+  return $lines
+}
+
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc reached_endpoints {pin_names} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach name $pin_names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { error "eco timing: no pin $name" }
+    lappend queue $iterm
+  }
+  while {[llength $queue]} {
+    set iterm [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst [$iterm getInst]
+    if {[sequential $inst]} {
+      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set net [$output getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend queue $load }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { dict set found [$bterm getName] 1 }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # whole design, then the pins that the patch moved
 set out [open $::env(ECO_TIMING_REPORT) a]
 puts $out [format "%-8s setup at SS %8s ps, hold at FF %8s ps" $label [corner_slack max slow] [corner_slack min fast]]
@@ -64,5 +111,29 @@ if {[info exists ::env(ECO_TIMING_PINS)] && [file exists $::env(ECO_TIMING_PINS)
       [corner_slack max slow -to $pin] [corner_slack min fast -to $pin]]
   }
   close $in
+
+  # the endpoints that the moved pins reach: register, clock gate and macro inputs, and output ports, found by
+  # walking forward over the netlist through combinational cells
+  if {[info exists ::env(ECO_TIMING_ENDPOINTS)]} {
+    set endpoints [reached_endpoints [read_lines $::env(ECO_TIMING_PINS)]]
+    set detail [open $::env(ECO_TIMING_ENDPOINTS) a]
+    set groups [dict create]
+    foreach name [lsort $endpoints] {
+      set pin [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
+      set setup [corner_slack max slow -to $pin]
+      set hold [corner_slack min fast -to $pin]
+      puts $detail [format "%-8s %s: setup at SS %8s ps, hold at FF %8s ps" $label $name $setup $hold]
+      set group [regsub -all {\\\[[0-9]+\\\]} $name {[*]}]
+      dict lappend groups $group $setup
+    }
+    close $detail
+    puts $out [format "%-8s %d endpoints reached from the moved pins, by group (worst setup at SS):" $label \
+      [llength $endpoints]]
+    dict for {group slacks} $groups {
+      set numbers [lsearch -all -inline -not -exact $slacks none]
+      set worst [expr {[llength $numbers] ? [format %.1f [tcl::mathfunc::min {*}$numbers]] : "none"}]
+      puts $out [format "%-8s   %s (%d): %8s ps" $label $group [llength $slacks] $worst]
+    }
+  }
 }
 close $out
