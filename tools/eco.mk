@@ -54,7 +54,11 @@ $(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py $(ECO_PATCHER)
 	$(call run_eco,patch,python3 $(ECO_PATCHER) --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) \
 	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --def $(ECO_BASE)/6_final.def --out $@)
 
-$(ECO_RESULTS)/eco_edits.txt: $(call eco_stamp,flow/eco_spares.py $(ECO_PATCH)) $(call eco_input,$(ECO_BASE)/6_final.def)
+# Stepping C's committed patch is proven on the layout that it changes before spares are given to it.
+ECO_PROOF := $(if $(filter C,$(ECO_STEPPING)),$(ECO_REPORTS)/eco_proof.rpt)
+
+$(ECO_RESULTS)/eco_edits.txt: $(call eco_stamp,flow/eco_spares.py $(ECO_PATCH)) $(call eco_input,$(ECO_BASE)/6_final.def) \
+  $(ECO_PROOF)
 	$(call run_eco,spares,python3 flow/eco_spares.py $(ECO_BASE)/6_final.def $(ECO_PATCH) $(ECO_RESULTS) $(GDS_LEFS))
 	@tail -1 $(ECO_LOGS)/spares.log
 
@@ -99,17 +103,18 @@ wiring_faults = $$(sed -n 's/.*DRT-9953.*: \([0-9]*\) open.*/\1/p' $(ECO_LOGS)/$
 
 $(ECO_REPORTS)/eco_timing.rpt: $(call eco_stamp,flow/eco_timing.tcl flow/setup.tcl $(SDC_INPUTS) \
   $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/eco_pins.txt) $(call eco_input,$(ECO_BASE)/6_final.def)
-	@rm -f $@.new
+	@rm -f $@.new $(ECO_REPORTS)/eco_endpoints.rpt.new
 	$(call run_eco,timing_a,$(ECO_ENV) ECO_TIMING_DEF=$(ECO_BASE)/6_final.def ECO_TIMING_LABEL=before \
 	  ECO_TIMING_REPORT=$@.new ECO_TIMING_PINS=$(ECO_RESULTS)/eco_pins.txt \
-	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_base_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
+	  ECO_TIMING_ENDPOINTS=$(ECO_REPORTS)/eco_endpoints.rpt.new ECO_DRC_REPORT=$(ECO_REPORTS)/eco_base_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
 	$(call run_eco,timing_b,$(ECO_ENV) ECO_TIMING_DEF=$(ECO_RESULTS)/6_final.def ECO_TIMING_LABEL=after \
 	  ECO_TIMING_REPORT=$@.new ECO_TIMING_PINS=$(ECO_RESULTS)/eco_pins.txt \
-	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_final_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
+	  ECO_TIMING_ENDPOINTS=$(ECO_REPORTS)/eco_endpoints.rpt.new ECO_DRC_REPORT=$(ECO_REPORTS)/eco_final_drc.rpt $(PNR) -exit flow/eco_timing.tcl)
 	@before=$(call wiring_faults,timing_a); after=$(call wiring_faults,timing_b); \
 	echo "wiring faults: $${before:-0} before, $${after:-0} after" >> $@.new; \
 	if [ "$${after:-0}" -gt "$${before:-0}" ]; then \
 	  echo "eco: the new layout has $${after} opens or dead ends of wiring, the base layout $${before:-0}"; exit 1; fi
+	@mv $(ECO_REPORTS)/eco_endpoints.rpt.new $(ECO_REPORTS)/eco_endpoints.rpt
 	@mv $@.new $@
 
 # masks that differ from stepping A's GDS around the rerouted nets
@@ -149,6 +154,12 @@ eco-b: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco.rpt
 ECO_REFUSE ?= u_update_queue\.credits
 ECO_CHECK_ARGS = --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
   --def $(ECO_BASE)/6_final.def
+
+$(ECO_REPORTS)/eco_proof.rpt: $(call eco_stamp,$(ECO_PATCH) $(ECO_PATCHER)) \
+  $(call eco_input,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def $(ECO_NEW_NETLIST))
+	$(call run_eco,proof,python3 $(ECO_PATCHER) --check $(ECO_PATCH) $(ECO_CHECK_ARGS))
+	@tail -1 $(ECO_LOGS)/proof.log
+	@cp $(ECO_LOGS)/proof.log $@
 
 $(ECO_REPORTS)/eco_refusal.rpt: $(call eco_stamp,$(ECO_PATCH) $(ECO_PATCHER))
 	@mkdir -p $(ECO_REPORTS)
