@@ -188,8 +188,8 @@ def check_patch(patch, design, masters, nets, insts):
     return outputs
 
 
-def spare_groups(design, masters):
-    """Free spares by group and kind, with each group's centre and tie net."""
+def spare_groups(design, masters, avoid=frozenset()):
+    """Free spares by group and kind, with each group's centre and tie net; spares named in avoid are not free."""
     groups = {}
     for name in design["components"]:
         match = SPARE_NAME.match(name)
@@ -202,7 +202,7 @@ def spare_groups(design, masters):
             continue
         output = design["pin_net"].get((name, OUTPUT_PIN))
         loads = [pin for pin in design["nets"].get(output, []) if pin != (name, OUTPUT_PIN)]
-        if not loads:
+        if not loads and name not in avoid:
             entry["free"].setdefault(kind, []).append((index, name))
     for entry in groups.values():
         cells = entry["cells"]
@@ -322,7 +322,12 @@ def main():
     parser.add_argument("patch", help="patch in JSON")
     parser.add_argument("out_dir", help="folder for the edits, the moved register pins and the report")
     parser.add_argument("lefs", nargs="+", help="technology and cell LEFs")
+    parser.add_argument("--avoid", help="file of spares to leave free, one a line")
     args = parser.parse_args()
+    avoid = set()
+    if args.avoid:
+        with open(args.avoid) as names:
+            avoid = {line.strip() for line in names if line.strip()}
 
     masters = read_lef(args.lefs)
     design = read_def(args.layout)
@@ -331,15 +336,16 @@ def main():
     try:
         patch = load_patch(args.patch)
         outputs = check_patch(patch, design, masters, nets, insts)
-        groups = spare_groups(design, masters)
+        groups = spare_groups(design, masters, avoid)
         if not groups:
             raise PatchError("patch: %s holds no spare cells" % args.layout)
         assign(patch, design, masters, nets, insts, outputs, groups)
     except PatchError as error:
         sys.exit(str(error))
     edits = write_outputs(patch, design, nets, insts, groups, args.out_dir)
-    print("eco: %d gates on spares in groups %s, %d edits"
-          % (len(patch["gates"]), " ".join(sorted({gate["group"] for gate in patch["gates"]})), len(edits)))
+    print("eco: %d gates on spares in groups %s, %d edits%s"
+          % (len(patch["gates"]), " ".join(sorted({gate["group"] for gate in patch["gates"]})), len(edits),
+             ", %d spares left out" % len(avoid) if avoid else ""))
 
 
 if __name__ == "__main__":
