@@ -654,12 +654,29 @@ def main():
         raise PatchError(f"{len(left)} changed points still differ after the loads are chosen and mended, more than "
                          f"the {arguments.point_limit} that may be patched at their own inputs: "
                          + ", ".join(base.describe(key) for key in left[:10]))
+    # A point's cone is cut only at nets that are proven equal to their match: a net that is constant on the
+    # samples, such as a rare decode, is not taken for a constant unless it is one.
+    def exact_cut(net, match):
+        diagrams = base.Diagrams(arguments.point_nodes * 10)
+        try:
+            right = base.Prover(diagrams, design_b).net(net)
+            if match[0] == "const":
+                left = match[1]
+            else:
+                left = base.Prover(diagrams, design_a).net(match[1])
+                if match[2] == 0:
+                    left = diagrams.negate(left)
+        except OverflowError:
+            return False
+        return left == right
+
     connect = []
     point_patches = []
     for key in left:
         if key not in design_b.targets or key not in design_a.targets:
             raise PatchError(f"{base.describe(key)} still differs and is no register or clock-gate input")
-        node, cuts, replaced = base.cut_cone(design_b, samples_b, index_steady, design_b.targets[key][2], logic)
+        node, cuts, replaced = base.cut_cone(design_b, samples_b, index_steady, design_b.targets[key][2], logic,
+                                             accept=exact_cut)
         signal = patch.add((node, 1))
         instance, pin, _ = design_a.targets[key]
         connect.append({"instance": instance, "pin": pin, "net": signal, "reason": "point"})

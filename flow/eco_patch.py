@@ -1095,7 +1095,8 @@ class Index:
 
 # candidate patches of one register
 
-def cut_cone(design_b, samples_b, index, target, logic):
+# accept, where given, may refuse a match that the samples offer, and the cone is then followed further back
+def cut_cone(design_b, samples_b, index, target, logic, accept=None):
     nodes = {}
     cuts = {}
     replaced = set()
@@ -1107,7 +1108,7 @@ def cut_cone(design_b, samples_b, index, target, logic):
             nodes[net] = logic.const(int(net[-1]))
             return nodes[net]
         match = index.find(samples_b.values[net])
-        if match is not None:
+        if match is not None and (accept is None or accept(net, match)):
             nodes[net] = index.literal(logic, match)
             if match[0] == "net":
                 cuts[net] = (match[1], match[2])

@@ -107,8 +107,11 @@ if {[info exists ::env(ECO_TIMING_PINS)] && [file exists $::env(ECO_TIMING_PINS)
     if {![llength $pin]} {
       error "eco timing: no pin $name in $layout"
     }
+    # a register input is the end of its paths; any other moved pin is timed on the paths through it
+    set where -through
+    if {[sequential [[[ord::get_db_block] findITerm $name] getInst]]} { set where -to }
     puts $out [format "%-8s   %s: setup at SS %8s ps, hold at FF %8s ps" $label $name \
-      [corner_slack max slow -to $pin] [corner_slack min fast -to $pin]]
+      [corner_slack max slow $where $pin] [corner_slack min fast $where $pin]]
   }
   close $in
 
