@@ -64,25 +64,42 @@ $(ECO_RESULTS)/eco_edits.txt: $(call eco_stamp,flow/eco_spares.py $(ECO_PATCH)) 
 
 $(ECO_RESULTS)/eco_pins.txt: $(ECO_RESULTS)/eco_edits.txt
 
-# Each top layer routes in a session of its own, from stepping A's DEF. Exit status 2 marks a route that
-# does not close up to that layer.
-$(ECO_RESULTS)/6_final.def: $(call eco_stamp,flow/eco_route.tcl flow/eco_splice.py flow/setup.tcl $(SDC_INPUTS) \
-  $(ECO_RESULTS)/eco_edits.txt) $(call eco_input,$(ECO_BASE)/6_final.def)
+# Each top layer routes in a session of its own, from the base layout's DEF. Exit status 2 marks a route that
+# does not close up to that layer. Where no layer closes, the spares under the violations left are given up
+# (flow/eco_avoid.py, into eco_avoid.txt), the spare step assigns the patch again without them, and the routes
+# are tried again, three attempts at most; each attempt's tries and logs are kept under attempts/.
+$(ECO_RESULTS)/6_final.def: $(call eco_stamp,flow/eco_route.tcl flow/eco_splice.py flow/eco_avoid.py flow/setup.tcl \
+  $(SDC_INPUTS) $(ECO_RESULTS)/eco_edits.txt) $(call eco_input,$(ECO_BASE)/6_final.def)
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@rm -rf $(ECO_RESULTS)/tries
-	@for layer in $(ECO_LAYERS); do \
-	  try=$(ECO_RESULTS)/tries/$$layer; \
-	  mkdir -p $$try/reports; \
-	  echo "eco: route up to $$layer ($(OUTLINE) outline)"; \
-	  $(ECO_ENV) RESULTS_DIR=$$try REPORTS_DIR=$$try/reports ECO_BASE_DEF=$(ECO_BASE)/6_final.def \
-	    ECO_EDITS=$(ECO_RESULTS)/eco_edits.txt ECO_TOP_LAYER=$$layer \
-	    /usr/bin/time -f "%e" -o $(ECO_LOGS)/route_$$layer.time $(PNR) -exit flow/eco_route.tcl \
-	    > $(ECO_LOGS)/route_$$layer.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 2 ]; then grep '^eco:' $(ECO_LOGS)/route_$$layer.log | tail -1; \
-	  elif [ $$status -ne 0 ]; then grep -v -e '^read ' -e 'STA-11[24][02]' $(ECO_LOGS)/route_$$layer.log | tail -30; \
-	    exit 1; fi; \
-	done
+	@rm -rf $(ECO_RESULTS)/tries $(ECO_RESULTS)/attempts $(ECO_RESULTS)/eco_avoid.txt
+	@edits=$(ECO_RESULTS)/eco_edits.txt; \
+	for attempt in 1 2 3; do \
+	  for layer in $(ECO_LAYERS); do \
+	    try=$(ECO_RESULTS)/tries/$$layer; \
+	    mkdir -p $$try/reports; \
+	    echo "eco: route up to $$layer ($(OUTLINE) outline, attempt $$attempt)"; \
+	    $(ECO_ENV) RESULTS_DIR=$$try REPORTS_DIR=$$try/reports ECO_BASE_DEF=$(ECO_BASE)/6_final.def \
+	      ECO_EDITS=$$edits ECO_TOP_LAYER=$$layer \
+	      /usr/bin/time -f "%e" -o $(ECO_LOGS)/route_$$layer.time $(PNR) -exit flow/eco_route.tcl \
+	      > $(ECO_LOGS)/route_$$layer.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 2 ]; then grep '^eco:' $(ECO_LOGS)/route_$$layer.log | tail -1; \
+	    elif [ $$status -ne 0 ]; then grep -v -e '^read ' -e 'STA-11[24][02]' $(ECO_LOGS)/route_$$layer.log | tail -30; \
+	      exit 1; fi; \
+	  done; \
+	  ls $(ECO_RESULTS)/tries/*/eco_routed.def > /dev/null 2>&1 && break; \
+	  [ $$attempt -eq 3 ] && break; \
+	  kept=$(ECO_RESULTS)/attempts/$$attempt; mkdir -p $$kept; \
+	  mv $(ECO_RESULTS)/tries $$kept/tries; cp $(ECO_LOGS)/route_*.log $$kept/; \
+	  python3 flow/eco_avoid.py $(ECO_BASE)/6_final.def $$edits $(ECO_RESULTS)/eco_avoid.txt --lef $(GDS_LEFS) \
+	    --reports $$(ls $$kept/tries/*/reports/eco_drc.rpt 2>/dev/null) || exit 1; \
+	  next=$(ECO_RESULTS)/attempts/$$((attempt + 1)); \
+	  python3 flow/eco_spares.py $(ECO_BASE)/6_final.def $(ECO_PATCH) $$next $(GDS_LEFS) \
+	    --avoid $(ECO_RESULTS)/eco_avoid.txt || exit 1; \
+	  cp $$next/reports/eco_spares.rpt $(ECO_REPORTS)/eco_spares.rpt; \
+	  edits=$$next/eco_edits.txt; \
+	done; \
+	cp $$edits $(ECO_RESULTS)/eco_edits_routed.txt
 	$(call run_eco,splice,python3 flow/eco_splice.py $(ECO_BASE)/6_final.def $(ECO_TECH_LEF) $@ \
 	  $(ECO_REPORTS)/eco_nets.rpt $(addprefix $(ECO_RESULTS)/tries/,$(ECO_LAYERS)))
 	@tail -1 $(ECO_LOGS)/splice.log
