@@ -301,6 +301,42 @@ def write_outputs(patch, design, nets, insts, groups, out_dir):
         edits.append("connect %s %s %s" % (inst, link["pin"], nets.get(link["net"], link["net"])))
         pins.append("%s/%s" % (inst, link["pin"]))
 
+    # A spare that an earlier patch used and whose output this patch leaves without a load is free again: its
+    # inputs go back to its group's tie net, and so on back through the gates that fed only it.
+    moved = {}
+    for edit in edits:
+        words = edit.split()
+        if words[0] == "connect":
+            moved[(words[1], words[2])] = words[3]
+    used = {gate["spare"] for gate in patch["gates"]}
+
+    def pins_on(net):
+        return [pin for pin in design["nets"].get(net, []) if pin not in moved] + \
+            [pin for pin, target in moved.items() if target == net]
+
+    freed = []
+    changing = True
+    while changing:
+        changing = False
+        for name in sorted(design["components"]):
+            match = SPARE_NAME.match(name)
+            if not match or match[2] not in KINDS or name in used or name in freed:
+                continue
+            output = moved.get((name, OUTPUT_PIN), design["pin_net"].get((name, OUTPUT_PIN)))
+            if output is None or output not in design["nets"]:
+                continue
+            before = [pin for pin in design["nets"][output] if pin != (name, OUTPUT_PIN)]
+            after = [pin for pin in pins_on(output) if pin != (name, OUTPUT_PIN)]
+            if not before or after:
+                continue
+            tie = groups[match[1]]["tie"] if match[1] in groups else "spare_%s_low" % match[1]
+            for pin in KINDS[match[2]][1]:
+                if moved.get((name, pin), design["pin_net"].get((name, pin))) != tie:
+                    edits.append("connect %s %s %s" % (name, pin, tie))
+                    moved[(name, pin)] = tie
+            freed.append(name)
+            changing = True
+
     os.makedirs(os.path.join(out_dir, "reports"), exist_ok=True)
     with open(os.path.join(out_dir, "eco_edits.txt"), "w") as out:
         out.write("".join(edit + "\n" for edit in edits))
@@ -313,7 +349,10 @@ def write_outputs(patch, design, nets, insts, groups, out_dir):
             master, x, y, orient = design["components"][gate["spare"]]
             out.write("%-8s %-6s %-20s %-20s %.3f %.3f %s\n"
                       % (gate["id"], gate["kind"], gate["spare"], master, x / dbu, y / dbu, orient))
-    return edits
+        for name in freed:
+            out.write("freed    %-6s %-20s %s, inputs tied again\n"
+                      % (SPARE_NAME.match(name)[2], name, design["components"][name][0]))
+    return edits, freed
 
 
 def main():
@@ -342,10 +381,11 @@ def main():
         assign(patch, design, masters, nets, insts, outputs, groups)
     except PatchError as error:
         sys.exit(str(error))
-    edits = write_outputs(patch, design, nets, insts, groups, args.out_dir)
-    print("eco: %d gates on spares in groups %s, %d edits%s"
+    edits, freed = write_outputs(patch, design, nets, insts, groups, args.out_dir)
+    print("eco: %d gates on spares in groups %s, %d edits%s%s"
           % (len(patch["gates"]), " ".join(sorted({gate["group"] for gate in patch["gates"]})), len(edits),
-             ", %d spares left out" % len(avoid) if avoid else ""))
+             ", %d spares left out" % len(avoid) if avoid else "",
+             ", %d spares freed (%s)" % (len(freed), " ".join(freed)) if freed else ""))
 
 
 if __name__ == "__main__":
