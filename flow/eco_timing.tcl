@@ -24,6 +24,37 @@ if {$label eq "after"} {
     }
   }
   write_verilog -remove_cells $physical $results/6_final.v
+
+  # the patch's nets: the longest wire, and the spare that drives it with its farthest load
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set longest {0 {} {} 0}
+  set total 0
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match eco_* [$net getName]] || [$net getWire] eq "NULL"} continue
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    set total [expr {$total + $length}]
+    incr count
+    if {$length > [lindex $longest 0]} {
+      set driver {}
+      set points {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} { set driver [list [[$iterm getInst] getName] $x $y] } else { lappend points $x $y }
+      }
+      set far 0
+      if {[llength $driver]} {
+        foreach {x y} $points {
+          set far [expr {max($far, (abs($x - [lindex $driver 1]) + abs($y - [lindex $driver 2])) / double($dbu))}]
+        }
+      }
+      set longest [list $length [$net getName] [lindex $driver 0] $far]
+    }
+  }
+  set wires [open $::env(ECO_TIMING_REPORT) a]
+  puts $wires [format "patch nets: %d, %.1f um of wire; longest %s, %.1f um, driven by %s, farthest load %.1f um away" \
+    $count $total [lindex $longest 1] [lindex $longest 0] [lindex $longest 2] [lindex $longest 3]]
+  close $wires
 }
 
 # extracted wires, read for each corner as the final stage does
