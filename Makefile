@@ -84,16 +84,40 @@ mutants:
 early: $(FLOW_RESULTS)/2_place.odb
 	signoff run $(EARLY_CONFIG) --early $(FLOW_RESULTS)/2_place.def --out $(SIGNOFF_OUT)/early$(GRADE_SUFFIX) -j 4
 
-# continuous integration: each step is counted, and the last line gives the totals
-CI_STEPS := ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g ci-place-1g \
-  ci-bench-c
+# continuous integration: each step is counted, and the last line gives the totals. The steps run in two lanes
+# side by side, one of the sign-off command's function checks and one of the layout steps, each step into its
+# log in build/ci, whose end is shown when it fails.
+CI_FUNCTION_STEPS := ci-function ci-bench-b ci-bench-1g ci-bench-c
+CI_LAYOUT_STEPS := ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-place-1g ci-eco-c
+CI_LANES := ci-lane-function ci-lane-layout
+.PHONY: $(CI_LANES) ci-eco-c
+
+define ci_lane
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else failed=$$((failed + 1)); tail -40 build/ci/$$step.log; echo "ci: $$step failed, see build/ci/$$step.log"; fi; \
+	done; \
+	echo "$$passed $$failed" > build/ci/$@.count
+endef
+
+ci-lane-function:
+	$(call ci_lane,$(CI_FUNCTION_STEPS))
+
+ci-lane-layout:
+	$(call ci_lane,$(CI_LAYOUT_STEPS))
 
 ci:
+	@mkdir -p build/ci
+	@rm -f $(addprefix build/ci/,$(addsuffix .count,$(CI_LANES)))
+	@$(MAKE) --no-print-directory stepping-c-source
+	@$(MAKE) --no-print-directory -j 2 $(CI_LANES)
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	for lane in $(CI_LANES); do \
+	  if [ -f build/ci/$$lane.count ]; then read p f < build/ci/$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
+	  else echo "ci: lane $$lane left no count"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -112,6 +136,16 @@ C_GRADE_CONFIG := signoff/tomato_sra_1g_c.toml
 ci-bench-c: stepping-c-source
 	signoff run $(C_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-c -j 4
 	signoff run $(C_GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1g-c -j 4
+
+# stepping C's committed base patch proven on stepping B's base layout, and refused with the credit counter's
+# pins left on their old nets
+ci-eco-c: stepping-c-source
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory synth STEPPING=B
+	$(MAKE) --no-print-directory build/flow-b/6_final.v build/flow-b/6_final.def
+	$(MAKE) --no-print-directory synth STEPPING=C
+	$(MAKE) --no-print-directory build/flow-c/reports/eco_proof.rpt build/flow-c/reports/eco_refusal.rpt \
+	  $(C_VARIABLES_base) ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py ECO_PATCH=$(call c_patch,base)
 
 ci-synth: synth
 
@@ -167,29 +201,72 @@ stepping-b:
 	$(MAKE) --no-print-directory eco-b OUTLINE=narrow
 
 # stepping C: its netlist of each grade, then the metal-only change of stepping B's two layouts and of the
-# 1 GHz grade's two layouts, the four side by side (each patch search runs on one thread, the route on four)
+# 1 GHz grade's two layouts, the four side by side (the route of each runs on four threads)
 C_ECO = $(MAKE) --no-print-directory eco-c ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py
-C_LAYOUTS := stepping-c-base stepping-c-narrow stepping-c-base-1g stepping-c-narrow-1g
-.PHONY: $(C_LAYOUTS)
+C_LAYOUTS := base narrow base-1g narrow-1g
+C_LAYOUT_TARGETS := $(addprefix stepping-c-,$(C_LAYOUTS))
+C_PATCH_TARGETS := $(addprefix stepping-c-patch-,$(C_LAYOUTS))
+.PHONY: $(C_LAYOUT_TARGETS) $(C_PATCH_TARGETS) stepping-c-patches stepping-c-patches-update
+
+# the make variables of each layout: outline and grade, the final layout changed, the results and the new netlist
+C_VARIABLES_base := ECO_BASE=build/flow-b ECO_RESULTS=build/flow-c ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+C_VARIABLES_narrow := OUTLINE=narrow ECO_BASE=build/flow-narrow-b ECO_RESULTS=build/flow-narrow-c \
+  ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+C_VARIABLES_base-1g := GRADE=1g ECO_BASE=build/flow-1g ECO_RESULTS=build/flow-1g-c \
+  ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+C_VARIABLES_narrow-1g := GRADE=1g OUTLINE=narrow ECO_BASE=build/flow-narrow-1g ECO_RESULTS=build/flow-narrow-1g-c \
+  ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+
+# Each layout's logic patch is committed as eco/stepping_c/patch_LAYOUT.json, with a line added that says how
+# it was made, since the search takes about 46 minutes a layout on one thread: flow/eco_net_patch.py searches
+# it, flow/eco_terms.py puts the update credit counter on its own two terms, and flow/eco_fanout.py puts a spare
+# buffer on each net of the layout that two or more of the patch's gates read. The stage proves the
+# committed patch on the layout before it is used, and the whole patched netlist again after routing.
+# 'make stepping-c-patches' derives the four again into build/patches and compares them with the committed
+# ones; 'make stepping-c-patches-update' commits what it derived.
+C_PATCH_DIR := eco/stepping_c
+c_patch = $(C_PATCH_DIR)/patch_$(subst -,_,$(1)).json
+c_variable = $(patsubst $(1)=%,%,$(filter $(1)=%,$(C_VARIABLES_$(2))))
+C_PATCH_NOTE := "generated_by": "flow/eco_net_patch.py, flow/eco_terms.py and flow/eco_fanout.py through make stepping-c-patches; not edited by hand",
 
 stepping-c: stepping-c-source
 	$(MAKE) --no-print-directory synth STEPPING=C
 	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
-	$(MAKE) --no-print-directory -j 4 $(C_LAYOUTS)
+	$(MAKE) --no-print-directory -j 4 $(C_LAYOUT_TARGETS)
 
-stepping-c-base:
-	$(C_ECO) ECO_BASE=build/flow-b ECO_RESULTS=build/flow-c ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+$(C_LAYOUT_TARGETS): stepping-c-%:
+	$(C_ECO) $(C_VARIABLES_$*) ECO_PATCH=$(call c_patch,$*)
 
-stepping-c-narrow:
-	$(C_ECO) OUTLINE=narrow ECO_BASE=build/flow-narrow-b ECO_RESULTS=build/flow-narrow-c \
-	  ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
+$(C_PATCH_TARGETS): stepping-c-patch-%:
+	$(MAKE) --no-print-directory build/patches/$*/eco_patch.json ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py \
+	  $(C_VARIABLES_$*) ECO_RESULTS=build/patches/$*
+	python3 flow/eco_terms.py --final $(call c_variable,ECO_BASE,$*)/6_final.v \
+	  --new $(call c_variable,ECO_NEW_NETLIST,$*) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --def $(call c_variable,ECO_BASE,$*)/6_final.def --patch build/patches/$*/eco_patch.json \
+	  --out build/patches/$*/eco_patch_terms.json > build/patches/$*/terms.log 2>&1 || { tail -5 build/patches/$*/terms.log; exit 1; }
+	@tail -2 build/patches/$*/terms.log
+	python3 flow/eco_fanout.py --rules isolate --final $(call c_variable,ECO_BASE,$*)/6_final.v \
+	  --new $(call c_variable,ECO_NEW_NETLIST,$*) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --def $(call c_variable,ECO_BASE,$*)/6_final.def --lef $(GDS_LEFS) --patch build/patches/$*/eco_patch_terms.json \
+	  --out build/patches/$*/eco_patch_final.json > build/patches/$*/fanout.log 2>&1 || { tail -5 build/patches/$*/fanout.log; exit 1; }
+	@tail -2 build/patches/$*/fanout.log
 
-stepping-c-base-1g:
-	$(C_ECO) GRADE=1g ECO_BASE=build/flow-1g ECO_RESULTS=build/flow-1g-c ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+stepping-c-patches: stepping-c-source
+	$(MAKE) --no-print-directory synth STEPPING=C
+	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
+	$(MAKE) --no-print-directory -j 4 $(C_PATCH_TARGETS)
+	@status=0; for layout in $(C_LAYOUTS); do \
+	  committed=$(C_PATCH_DIR)/patch_$$(echo $$layout | tr - _).json; \
+	  if sed '2{/^  "generated_by": /d}' $$committed 2>/dev/null | cmp -s - build/patches/$$layout/eco_patch_final.json; then \
+	    echo "stepping C: the patch of $$layout is the committed one"; \
+	  else echo "stepping C: the patch of $$layout differs from $$committed"; status=1; fi; \
+	done; exit $$status
 
-stepping-c-narrow-1g:
-	$(C_ECO) GRADE=1g OUTLINE=narrow ECO_BASE=build/flow-narrow-1g ECO_RESULTS=build/flow-narrow-1g-c \
-	  ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
+stepping-c-patches-update:
+	@for layout in $(C_LAYOUTS); do \
+	  test -f build/patches/$$layout/eco_patch_final.json || { echo "no patch of $$layout in build/patches"; exit 1; }; \
+	  sed '1a\  $(C_PATCH_NOTE)' build/patches/$$layout/eco_patch_final.json > $(C_PATCH_DIR)/patch_$$(echo $$layout | tr - _).json; \
+	done
 
 # The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
 # pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.

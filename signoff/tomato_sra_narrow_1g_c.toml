@@ -8,9 +8,9 @@ def = "build/flow-narrow-1g-c/6_final.def"
 gds = "build/flow-narrow-1g-c/6_final.gds"
 
 # Stepping C against the 1 GHz grade's layout: the same cells in the same places, fill included, and the
-# wires and vias of the layers up to the change's top layer alone changed. The layers listed keep every shape.
+# wires and vias of M1 to M7 alone changed: the route of the patch reaches M7. The layers listed keep every shape.
 [frozen]
 start = "build/flow-narrow-1g/6_final.def"
 keep = ["ports", "pins", "outline", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "stepping C changes the window updates of a return on a context whose final size is known by rewiring spare cells"

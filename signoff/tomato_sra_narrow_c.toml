@@ -7,9 +7,9 @@ def = "build/flow-narrow-c/6_final.def"
 gds = "build/flow-narrow-c/6_final.gds"
 
 # Stepping C against stepping B: the same cells in the same places, fill included, and the wires and vias
-# of the layers up to the change's top layer alone changed. The layers listed keep every shape.
+# of M1 to M7 alone changed: the route of the patch reaches M7. The layers listed keep every shape.
 [frozen]
 start = "build/flow-narrow-b/6_final.def"
 keep = ["ports", "pins", "outline", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "stepping C changes the window updates of a return on a context whose final size is known by rewiring spare cells"
