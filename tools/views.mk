@@ -110,6 +110,16 @@ $$($(1)_VIEWS)/tomato_sra.manifest: $$(call view_stamp,$$($(1)_RESULTS)/6_final.
 $(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/tomato_sra,.manifest .gds .lef .v .pg.v \
   $$(foreach corner,$(VIEW_CORNERS),_$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
 VIEW_FILES += $$($(1)_VIEW_FILES)
+
+# the views of this layout alone, and their read-back
+.PHONY: view-files-$(1) views-readback-$(1)
+view-files-$(1): $$($(1)_VIEW_FILES)
+
+views-readback-$(1): view-files-$(1)
+	@status=0; for mode in $(VIEW_MODES); do \
+	  $$(VIEWS_READBACK) --outline $(1) --mode $$$$mode --views $$($(1)_VIEWS) --def $$($(1)_RESULTS)/6_final.def \
+	    --work $(VIEWS_CHECK)/$(1)/$$$$mode || status=1; \
+	done; exit $$$$status
 endef
 
 # the timing models of one outline $(1) and mode $(2)
@@ -132,6 +142,7 @@ $$($(1)_$(2)_MODELS): $$($(1)_VIEWS)/$$(call view_liberty,$(2),%): $$(call view_
 	  $$($(1)_WORK)/$(2)_latencies_$$*.txt $$@
 
 VIEW_FILES += $$($(1)_$(2)_MODELS)
+view-files-$(1): $$($(1)_$(2)_MODELS)
 endef
 
 $(foreach outline,$(VIEW_OUTLINES),$(eval $(call view_rules,$(outline))))
