@@ -13,14 +13,12 @@ buffers in, and the whole patch is then proven as the search proves its own:
 The place of a reader is that of the cell whose pin it is, or for a spare gate, whose place the spare step
 decides later, the centre of the cells that the gate's output reaches.
 """
-import argparse
 import json
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import eco_patch as base
-import eco_net_patch as search
+import eco_refine as refine
 import eco_spares
 from eco_patch import PatchError, log
 
@@ -29,28 +27,13 @@ LIMITS = {"buf": 8}
 GATE_LIMIT = 4
 
 
-def options():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--final", required=True, help="netlist of the final layout")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the new stepping")
-    parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the final layout")
+def extra_options(parser):
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEFs")
-    parser.add_argument("--patch", required=True, help="patch to buffer")
-    parser.add_argument("--out", required=True, help="patch to write")
     parser.add_argument("--rules", default="isolate,split", help="rules to apply, of isolate and split")
-    parser.add_argument("--seed", default="tomato-sra")
-    parser.add_argument("--width", type=int, default=4096)
-    parser.add_argument("--check-rounds", type=int, default=16)
-    parser.add_argument("--proof-nodes", type=int, default=500000)
-    parser.add_argument("--point-nodes", type=int, default=8000)
-    parser.add_argument("--proof-steps", type=int, default=12000000)
-    return parser.parse_args()
 
 
 def main():
-    arguments = options()
-    sys.setrecursionlimit(20000)
+    arguments = refine.options(__doc__.split("\n")[0], extra_options)
     patch = json.loads(Path(arguments.patch).read_text())
     layout = eco_spares.read_def(arguments.def_path)
     masters = eco_spares.read_lef(arguments.lef)
@@ -155,36 +138,11 @@ def main():
     if used > free.get("buf", 0):
         raise PatchError(f"the patch needs {used} spare buffers and the layout has {free.get('buf', 0)} free")
 
-    final = base.Netlist(arguments.final)
-    new = base.Netlist(arguments.new)
-    wanted = {cell for _, cell, _ in final.instances + new.instances} | {cell for cell, _ in base.SPARE_CELLS.values()}
-    cells = base.read_liberty(arguments.liberty_dir, wanted)
-    constants = {"scan_en": 0}
-    design_a = base.Design(final, cells, "final", constants)
-    design_b = base.Design(new, cells, "new", constants)
-    changed = [key for key in base.compare_designs(design_a, design_b, {"scan_out"})
-               if base.describe(key) in set(patch["changed_points"])]
-    check, _ = search.verify(final, new, cells, constants, gates, connect, arguments, changed)
-    usage = {}
-    for gate in gates:
-        usage[gate["kind"]] = usage.get(gate["kind"], 0) + 1
-    check["spare_kinds_used"] = usage
-    check["free_spares_in_layout"] = free
-    result = dict(patch)
-    result["gates"] = gates
-    result["connect"] = connect
-    result["buffers"] = {"layout_nets": isolated, "split_nets": split_nets, "added": added,
-                         "limits": {"gate": GATE_LIMIT, **LIMITS}}
-    result["check"] = check
-    Path(arguments.out).write_text(json.dumps(result, indent=2) + "\n")
-    log(f"fanout: {len(gates)} spare gates ({', '.join(f'{count} {kind}' for kind, count in sorted(usage.items()))}), "
-        f"{len(connect)} pins moved; {len(changed)} changed points proven, {check['points_proven']} of "
-        f"{check['points_compared']} points proven, {check['vectors']} vectors without a mismatch")
+    refine.finish(arguments, "fanout", patch, refine.Netlists(arguments), gates, connect, free, {
+        "buffers": {"layout_nets": isolated, "split_nets": split_nets, "added": added,
+                    "limits": {"gate": GATE_LIMIT, **LIMITS}},
+    })
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except PatchError as error:
-        print(f"eco: FAIL, {error}", file=sys.stderr)
-        sys.exit(1)
+    refine.run(main)

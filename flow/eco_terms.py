@@ -14,7 +14,6 @@ its function of the two registers' outputs on the sampled vectors, the reservati
 of the cone of counter bit 0. The counter's points are proven equal to the new netlist before the patch is
 written, and the whole patch is then proven as the search proves its own.
 """
-import argparse
 import json
 import re
 import sys
@@ -22,7 +21,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_patch as base
-import eco_net_patch as search
+import eco_refine as refine
 from eco_patch import PatchError, log
 
 COUNTER = re.compile(r"u_update_queue\.credits\\\[\d+\\\]\$")
@@ -31,23 +30,6 @@ RETURN = re.compile(r"^u_merge\.w9_return\$")
 RETURN_UPDATE = re.compile(r"^u_merge\.w9_return_update\$")
 FINAL_SIZE = re.compile(r"^u_merge\.w9_state\\\[69\\\]\$")
 PREFIX = "eco_t_"
-
-
-def options():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--final", required=True, help="netlist of the final layout")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the new stepping")
-    parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the final layout")
-    parser.add_argument("--patch", required=True, help="patch of flow/eco_net_patch.py")
-    parser.add_argument("--out", required=True, help="patch to write")
-    parser.add_argument("--seed", default="tomato-sra")
-    parser.add_argument("--width", type=int, default=4096)
-    parser.add_argument("--check-rounds", type=int, default=16)
-    parser.add_argument("--proof-nodes", type=int, default=500000)
-    parser.add_argument("--point-nodes", type=int, default=8000)
-    parser.add_argument("--proof-steps", type=int, default=12000000)
-    return parser.parse_args()
 
 
 def register_output(design, pattern):
@@ -71,15 +53,10 @@ def needed_gates(gates, connect):
 
 
 def main():
-    arguments = options()
-    sys.setrecursionlimit(20000)
-    final = base.Netlist(arguments.final)
-    new = base.Netlist(arguments.new)
-    wanted = {cell for _, cell, _ in final.instances + new.instances} | {cell for cell, _ in base.SPARE_CELLS.values()}
-    cells = base.read_liberty(arguments.liberty_dir, wanted)
-    constants = {"scan_en": 0}
-    design_a = base.Design(final, cells, "final", constants)
-    design_b = base.Design(new, cells, "new", constants)
+    arguments = refine.options(__doc__.split("\n")[0])
+    netlists = refine.Netlists(arguments)
+    final, cells, constants = netlists.final, netlists.cells, netlists.constants
+    design_a, design_b = netlists.design_a, netlists.design_b
     patch = json.loads(Path(arguments.patch).read_text())
 
     # the counter's cone, and the readers of each net within it
@@ -178,35 +155,17 @@ def main():
         f"spare gates and {len(moves)} moved pins, in place of "
         f"{len(patch['gates']) - len(needed_gates(patch['gates'], kept))} gates at its inputs")
 
-    changed = [key for key in base.compare_designs(design_a, design_b, {"scan_out"})
-               if base.describe(key) in set(patch["changed_points"])]
-    check, _ = search.verify(final, new, cells, constants, gates, connect, arguments, changed)
-    usage = {}
-    for gate in gates:
-        usage[gate["kind"]] = usage.get(gate["kind"], 0) + 1
-    check["spare_kinds_used"] = usage
-    check["free_spares_in_layout"] = patch["check"].get("free_spares_in_layout")
     def_nets = base.read_def_nets(arguments.def_path)
     absent = sorted({value for gate in gates for value in gate["pins"].values()
                      if value != "0" and not value.startswith(("eco_c_", PREFIX)) and value not in def_nets})
     if absent:
         raise PatchError(f"nets not in {arguments.def_path}: {', '.join(absent[:10])}")
-    result = dict(patch)
-    result["gates"] = gates
-    result["connect"] = connect
-    result["points"] = [item for item in patch["points"] if not COUNTER.search(item["point"])]
-    result["terms"] = {"give_back": give_back_net, "reserve": reserve_net, "size_known": [update, final_size],
-                       "pins": [f"{item['instance']}/{item['pin']}" for item in moves]}
-    result["check"] = check
-    Path(arguments.out).write_text(json.dumps(result, indent=2) + "\n")
-    log(f"terms: {len(gates)} spare gates ({', '.join(f'{count} {kind}' for kind, count in sorted(usage.items()))}), "
-        f"{len(connect)} pins moved; {len(changed)} changed points proven, {check['points_proven']} of "
-        f"{check['points_compared']} points proven, {check['vectors']} vectors without a mismatch")
+    refine.finish(arguments, "terms", patch, netlists, gates, connect, patch["check"].get("free_spares_in_layout"), {
+        "points": [item for item in patch["points"] if not COUNTER.search(item["point"])],
+        "terms": {"give_back": give_back_net, "reserve": reserve_net, "size_known": [update, final_size],
+                  "pins": [f"{item['instance']}/{item['pin']}" for item in moves]},
+    })
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except PatchError as error:
-        print(f"eco: FAIL, {error}", file=sys.stderr)
-        sys.exit(1)
+    refine.run(main)
