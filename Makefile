@@ -54,8 +54,7 @@ help:
 	@echo "make grade-1g   the 1 GHz grade: its netlist and both outlines into build/synth-1g and build/flow*-1g"
 	@echo "make views      hand-off views of both outlines of both grades into build/views, and their read-back"
 	@echo "make early      early sign-off of the placed design (GRADE=1g: of the 1 GHz grade)"
-	@echo "make signoff    both steppings and both grades of both outlines from a clean checkout, then sign-off and the"
-	@echo "                own checks on each"
+	@echo "make signoff    the ten configurations from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
@@ -171,9 +170,9 @@ ci-place-1g:
 	$(MAKE) --no-print-directory place early GRADE=1g
 	$(MAKE) --no-print-directory equivalence GRADE=1g EQUIV_NETLIST=build/flow-1g/2_place.v
 
-# sign-off from a clean checkout: both steppings of both outlines rebuilt, then the command and the own checks on
-# each, and the hand-off views with their read-back; only a SIGNOFF PASS on all four, with every own check
-# passing, makes the target pass
+# sign-off from a clean checkout: steppings A and B of both outlines, the 1 GHz grade's two layouts and stepping C's
+# four layouts rebuilt, then the command and the own checks on each of the ten, and the hand-off views with their
+# read-back; only a SIGNOFF PASS on all ten, with every own check passing, makes the target pass
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
 B_CONFIG := signoff/tomato_sra_b.toml
 NARROW_B_CONFIG := signoff/tomato_sra_narrow_b.toml
@@ -344,11 +343,14 @@ signoff-run:
 	if [ $$status -eq 0 ]; then echo "signoff: all three steppings and both grades of both outlines signed off, own checks pass"; fi; \
 	exit $$status
 
-# hand-off views of both outlines of both grades, read back against the layouts and the flat blocks
+# hand-off views of both outlines of both grades, as first laid out and as changed for stepping C, read back
+# against the layouts and the flat blocks
 views:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory narrow
+	$(MAKE) --no-print-directory stepping-b
 	$(MAKE) --no-print-directory grade-1g
+	$(MAKE) --no-print-directory stepping-c
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory views-readback views-readback-selftest
 

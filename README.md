@@ -94,14 +94,34 @@ byte, and of the own checks on the same layouts (run record "Closure of the
 
 ![Routed base outline, 1 GHz](runs/layout-1g.png)
 
+### Stepping C, metal-only change of the four layouts that ship (not signed off)
+
+Figures of the recorded sign-off runs of `signoff/tomato_sra_c.toml`,
+`signoff/tomato_sra_narrow_c.toml`, `signoff/tomato_sra_1g_c.toml` and
+`signoff/tomato_sra_narrow_1g_c.toml` and of the own checks and the
+metal-only stage on the same layouts (run record "Stepping C", commit
+596f25d). Every other check of the command passes on the four.
+
+| Target | Specification | 850 MHz base | 850 MHz rev. | 1 GHz base | 1 GHz rev. |
+|---|---|---|---|---|---|
+| Setup slack at SS | >= 0 | -617.4 ps (open) | -588.6 ps (open) | -1274.6 ps (open) | -1052.6 ps (open) |
+| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +14.3 ps | +12.4 ps | +11.4 ps | +15.0 ps |
+| Slew at SS, pins over 0.32 ns | none | 35 (open) | 35 (open) | 148 (open) | 109 (open) |
+| Throughput (`mops`), latency | >= 425 or 500 M/s, <= 12 cycles | 425.17, 10 | 425.17, 10 | 500, 10 | 500, 10 |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
+| Static IR drop per rail | <= 2% | 1.62% | 1.63% | 1.90% | 1.91% |
+| Cells added, removed or moved; layers changed | none; metal only | 0; M1 to M7 | 0; M1 to M7 | 0; M1 to M7 | 0; M1 to M7 |
+| Spare gates used by the patch | plan: 15 to 18 | 45 | 45 | 213 | 216 |
+| Patched layout's netlist against stepping C's | equal | proven | proven | proven | proven |
+| Mean clock arrival at SS against the 850 MHz layout, clk and ring_clk (own check) | within 10 ps | - | - | +2.2, +2.8 ps | -0.7, -2.9 ps |
+
 ## Status
 
 Both steppings of both outlines of the 850 MHz grade and both outlines of
-the 1 GHz grade are signed off: `make signoff` from a clean checkout runs
-the whole sign-off on `signoff/tomato_sra.toml`,
-`signoff/tomato_sra_narrow.toml`, `signoff/tomato_sra_b.toml`,
-`signoff/tomato_sra_narrow_b.toml`, `signoff/tomato_sra_1g.toml` and
-`signoff/tomato_sra_narrow_1g.toml`, and needs SIGNOFF PASS on each. The
+the 1 GHz grade are signed off (release 1.2). `make signoff` from a clean
+checkout now also builds stepping C's four layouts and runs the whole
+sign-off on all ten configurations in two lanes; it needs SIGNOFF PASS on
+each, so it fails while stepping C's items stay open. The
 own checks (floorplan and pins, the drop-in comparison, scan flush,
 four-state reset, SLVT share, clock tree with the drop-in's mean arrival,
 spare cells) pass on the six layouts and fail on each of their bad inputs,
@@ -112,26 +132,42 @@ identity constant has moved into a package of each stepping. The testbench
 and the reference model are unchanged since release 1.1.
 
 Stepping C, which sends only the connection's window update for a host
-return on a context whose final size is known, is not signed off. Its
-source, testbench and model are patches in `eco/stepping_c/` on a copy of
-the released sources, and its bench passes at both grades (16 of 16 items,
-`mops` 425.17 and 500, latency 10 cycles; run record "Stepping C"). On
-stepping B's base layout the metal-only stage gives a patch that is proven
-equal to stepping C's netlist at all 1,017 changed points. It takes 147
-spare gates, against the plan's 15 to 18, because the credit counter is
-patched bit by bit. Its route leaves three M2 violations, and the other
-three layouts are not yet patched. Its four configurations
-(`signoff/tomato_sra_c.toml`, `signoff/tomato_sra_narrow_c.toml`,
-`signoff/tomato_sra_1g_c.toml`, `signoff/tomato_sra_narrow_1g_c.toml`) stand
-in `signoff/pending` for every check that needs a layout, and release 1.3
-is not made.
+return on a context whose final size is known, is built in metal on the
+four layouts that ship and is not signed off. Its source, testbench and
+model are patches in `eco/stepping_c/` on a copy of the released sources,
+and its bench passes at both grades (16 of 16 items, `mops` 425.17 and 500,
+latency 10 cycles). The metal-only patches, committed in `eco/stepping_c/`,
+take 45 spare gates on each 850 MHz layout and 213 and 216 on the 1 GHz
+layouts; each patched layout is proven equal to stepping C's netlist of its
+grade, routes clean up to M7 with every other net held, and passes the own
+checks. Its four configurations (`signoff/tomato_sra_c.toml`,
+`signoff/tomato_sra_narrow_c.toml`, `signoff/tomato_sra_1g_c.toml`,
+`signoff/tomato_sra_narrow_1g_c.toml`) pass every sign-off check but
+`slack` and `electrical`: setup at SS misses by 617.4 and 588.6 ps at
+850 MHz and by 1,274.6 and 1,052.6 ps at 1 GHz, with slew and
+capacitance over their limits on spare pins (run record "Stepping C",
+commit 596f25d). These stand in `signoff/pending` after the attempts that
+the run record gives; meeting them needs new base layers. Release 1.3 is
+not made, since its bars allow no open item.
 
 Open items and known weaknesses:
 
+- Stepping C: setup at SS and the slew and capacitance limits miss on the
+  patched paths of all four layouts. Spare gates of drive 1, in groups 20
+  to 30 um apart, drive the new function of `w9_add` and
+  `w9_return_update` to the update queue's 928 entry bits, pointers and
+  clock-gate enables; on the 1 GHz layouts identity bit 0, rebuilt from a
+  cut of 43 nets, is the worst path. Spare buffers over the fanout made
+  setup worse. It needs new base layers: a cluster of spare cells of drive
+  2 to 4 beside the update queue and the last merge stage, or the change
+  made in the RTL of a new base.
+- Stepping C: the route held to M3, M4 or M5 stops on pins that a held
+  wire of a later pass covers, so every layout changes M1 to M7.
 - Stepping C: no mutant of the default draw lies in its changed lines. The
   draw of seed 3 puts one there, which is caught, but that draw catches
-  80% of all mutants, under the bar of 85%. Gate-level simulation of
-  stepping C and the protocol model's update count are not yet updated.
+  80% of all mutants, under the bar of 85%. The protocol model's update
+  count is not yet updated, and gate-level simulation of stepping C ran
+  only as the sign-off command's own check.
 
 - Two drawn mutants survive, both equivalent at the specified clocks: the
   ring crossing's discard of a request that falls and rises again within two
@@ -144,8 +180,9 @@ Open items and known weaknesses:
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
 - The timing models of the views, functional and shift, are read back at SS
-  and FF only; the TT models are not compared. The 850 MHz views are
-  written from stepping A only.
+  and FF only; the TT models are not compared. The 850 MHz grade's first
+  views are written from stepping A's layouts, not stepping B's, and each
+  stepping C view folder from its patched layout.
 - Row points inside the channels between facing macros are up to 94 um from
   a spare group, since the channels hold no spares.
 - The sign-off command counts a V1 via's M1 enclosure as an M1 change, so
@@ -167,15 +204,18 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, stepping B's testbench, synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, for the 1 GHz grade its testbench at its periods, its base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's testbench at both grades on the patched copy |
+| `make ci` | the test command, in two lanes side by side: testbench, coverage and mutants, stepping B's testbench, the 1 GHz grade's testbench at its periods and stepping C's testbench at both grades on the patched copy; synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, the 1 GHz grade's base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's committed base patch proven on stepping B's base layout and refused with the credit counter's pins left on their old nets |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
 | `make stepping-b` | stepping B's netlist, and its metal-only change of both outlines into `build/flow-b` and `build/flow-narrow-b` |
 | `make stepping-c-source`, `make synth STEPPING=C` | stepping C's patched sources into `build/stepping-c`, and its netlist (`GRADE=1g` for the 1 GHz grade) |
+| `make stepping-c` | stepping C's netlists of both grades, and the metal-only change of the four layouts that ship, from the committed patches, into `build/flow-c`, `build/flow-narrow-c`, `build/flow-1g-c` and `build/flow-narrow-1g-c` |
+| `make stepping-c-patches` | the four patches derived again (about 46 minutes each, side by side) and compared with those in `eco/stepping_c/` |
+| `make check-stepping-c` | the own checks of a stepping C layout (`OUTLINE=narrow`, `GRADE=1g`) |
 | `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
-| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades into `build/views`, read back against the layouts |
-| `make signoff` | both steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade from a clean checkout, the whole sign-off of each, the own checks on every layout and the views |
+| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades, as first laid out and with stepping C's change, into `build/views` (each folder's `tomato_sra.manifest` names its stepping, grade and outline), read back against the layouts |
+| `make signoff` | the three steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade with stepping C's layouts from a clean checkout, the whole sign-off of all ten configurations in two lanes side by side, the own checks on every layout and the views |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
 | `make model` | the protocol and pipeline models (outside CI) |
