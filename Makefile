@@ -375,9 +375,13 @@ port-margins: view-files
 SPARE_PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-spare-picture: $(FLOW_RESULTS)/6_final.odb
-	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd "lef_files=$(SPARE_PICTURE_LEFS)" \
-	  -rd out_file=$(FLOW_RESULTS)/spares.png
+# SPARE_PICTURE_DEF draws a layout that make does not build here, such as a metal-only change, as it stands;
+# FLOW_RESULTS set to such a folder would run the flow into it
+SPARE_PICTURE_DEF ?=
+
+spare-picture: $(if $(SPARE_PICTURE_DEF),,$(FLOW_RESULTS)/6_final.odb)
+	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(or $(SPARE_PICTURE_DEF),$(FLOW_RESULTS)/6_final.def) \
+	  -rd "lef_files=$(SPARE_PICTURE_LEFS)" -rd out_file=$(dir $(or $(SPARE_PICTURE_DEF),$(FLOW_RESULTS)/6_final.def))spares.png
 
 # the pin map in the integration notes is generated from both final layouts
 pin-map:
