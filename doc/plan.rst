@@ -1161,6 +1161,27 @@ differs rather than register by register:
    tree. The patched netlist is proven against stepping C's netlist again
    before use, and the equivalence check proves the patched layout's
    netlist equal to it as a step of its own.
+7. A point left different after the loads are chosen is patched at its own
+   input, from a cut of its cone in stepping C's netlist. The cone is cut
+   only at nets proven equal to their match in the layout, since a rare
+   decode that the samples never raise would otherwise be taken for a
+   constant.
+8. The update credit counter changes in two terms at once, so no single
+   root brings it closer to stepping C, and the search leaves its five bits
+   to be patched at their inputs. ``flow/eco_terms.py`` replaces those
+   patches by the counter's own terms: the give-back of the last merge
+   stage and bit 0 of the issue stage's reservation, each joined by the
+   size-known return (``w9_return_update`` and ``w9_state[69]``). The
+   give-back net is found by its function of the registers, the
+   reservation net by proof in the cone of counter bit 0, and the counter
+   is proven before the patch is written.
+9. ``flow/eco_fanout.py`` puts a spare buffer on each net of the layout
+   that two or more of the patch's gates read, so that its driver, often a
+   flip-flop of drive 1, sees one new load.
+
+Each layout's patch is committed in ``eco/stepping_c/``, since the search
+takes about 46 minutes a layout; ``make stepping-c-patches`` derives the
+four again and compares them with the committed ones.
 
 A patch that needs a register needs new base layers, because the spare
 flip-flops are not on the scan chains. The configurations
@@ -1169,14 +1190,19 @@ flip-flops are not on the scan chains. The configurations
 layout that each changes, with the layers above the change unchanged, and
 judge the patch against stepping C's netlist of the grade.
 
-Status. On stepping B's base layout the stage gives a proven patch (run
-record "Stepping C"). Every changed compare point is proven equal by BDD.
-The patch moves 131 pins on eleven roots, among them ``w9_add`` and
-``w9_return_update``, and leaves two scan-in pins on their old nets. It
-takes 147 spare gates from 34 groups, far more than the plan's 15 to 18,
-because the credit counter is patched bit by bit at its inputs. Its route
-does not yet close, and the other three layouts are not patched, so the
-four layouts of stepping C are not built.
+Status. The four layouts of stepping C are built from the committed
+patches and proven equal to stepping C's netlist of their grade (run record
+"Stepping C"). Each 850 MHz patch takes 45 spare gates, of which four put
+the credit counter on its own terms and three buffer layout nets; the
+1 GHz patches take 213 and 216, most of them rebuilding identity bit 0.
+Both scan-in pins on the roots' trees stay on their old nets, no register
+is patched onto a spare flip-flop, and the route of each layout reaches M7
+with every other net held. Every sign-off check passes on the four layouts
+but setup and the electrical limits on the patched paths: setup at SS
+misses by about 0.6 ns at 850 MHz and over 1.1 ns at 1 GHz, because spare
+gates of drive 1, in groups 20 to 30 um apart, drive the new function to
+the update queue. Meeting it needs new base layers, such as a cluster of
+stronger spare cells beside the update queue and the last merge stage.
 
 Resets
 ------

@@ -180,7 +180,7 @@ standard-cell area.
      - 0
      - 5,122, 5,097, 5,115, 5,122
      - Release 1.2 sign-off
-   * - stepping C, metal-only stage on the four layouts
+   * - stepping C, metal-only stage on the four layouts, search only
      - logic patch, not proven (about 590 changed points differ)
      - not run
      - not run
@@ -188,4 +188,14 @@ standard-cell area.
      - not run
      - not run
      - not run
+     - Stepping C
+   * - stepping C, four layouts from the committed patches (850 MHz base,
+       revision, 1 GHz base, revision)
+     - GDS, sign-off open (setup, slew)
+     - -617.4, -588.6, -1,274.6, -1,052.6
+     - -373,200 (base, 1,017 endpoints)
+     - +14.3, +12.4, +11.4, +15.0
+     - 0
+     - 0
+     - 5,122, 5,097, 5,115, 5,122
      - Stepping C

@@ -29,6 +29,21 @@ tomato_sra_1g,setup_slack_ns,0.028468
 tomato_sra_1g,synth_cells,25355
 tomato_sra_1g,timed_endpoints,29823
 tomato_sra_1g,wire_length_um,439900
+tomato_sra_1g_c,bench_mops,500
+tomato_sra_1g_c,bench_release_latency_cycles,10
+tomato_sra_1g_c,cell_area_um2,5114.82
+tomato_sra_1g_c,core_area_um2,35154.4
+tomato_sra_1g_c,die_area_um2,36840
+tomato_sra_1g_c,excepted_endpoints,1056
+tomato_sra_1g_c,exceptions,9
+tomato_sra_1g_c,hold_slack_ns,0.011426
+tomato_sra_1g_c,max_delays_ns,1
+tomato_sra_1g_c,period_ns,1
+tomato_sra_1g_c,power_mw,60.4459
+tomato_sra_1g_c,setup_slack_ns,-1.27463
+tomato_sra_1g_c,synth_cells,25273
+tomato_sra_1g_c,timed_endpoints,29823
+tomato_sra_1g_c,wire_length_um,451665
 tomato_sra_b,bench_mops,425.17
 tomato_sra_b,bench_release_latency_cycles,10
 tomato_sra_b,cell_area_um2,5121.74
@@ -44,6 +59,21 @@ tomato_sra_b,setup_slack_ns,0.054694
 tomato_sra_b,synth_cells,26113
 tomato_sra_b,timed_endpoints,29823
 tomato_sra_b,wire_length_um,443593
+tomato_sra_c,bench_mops,425.17
+tomato_sra_c,bench_release_latency_cycles,10
+tomato_sra_c,cell_area_um2,5121.74
+tomato_sra_c,core_area_um2,35154.4
+tomato_sra_c,die_area_um2,36840
+tomato_sra_c,excepted_endpoints,1056
+tomato_sra_c,exceptions,9
+tomato_sra_c,hold_slack_ns,0.014341
+tomato_sra_c,max_delays_ns,1.176
+tomato_sra_c,period_ns,1.176
+tomato_sra_c,power_mw,51.7089
+tomato_sra_c,setup_slack_ns,-0.617365
+tomato_sra_c,synth_cells,24821
+tomato_sra_c,timed_endpoints,29823
+tomato_sra_c,wire_length_um,445512
 tomato_sra_narrow,bench_mops,425.17
 tomato_sra_narrow,bench_release_latency_cycles,10
 tomato_sra_narrow,cell_area_um2,5097.21
@@ -74,6 +104,21 @@ tomato_sra_narrow_1g,setup_slack_ns,0.015101
 tomato_sra_narrow_1g,synth_cells,25355
 tomato_sra_narrow_1g,timed_endpoints,29823
 tomato_sra_narrow_1g,wire_length_um,440725
+tomato_sra_narrow_1g_c,bench_mops,500
+tomato_sra_narrow_1g_c,bench_release_latency_cycles,10
+tomato_sra_narrow_1g_c,cell_area_um2,5122.1
+tomato_sra_narrow_1g_c,core_area_um2,33363.2
+tomato_sra_narrow_1g_c,die_area_um2,34996.4
+tomato_sra_narrow_1g_c,excepted_endpoints,1056
+tomato_sra_narrow_1g_c,exceptions,9
+tomato_sra_narrow_1g_c,hold_slack_ns,0.015015
+tomato_sra_narrow_1g_c,max_delays_ns,1
+tomato_sra_narrow_1g_c,period_ns,1
+tomato_sra_narrow_1g_c,power_mw,60.3826
+tomato_sra_narrow_1g_c,setup_slack_ns,-1.05261
+tomato_sra_narrow_1g_c,synth_cells,25273
+tomato_sra_narrow_1g_c,timed_endpoints,29823
+tomato_sra_narrow_1g_c,wire_length_um,450736
 tomato_sra_narrow_b,bench_mops,425.17
 tomato_sra_narrow_b,bench_release_latency_cycles,10
 tomato_sra_narrow_b,cell_area_um2,5097.21
@@ -89,3 +134,18 @@ tomato_sra_narrow_b,setup_slack_ns,0.047837
 tomato_sra_narrow_b,synth_cells,26113
 tomato_sra_narrow_b,timed_endpoints,29823
 tomato_sra_narrow_b,wire_length_um,440664
+tomato_sra_narrow_c,bench_mops,425.17
+tomato_sra_narrow_c,bench_release_latency_cycles,10
+tomato_sra_narrow_c,cell_area_um2,5097.21
+tomato_sra_narrow_c,core_area_um2,33363.2
+tomato_sra_narrow_c,die_area_um2,34996.4
+tomato_sra_narrow_c,excepted_endpoints,1056
+tomato_sra_narrow_c,exceptions,9
+tomato_sra_narrow_c,hold_slack_ns,0.012367
+tomato_sra_narrow_c,max_delays_ns,1.176
+tomato_sra_narrow_c,period_ns,1.176
+tomato_sra_narrow_c,power_mw,51.6824
+tomato_sra_narrow_c,setup_slack_ns,-0.588642
+tomato_sra_narrow_c,synth_cells,24821
+tomato_sra_narrow_c,timed_endpoints,29823
+tomato_sra_narrow_c,wire_length_um,442507
