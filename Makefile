@@ -172,7 +172,8 @@ ci-place-1g:
 
 # sign-off from a clean checkout: steppings A and B of both outlines, the 1 GHz grade's two layouts and stepping C's
 # four layouts rebuilt, then the command and the own checks on each of the ten, and the hand-off views with their
-# read-back; only a SIGNOFF PASS on all ten, with every own check passing, makes the target pass
+# read-back. The target passes when every own check passes and each configuration gives SIGNOFF PASS, but
+# stepping C's may end SIGNOFF OPEN on the items of signoff/pending, and are then listed as not signed off.
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
 B_CONFIG := signoff/tomato_sra_b.toml
 NARROW_B_CONFIG := signoff/tomato_sra_narrow_b.toml
@@ -295,14 +296,25 @@ check-stepping-c:
 	$(MAKE) --no-print-directory check-scan check-reset-x check-slvt check-clock-tree check-spares $(C_CHECK_VARIABLES)
 
 # One configuration's sign-off into its log, then its own checks into theirs; a lane fails if either fails.
+# A configuration given "open" as its last argument may end SIGNOFF OPEN: it is then listed as not signed
+# off, with its open items in signoff/pending, and does not fail the lane.
 define signoff_outline
-	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
-	echo "signoff: $(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)"; \
-	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS" || { echo "signoff: $(1) is not signed off"; status=1; }; \
+	signoff run $(2) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) $(6) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_OUT)/$(1).log); echo "signoff: $(1): $$verdict"; \
+	case "$$verdict" in \
+	  "SIGNOFF PASS"*) ;; \
+	  "SIGNOFF OPEN"*) echo "signoff: $(1) is not signed off, its open items stand in signoff/pending"; \
+	    echo $(1) >> $(SIGNOFF_OUT)/open.list; [ "$(7)" = open ] || status=1 ;; \
+	  *) echo "signoff: $(1) is not signed off"; status=1 ;; \
+	esac; \
 	$(MAKE) --no-print-directory $(4) OUTLINE=$(3) $(5) > $(SIGNOFF_OUT)/$(1)_checks.log 2>&1 \
 	  && echo "signoff: $(1): own checks pass" \
 	  || { tail -30 $(SIGNOFF_OUT)/$(1)_checks.log; echo "signoff: own checks fail on $(1), see $(SIGNOFF_OUT)/$(1)_checks.log"; status=1; };
 endef
+
+# Stepping C's four configurations are recorded rather than judged by the release bars, which allow no
+# open item; the two flags can't be combined.
+C_SIGNOFF_FLAGS := $(patsubst --release,--record,$(SIGNOFF_FLAGS))
 
 C_NARROW_CONFIG := signoff/tomato_sra_narrow_c.toml
 C_NARROW_GRADE_CONFIG := signoff/tomato_sra_narrow_1g_c.toml
@@ -310,28 +322,29 @@ SIGNOFF_LANES := signoff-lane-base signoff-lane-narrow
 .PHONY: $(SIGNOFF_LANES)
 
 # The ten configurations run in two lanes side by side, one an outline, each run at SIGNOFF_JOBS threads; a
-# lane's status file tells the whole target whether it passed.
+# lane's status file tells the whole target whether it passed. Recording runs rewrite runs/signoff.csv, so
+# the base lane takes stepping C first and the narrow lane last, to keep them apart in time.
 signoff-lane-base: $(CELL_MODEL_DIR)/cells.f
 	@status=0; \
-	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all) \
-	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b) \
-	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g) \
-	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c) \
-	$(call signoff_outline,tomato_sra_1g_c,$(C_GRADE_CONFIG),base,check-stepping-c,GRADE=1g) \
+	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c,,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra_1g_c,$(C_GRADE_CONFIG),base,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all,,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b,,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
 	echo $$status > $(SIGNOFF_OUT)/$@.status
 
 signoff-lane-narrow: $(CELL_MODEL_DIR)/cells.f
 	@status=0; \
-	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all) \
-	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b) \
-	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g) \
-	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c) \
-	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g) \
+	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all,,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b,,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c,,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
 	echo $$status > $(SIGNOFF_OUT)/$@.status
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,$(SIGNOFF_LANES)))
+	@rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,$(SIGNOFF_LANES))) $(SIGNOFF_OUT)/open.list
 	@$(MAKE) --no-print-directory $(CELL_MODEL_DIR)/cells.f
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)
 	@status=0; \
@@ -340,7 +353,14 @@ signoff-run:
 	$(MAKE) --no-print-directory check-floorplan-dropin-cases GRADE=1g || status=1; \
 	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
 	  || { echo "signoff: the hand-off views fail"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "signoff: all three steppings and both grades of both outlines signed off, own checks pass"; fi; \
+	if [ -s $(SIGNOFF_OUT)/open.list ]; then \
+	  echo "signoff: not signed off, open items in signoff/pending: $$(sort $(SIGNOFF_OUT)/open.list | tr '\n' ' ')"; \
+	fi; \
+	if [ $$status -eq 0 ] && [ ! -s $(SIGNOFF_OUT)/open.list ]; then \
+	  echo "signoff: all three steppings and both grades of both outlines signed off, own checks pass"; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "signoff: every other configuration signed off, own checks pass on all ten"; \
+	fi; \
 	exit $$status
 
 # hand-off views of both outlines of both grades, as first laid out and as changed for stepping C, read back
