@@ -36,6 +36,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 include model/model.mk
+include eco/model_c.mk
 
 .PHONY: stepping-c stepping-c-source check-stepping-c help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
 	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
@@ -57,6 +58,7 @@ help:
 	@echo "make signoff    the ten configurations from a clean checkout, then sign-off and the own checks on each"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
+	@echo "make model-c    stepping C's protocol model on the patched copy"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
 	@echo "make spare-picture  the spare groups of a final layout in build/flow*/spares.png"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"

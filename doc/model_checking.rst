@@ -90,6 +90,41 @@ order between output ports, the wide-offset and stream-ID checks, connection
 add, the reuse of a context index by a new stream, a core reset and a peer
 that breaks more than one rule.
 
+Stepping C
+~~~~~~~~~~
+
+Stepping C's model is the released one with the patch of
+``eco/stepping_c/model.patch`` applied to the copy in ``build/stepping-c``,
+and ``make model-c`` runs it into ``build/model-c``. A host return still
+raises and clamps the stream limit and raises the connection limit by the
+whole amount, but it queues the stream's window update only while the final
+size is unknown. Every queued update asserts that no stream update leaves
+for a stream whose final size is known, and two cover points show a return
+before and after the final size is known. The block still waits for room
+for two records before it takes a return, as it does in every stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 14
+
+   * - Run
+     - States
+     - Rules fired
+     - Result
+   * - stepping C
+     - 3,918,904
+     - 33,247,012
+     - no error found, 91 s
+   * - stepping C with the released return rule
+     - 773
+     - 4,117
+     - assertion "stream update after the final size is known" fails
+
+The failing trace is a frame of two bytes, a FIN frame, a host return of four
+bytes and the block taking the return. The model does not cover a return in
+the slot right after a FIN frame as a case of its own, since it takes each
+operation in one step.
+
 Pipeline
 --------
 

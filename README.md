@@ -165,9 +165,8 @@ Open items and known weaknesses:
   wire of a later pass covers, so every layout changes M1 to M7.
 - Stepping C: no mutant of the default draw lies in its changed lines. The
   draw of seed 3 puts one there, which is caught, but that draw catches
-  80% of all mutants, under the bar of 85%. The protocol model's update
-  count is not yet updated, and gate-level simulation of stepping C ran
-  only as the sign-off command's own check.
+  80% of all mutants, under the bar of 85%. Gate-level simulation of
+  stepping C ran only as the sign-off command's own check.
 
 - Two drawn mutants survive, both equivalent at the specified clocks: the
   ring crossing's discard of a request that falls and rises again within two
@@ -200,7 +199,8 @@ Open items and known weaknesses:
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is
 the project's sign-off), the synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and rumur for
+the protocol models.
 
 | Command | What it does |
 |---|---|
@@ -219,6 +219,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
 | `make model` | the protocol and pipeline models (outside CI) |
+| `make model-c` | stepping C's protocol model on the patched copy (outside CI) |
 
 `build/` holds every generated file and is never committed.
 
