@@ -1,6 +1,6 @@
 diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
---- a/tb/sra_cases_pkg.sv	2026-12-23 15:30:52.110447533 +0000
-+++ b/tb/sra_cases_pkg.sv	2026-12-23 16:04:32.497177080 +0000
+--- a/tb/sra_cases_pkg.sv	2026-12-24 01:44:20.881180459 +0000
++++ b/tb/sra_cases_pkg.sv	2026-12-24 01:44:20.883770587 +0000
 @@ -23,6 +23,8 @@
          "collide":         run_collide();
          default:           super.run_test();
@@ -24,12 +24,14 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
  
        // masked events are counted but not sent
        set_event_mask((1 << FINAL_SIZE_ERROR) | (1 << STALE_RETURN));
-@@ -1812,6 +1819,508 @@
+@@ -1812,6 +1819,648 @@
        ready_mode[port] = READY_ALWAYS;
        cycles(200);
      endtask
 +
-+    // stepping C: a host return on a context whose final size is known sends the connection's update alone
++    // stepping C: a host return on a context whose final size is known sends the connection's update alone;
++    // the errors run adds checks of rules that the released runs leave open (tag compare, a connection over
++    // its limit, counters past 1024)
 +    task run_stepping_c();
 +      case (test)
 +        "fin":        known_size_returns();
@@ -39,8 +41,146 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +          known_return_burst();
 +        end
 +        "core_reset": known_returns_reset();
++        "errors":     begin
++          every_way_bit();
++          connection_over_limit();
++          event_count_past_1024();
++        end
 +        default:      ;
 +      endcase
++    endtask
++
++    // Tag compare: every bit of the stream ID and the slot, in each of the four ways, has to match at 0 and at
++    // 1. Four streams fill one set, and the four whose stream IDs and slots are their complements fill another.
++    task every_way_bit();
++      bit [8:0] slots[2];
++      bit [21:0] ids[2][4];
++      int sets[2];
++      int contexts[$];
++      longint points[$];
++      int handles[$];
++      bit [21:0] found_in[128][$];
++      scoreboard.record_outcomes = 1;
++      slots = '{9'h055, 9'h1aa};
++      sets = '{-1, -1};
++      for (int stream = 'h15a5a5; stream < 'h15a5a5 + 4096 && sets[0] < 0; stream++) begin
++        int set;
++        set = int'(tag_set(30'(stream), slots[0]));
++        if (ways_used[set] == 0 && found_in[set].size() < 4) begin
++          found_in[set].push_back(22'(stream));
++          if (found_in[set].size() == 4) begin
++            int other;
++            other = int'(tag_set(30'(~22'(stream)), slots[1]));
++            for (int i = 0; i < 4; i++)
++              if (int'(tag_set(30'(~found_in[set][i]), slots[1])) != other)
++                other = -1;
++            if (other >= 0 && other != set && ways_used[other] == 0) begin
++              sets = '{set, other};
++              for (int i = 0; i < 4; i++) begin
++                ids[0][i] = found_in[set][i];
++                ids[1][i] = ~found_in[set][i];
++              end
++            end
++          end
++        end
++      end
++      if (sets[0] < 0) begin
++        fail("bench found no pair of free sets for the tag compare check");
++        return;
++      end
++      install_connection(slots[0], 64'd1 << 40);
++      install_connection(slots[1], 64'd1 << 40);
++      for (int half = 0; half < 2; half++)
++        for (int way = 0; way < 4; way++) begin
++          int context_index;
++          longint point;
++          point = 64'(1000 * (4 * half + way + 1));
++          install_stream(slots[half], 30'(ids[half][way]), point, 1 << 20, context_index);
++          if (context_index != sets[half] * 4 + way)
++            fail($sformatf("bench placed stream %h in context %0d, not in way %0d of set %0d", ids[half][way],
++                           context_index, way, sets[half]));
++          contexts.push_back(context_index);
++          points.push_back(point);
++        end
++      foreach (contexts[i]) begin
++        int handle;
++        send_frame(contexts[i], points[i], 100, 0, handle);
++        handles.push_back(handle);
++      end
++      wait_quiet();
++      foreach (contexts[i])
++        expect_release(handles[i], points[i] + 100, 0, 0, 0);
++    endtask
++
++    // A connection whose total already exceeds its data limit refuses every frame, also one that adds nothing
++    // to the total (section "Frame processing", step 4), until a host return raises the limit past the total.
++    task connection_over_limit();
++      int k;
++      int id[8];
++      scoreboard.record_outcomes = 1;
++      install_connection(86, 5000);
++      install_stream(86, 940, 0, 1 << 20, k);
++      send_frame(k, 0, 3000, 0, id[0]);
++      wait_quiet();
++      expect_release(id[0], 3000, 0, 0, 0);
++      scoreboard.event_log.delete();
++      scoreboard.update_log.delete();
++      connection_add(86, 4000, 0);
++      wait_quiet();
++      expect_event(CONNECTION_FLOW_CONTROL_ERROR, 0, 0);
++      expect_update(1, 86, 5000);
++
++      // total 7000, limit 5000
++      send_frame(k, 0, 1000, 0, id[1]);
++      send_frame(k, 3000, 0, 0, id[2]);
++      send_frame(k, 1000, 2000, 0, id[3]);
++      send_frame(k, 3000, 10, 0, id[4]);
++      send_frame(k, 2990, 10, 1, id[5]);
++      wait_quiet();
++      for (int i = 1; i <= 5; i++) begin
++        expect_slow(id[i], PROTOCOL_ERROR);
++        expect_event(CONNECTION_FLOW_CONTROL_ERROR, k, id[i] % 1024);
++      end
++      if (scoreboard.event_log.size() != 0)
++        fail("frames on a connection over its limit raised more events than expected");
++      table_read(TABLE_CONNECTION, 86, 4);
++      if (model.connection_word[86] != make_connection(1, 5000, 7000))
++        fail("frames on a connection over its limit changed the connection word");
++
++      // a return raises the limit to 8000: frames that keep the total at or below it pass again
++      send_return(k, 3000);
++      wait_quiet();
++      expect_update(0, k, 3000 + (1 << 20));
++      expect_update(1, 86, 8000);
++      send_frame(k, 0, 1000, 0, id[6]);
++      send_frame(k, 3000, 1000, 0, id[7]);
++      wait_quiet();
++      expect_release(id[6], 3000, 1, 0);
++      expect_release(id[7], 4000, 0, 0, 0);
++      check_counters();
++    endtask
++
++    // Counters past bit 10: 1100 stale host returns give 1100 events, then every counter is read exactly.
++    task event_count_past_1024();
++      int k;
++      int stale;
++      install_connection(87, 64'd1 << 40);
++      install_stream(87, 941, 0, 1 << 20, k);
++      wait_quiet();
++      scoreboard.event_log.delete();
++      for (int i = 0; i < 1100; i++)
++        send_return(k, 1 + i % 7, 88);
++      wait_quiet();
++      stale = 0;
++      foreach (scoreboard.event_log[i])
++        if (int'(scoreboard.event_log[i][3:0]) == STALE_RETURN && int'(scoreboard.event_log[i][21:13]) == k)
++          stale++;
++      if (stale != 1100)
++        fail($sformatf("%0d of 1100 stale host returns gave a STALE_RETURN event", stale));
++      scoreboard.event_log.delete();
++      if (scoreboard.events < 1024)
++        fail($sformatf("bench raised only %0d events, not past 1024", scoreboard.events));
++      check_counters();
 +    endtask
 +
 +    // port transfers, counted on a clock count of their own so that their distances are exact
@@ -534,8 +674,8 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
  
  endpackage
 diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
---- a/tb/sra_tb_pkg.sv	2026-12-23 15:30:52.110623653 +0000
-+++ b/tb/sra_tb_pkg.sv	2026-12-23 15:55:58.261283038 +0000
+--- a/tb/sra_tb_pkg.sv	2026-12-24 01:44:20.881301305 +0000
++++ b/tb/sra_tb_pkg.sv	2026-12-24 01:44:20.883905621 +0000
 @@ -355,6 +355,37 @@
      endfunction
    endclass
