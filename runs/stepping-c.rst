@@ -347,6 +347,15 @@ Meeting setup needs new base layers: a cluster of spare cells of drive 2
 to 4 beside the update queue and the last merge stage, or the change made in
 the RTL of a new base.
 
+The route's layers offer little more. Of the 2,601 um of wire on the 62
+nets that the patch changes on the base layout, 92% already runs on M4 to
+M7 and 58% on M6 and M7, counted from the stepping C DEF. On the worst
+path, ``eco_c_net_0`` (a NAND2 of drive 1 to eleven AOI21 spares, one a
+group) carries 25.6 fF of wire and 11 fF of pins, with 3.1 kOhm in all
+its segments together, and its stage takes 368 ps. Its delay comes from
+the capacitance that a gate of drive 1 charges more than from the wire's
+resistance, so no route-layer attempt was run.
+
 Sign-off
 --------
 
