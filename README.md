@@ -166,11 +166,11 @@ Open items and known weaknesses:
 - Stepping C: no mutant of the default draw lies in its changed lines. The
   draw of seed 3 puts one there (the give-back term of the credit counter
   inverted), which is caught, and that draw now catches 26 of 30 and 18 of
-  20 at 850 MHz. Of its survivors, a long counter's bit 20 is not reached
-  by any run, and four others are taken as equivalent on a reading of the
-  RTL, without a proof (run record "Release 1.3 sign-off"). The draws of
-  the 1 GHz grade were not run with the added checks. Gate-level
-  simulation of stepping C ran only as the sign-off command's own check.
+  20 at both grades. Of its survivors, a long counter's bit 20 is not
+  reached by any run, and four others are taken as equivalent on a reading
+  of the RTL, without a proof (run record "Release 1.3 sign-off").
+  Gate-level simulation of stepping C ran only as the sign-off command's
+  own check.
 
 - Two drawn mutants survive, both equivalent at the specified clocks: the
   ring crossing's discard of a request that falls and rises again within two
