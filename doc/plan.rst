@@ -1203,6 +1203,9 @@ misses by about 0.6 ns at 850 MHz and over 1.1 ns at 1 GHz, because spare
 gates of drive 1, in groups 20 to 30 um apart, drive the new function to
 the update queue. Meeting it needs new base layers, such as a cluster of
 stronger spare cells beside the update queue and the last merge stage.
+Release 1.3 ships the four layouts with these two items open, and its
+sign-off run repeated every figure on byte-identical layouts (run record
+"Release 1.3 sign-off").
 
 Resets
 ------

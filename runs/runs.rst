@@ -199,3 +199,13 @@ standard-cell area.
      - 0
      - 5,122, 5,097, 5,115, 5,122
      - Stepping C
+   * - all ten configurations, release 1.3 (six released, stepping C's
+       four recorded)
+     - GDS, sign-off pass on six, open on stepping C's four
+     - as release 1.2 and as the stepping C row
+     - 0 on the six
+     - as release 1.2 and as the stepping C row
+     - 0
+     - 0
+     - as above
+     - Release 1.3 sign-off
