@@ -400,10 +400,12 @@ SPARE_PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 # SPARE_PICTURE_DEF draws a layout that make does not build here, such as a metal-only change, as it stands;
 # FLOW_RESULTS set to such a folder would run the flow into it
 SPARE_PICTURE_DEF ?=
+SPARE_PICTURE_EDITS ?=
 
 spare-picture: $(if $(SPARE_PICTURE_DEF),,$(FLOW_RESULTS)/6_final.odb)
 	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(or $(SPARE_PICTURE_DEF),$(FLOW_RESULTS)/6_final.def) \
-	  -rd "lef_files=$(SPARE_PICTURE_LEFS)" -rd out_file=$(dir $(or $(SPARE_PICTURE_DEF),$(FLOW_RESULTS)/6_final.def))spares.png
+	  -rd "lef_files=$(SPARE_PICTURE_LEFS)" $(if $(SPARE_PICTURE_EDITS),-rd edits_file=$(SPARE_PICTURE_EDITS)) \
+	  -rd out_file=$(dir $(or $(SPARE_PICTURE_DEF),$(FLOW_RESULTS)/6_final.def))spares.png
 
 # the pin map in the integration notes is generated from both final layouts
 pin-map:

@@ -347,6 +347,14 @@ Meeting setup needs new base layers: a cluster of spare cells of drive 2
 to 4 beside the update queue and the last merge stage, or the change made in
 the RTL of a new base.
 
+``runs/patch-c.png`` and ``runs/patch-1g-c.png`` show the base layouts of
+both grades, drawn by ``make spare-picture`` with ``SPARE_PICTURE_DEF`` and
+``SPARE_PICTURE_EDITS`` set to the layout's DEF and routed edits: the spares
+that the patch uses (orange), the other spare groups with their 25 um bound,
+and the wires of every net that the patch reroutes. On the base layout the
+45 used spares lie in 18 groups, spread over about 170 um of the die's
+upper half.
+
 The route's layers offer little more. Of the 2,601 um of wire on the 62
 nets that the patch changes on the base layout, 92% already runs on M4 to
 M7 and 58% on M6 and M7, counted from the stepping C DEF. On the worst
