@@ -243,12 +243,14 @@ the bench's time), and four that a reading of the RTL takes as equivalent,
 without a proof: bit 7 of the issue stage's sweep count inverted (the sweep
 visits every index in another order), the merge stage's sweep flag stuck at
 1, the inject load's reset value inverted, and the ring crossing's
-register-write hold inverted. The four configurations were not signed off
-again in whole runs after these commits.
+register-write hold inverted. Whole sign-off runs of the four configurations (without ``--record``) on
+commit a9c6d81, which holds these changes, gave SIGNOFF OPEN on each, with
+28 checks passed, ``record`` among them, and only ``slack`` and
+``electrical`` open at the figures above.
 
-``.ci/run`` passed in a fresh clone of commit 101e0c4, whose later commits
+``.ci/run`` passed in a fresh clone of commit a9c6d81, whose later commits
 change only documents and records, with an empty home folder: 12 passed, 0
-failed, in 10 minutes 4 seconds.
+failed, in 13 minutes.
 
 Not run or not judged
 ---------------------
