@@ -1,5 +1,5 @@
 # Metal-only ECO of stepping B on stepping A's final layout, and of stepping C on stepping B's and the 1 GHz
-# grade's final layouts: flow/eco_patch.py or flow/eco_net_patch.py derives the logic patch,
+# grade's final layouts: flow/eco_patch.py or flow/eco_root_patch.py derives the logic patch,
 # flow/eco_spares.py maps it onto free spare cells, laypnr routes the changed nets with every other wire held
 # (flow/eco_route.tcl), flow/eco_splice.py writes stepping B's DEF and KLayout its GDS. laypnr times both
 # steppings (flow/eco_timing.tcl). Each step is redone only when the content of one of its inputs changes.
@@ -10,7 +10,7 @@ ECO_BASE ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= $(FLOW_RESULTS)-b
 ECO_NEW_NETLIST ?= build/synth-b/tomato_sra.v
 ECO_PATCH ?= $(ECO_RESULTS)/eco_patch.json
-# stepping B patches each changed register at its input, stepping C at the nets where its netlist first differs
+# stepping B patches each changed register at its input, stepping C above the trees of the registers it changes
 ECO_PATCHER ?= flow/eco_patch.py
 ECO_STEPPING ?= B
 ECO_THREADS := 4
@@ -49,10 +49,13 @@ endef
 
 .PHONY: eco-b eco-c eco-b-cases
 
-$(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py $(ECO_PATCHER)) \
+# stepping C's patch also gets a readable table of its gates and moved pins
+ECO_PATCH_ARGS = $(if $(filter C,$(ECO_STEPPING)),--report $(ECO_REPORTS)/eco_patch.rpt)
+
+$(ECO_RESULTS)/eco_patch.json: $(call eco_stamp,flow/eco_patch.py flow/eco_spares.py $(ECO_PATCHER)) \
   $(call eco_input,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def $(ECO_NEW_NETLIST))
 	$(call run_eco,patch,python3 $(ECO_PATCHER) --final $(ECO_BASE)/6_final.v --new $(ECO_NEW_NETLIST) \
-	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --def $(ECO_BASE)/6_final.def --out $@)
+	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --def $(ECO_BASE)/6_final.def --out $@ $(ECO_PATCH_ARGS))
 
 # Stepping C's committed patch is proven on the layout that it changes before spares are given to it.
 ECO_PROOF := $(if $(filter C,$(ECO_STEPPING)),$(ECO_REPORTS)/eco_proof.rpt)
@@ -192,8 +195,17 @@ $(ECO_REPORTS)/eco_equivalence.rpt: $(call eco_stamp,$(ECO_RESULTS)/6_final.v $(
 	@mv $@.new $@
 	@tail -1 $@
 
+# the worst setup paths at SS through the moved pins, stage by stage, on the base layout and on the patched one
+$(ECO_REPORTS)/eco_paths.rpt: $(call eco_stamp,flow/eco_path.tcl $(ECO_REPORTS)/eco_timing.rpt)
+	$(call run_eco,paths_a,$(ECO_ENV) ECO_PATH_DEF=$(ECO_BASE)/6_final.def ECO_PATH_SPEF=$(ECO_RESULTS)/before.spef \
+	  ECO_PATH_PINS=$(ECO_RESULTS)/eco_pins.txt ECO_PATH_LABEL=before ECO_PATH_REPORT=$@.before $(PNR) -exit flow/eco_path.tcl)
+	$(call run_eco,paths_b,$(ECO_ENV) ECO_PATH_DEF=$(ECO_RESULTS)/6_final.def ECO_PATH_SPEF=$(ECO_RESULTS)/after.spef \
+	  ECO_PATH_PINS=$(ECO_RESULTS)/eco_pins.txt ECO_PATH_LABEL=after ECO_PATH_REPORT=$@.after $(PNR) -exit flow/eco_path.tcl)
+	@cat $@.before $@.after > $@
+	@rm -f $@.before $@.after
+
 eco-c: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/eco_refusal.rpt \
-  $(ECO_REPORTS)/eco_equivalence.rpt
+  $(ECO_REPORTS)/eco_equivalence.rpt $(ECO_REPORTS)/eco_paths.rpt
 
 # each bad patch must stop the stage with its message; the last one reaches the routing session
 ECO_CASE_DIR ?= build/eco-cases

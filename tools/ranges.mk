@@ -42,3 +42,27 @@ ranges:
 	  missed=$$((missed + failed)); \
 	done; \
 	test $$missed -eq 0
+
+# Stepping C's assertion that no update reservation falls in a write cycle of the last merge stage, seen to fire:
+# the collide run on a copy of stepping C's source whose reservation is registered one cycle late. Poppy reports
+# the assertion as an error line and goes on, so the case passes only when that line is in the log.
+ASSERTION_DIR ?= build/checks/stepping-c-assertion
+ASSERTION_MESSAGE := an update reservation falls in a write cycle of the last merge stage
+C_DESIGN := python3 -c 'import json, sys; d = json.load(open("design_c.json")); print(eval(sys.argv[1]))'
+
+.PHONY: check-assertion-c
+
+check-assertion-c: stepping-c-source
+	@test -f $(RANGES_CELLS) || { echo "assertion: no cell model file $(RANGES_CELLS)"; exit 1; }
+	@rm -rf $(ASSERTION_DIR); mkdir -p $(ASSERTION_DIR)/source
+	@cp -r build/stepping-c/rtl build/stepping-c/tb build/stepping-c/model $(ASSERTION_DIR)/source/
+	@patch -d $(ASSERTION_DIR)/source -p1 -s < tests/cases/reservation_late.patch
+	@$(C_DESIGN) '"\n".join(d["files"] + d["bench"]["files"])' | sed 's|^build/stepping-c/|$(ASSERTION_DIR)/source/|' \
+	  > $(ASSERTION_DIR)/files.f
+	@timeout $(RANGES_TIMEOUT) $(RANGES_SIM) -f $(ASSERTION_DIR)/files.f -v $(RANGES_CELLS) \
+	  --top $$($(C_DESIGN) 'd["bench"]["top"]') +test=collide +stepping=C +period_ns=1.176 \
+	  > $(ASSERTION_DIR)/collide.log 2>&1 < /dev/null; \
+	if grep -q "^ERROR.*$(ASSERTION_MESSAGE)" $(ASSERTION_DIR)/collide.log; then \
+	  echo "assertion: pass, the late reservation fires '$(ASSERTION_MESSAGE)'"; \
+	else tail -5 $(ASSERTION_DIR)/collide.log; \
+	  echo "assertion: FAIL, the late reservation ran without '$(ASSERTION_MESSAGE)'"; exit 1; fi

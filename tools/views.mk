@@ -118,7 +118,8 @@ view-files-$(1): $$($(1)_VIEW_FILES)
 views-readback-$(1): view-files-$(1)
 	@status=0; for mode in $(VIEW_MODES); do \
 	  $$(VIEWS_READBACK) --outline $(1) --mode $$$$mode --views $$($(1)_VIEWS) --def $$($(1)_RESULTS)/6_final.def \
-	    --work $(VIEWS_CHECK)/$(1)/$$$$mode || status=1; \
+	    --work $(VIEWS_CHECK)/$(1)/$$$$mode --corners $$$$(case $$$$mode in func) echo $(VIEW_MODEL_CORNERS_func);; \
+	    *) echo $(VIEW_MODEL_CORNERS_shift);; esac) || status=1; \
 	done; exit $$$$status
 endef
 
@@ -150,7 +151,8 @@ $(foreach outline,$(VIEW_OUTLINES),$(foreach mode,$(VIEW_MODES),$(eval $(call mo
 
 view-files: $(VIEW_FILES)
 
-# the views read back against the final DEF and the flat block, one openroad session a side, mode and corner
+# the views read back against the final DEF and the flat block, one openroad session a side, mode and corner, at
+# every corner that has a model
 VIEWS_READBACK = python3 checks/views_readback.py --openroad "$(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit"
 
 views-readback: view-files
@@ -158,7 +160,8 @@ views-readback: view-files
 	  outline=$${entry%%:*}; results=$${entry#*:}; \
 	  for mode in $(VIEW_MODES); do \
 	    $(VIEWS_READBACK) --outline $$outline --mode $$mode --views $(VIEWS_DIR)/$$outline --def $$results/6_final.def \
-	      --work $(VIEWS_CHECK)/$$outline/$$mode || status=1; \
+	      --work $(VIEWS_CHECK)/$$outline/$$mode --corners $$(case $$mode in func) echo $(VIEW_MODEL_CORNERS_func);; \
+	      *) echo $(VIEW_MODEL_CORNERS_shift);; esac) || status=1; \
 	  done; \
 	done; exit $$status
 
