@@ -130,23 +130,24 @@ ci-function:
 ci-bench-b:
 	signoff run $(B_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-b -j 4
 
-# stepping C's bench on the patched copy, at both grades
+# stepping C's bench on the patched copy, at both grades, and its reservation assertion seen to fire
 C_CONFIG := signoff/tomato_sra_c.toml
 C_GRADE_CONFIG := signoff/tomato_sra_1g_c.toml
 
 ci-bench-c: stepping-c-source
 	signoff run $(C_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-c -j 4
 	signoff run $(C_GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1g-c -j 4
+	$(MAKE) --no-print-directory check-assertion-c
 
-# stepping C's committed base patch proven on stepping B's base layout, and refused with the credit counter's
-# pins left on their old nets
+# stepping C's base patch written from stepping B's base layout and proven on it, and refused with the credit
+# counter's pins left on their old nets
 ci-eco-c: stepping-c-source
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory synth STEPPING=B
 	$(MAKE) --no-print-directory build/flow-b/6_final.v build/flow-b/6_final.def
 	$(MAKE) --no-print-directory synth STEPPING=C
 	$(MAKE) --no-print-directory build/flow-c/reports/eco_proof.rpt build/flow-c/reports/eco_refusal.rpt \
-	  $(C_VARIABLES_base) ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py ECO_PATCH=$(call c_patch,base)
+	  $(C_VARIABLES_base) $(C_ECO_VARIABLES)
 
 ci-synth: synth
 
@@ -204,11 +205,11 @@ stepping-b:
 
 # stepping C: its netlist of each grade, then the metal-only change of stepping B's two layouts and of the
 # 1 GHz grade's two layouts, the four side by side (the route of each runs on four threads)
-C_ECO = $(MAKE) --no-print-directory eco-c ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py
+C_ECO_VARIABLES := ECO_STEPPING=C ECO_PATCHER=flow/eco_root_patch.py
+C_ECO = $(MAKE) --no-print-directory eco-c $(C_ECO_VARIABLES)
 C_LAYOUTS := base narrow base-1g narrow-1g
 C_LAYOUT_TARGETS := $(addprefix stepping-c-,$(C_LAYOUTS))
-C_PATCH_TARGETS := $(addprefix stepping-c-patch-,$(C_LAYOUTS))
-.PHONY: $(C_LAYOUT_TARGETS) $(C_PATCH_TARGETS) stepping-c-patches stepping-c-patches-update
+.PHONY: $(C_LAYOUT_TARGETS)
 
 # the make variables of each layout: outline and grade, the final layout changed, the results and the new netlist
 C_VARIABLES_base := ECO_BASE=build/flow-b ECO_RESULTS=build/flow-c ECO_NEW_NETLIST=build/synth-c/tomato_sra.v
@@ -219,56 +220,17 @@ C_VARIABLES_base-1g := GRADE=1g ECO_BASE=build/flow-1g ECO_RESULTS=build/flow-1g
 C_VARIABLES_narrow-1g := GRADE=1g OUTLINE=narrow ECO_BASE=build/flow-narrow-1g ECO_RESULTS=build/flow-narrow-1g-c \
   ECO_NEW_NETLIST=build/synth-1g-c/tomato_sra.v
 
-# Each layout's logic patch is committed as eco/stepping_c/patch_LAYOUT.json, with a line added that says how
-# it was made, since the search takes about 46 minutes a layout on one thread: flow/eco_net_patch.py searches
-# it, flow/eco_terms.py puts the update credit counter on its own two terms, and flow/eco_fanout.py puts a spare
-# buffer on each net of the layout that two or more of the patch's gates read. The stage proves the
-# committed patch on the layout before it is used, and the whole patched netlist again after routing.
-# 'make stepping-c-patches' derives the four again into build/patches and compares them with the committed
-# ones; 'make stepping-c-patches-update' commits what it derived.
-C_PATCH_DIR := eco/stepping_c
-c_patch = $(C_PATCH_DIR)/patch_$(subst -,_,$(1)).json
-c_variable = $(patsubst $(1)=%,%,$(filter $(1)=%,$(C_VARIABLES_$(2))))
-C_PATCH_NOTE := "generated_by": "flow/eco_net_patch.py, flow/eco_terms.py and flow/eco_fanout.py through make stepping-c-patches; not edited by hand",
-
+# Each layout's patch is written from the layout by flow/eco_root_patch.py, which finds the registers that the
+# change names and their trees by query, proves the patch and writes it with a readable table
+# (reports/eco_patch.rpt); the stage proves it again before spares are given to it, and the whole patched
+# netlist after routing.
 stepping-c: stepping-c-source
 	$(MAKE) --no-print-directory synth STEPPING=C
 	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
 	$(MAKE) --no-print-directory -j 4 $(C_LAYOUT_TARGETS)
 
 $(C_LAYOUT_TARGETS): stepping-c-%:
-	$(C_ECO) $(C_VARIABLES_$*) ECO_PATCH=$(call c_patch,$*)
-
-$(C_PATCH_TARGETS): stepping-c-patch-%:
-	$(MAKE) --no-print-directory build/patches/$*/eco_patch.json ECO_STEPPING=C ECO_PATCHER=flow/eco_net_patch.py \
-	  $(C_VARIABLES_$*) ECO_RESULTS=build/patches/$*
-	python3 flow/eco_terms.py --final $(call c_variable,ECO_BASE,$*)/6_final.v \
-	  --new $(call c_variable,ECO_NEW_NETLIST,$*) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --def $(call c_variable,ECO_BASE,$*)/6_final.def --patch build/patches/$*/eco_patch.json \
-	  --out build/patches/$*/eco_patch_terms.json > build/patches/$*/terms.log 2>&1 || { tail -5 build/patches/$*/terms.log; exit 1; }
-	@tail -2 build/patches/$*/terms.log
-	python3 flow/eco_fanout.py --rules isolate --final $(call c_variable,ECO_BASE,$*)/6_final.v \
-	  --new $(call c_variable,ECO_NEW_NETLIST,$*) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --def $(call c_variable,ECO_BASE,$*)/6_final.def --lef $(GDS_LEFS) --patch build/patches/$*/eco_patch_terms.json \
-	  --out build/patches/$*/eco_patch_final.json > build/patches/$*/fanout.log 2>&1 || { tail -5 build/patches/$*/fanout.log; exit 1; }
-	@tail -2 build/patches/$*/fanout.log
-
-stepping-c-patches: stepping-c-source
-	$(MAKE) --no-print-directory synth STEPPING=C
-	$(MAKE) --no-print-directory synth STEPPING=C GRADE=1g
-	$(MAKE) --no-print-directory -j 4 $(C_PATCH_TARGETS)
-	@status=0; for layout in $(C_LAYOUTS); do \
-	  committed=$(C_PATCH_DIR)/patch_$$(echo $$layout | tr - _).json; \
-	  if sed '2{/^  "generated_by": /d}' $$committed 2>/dev/null | cmp -s - build/patches/$$layout/eco_patch_final.json; then \
-	    echo "stepping C: the patch of $$layout is the committed one"; \
-	  else echo "stepping C: the patch of $$layout differs from $$committed"; status=1; fi; \
-	done; exit $$status
-
-stepping-c-patches-update:
-	@for layout in $(C_LAYOUTS); do \
-	  test -f build/patches/$$layout/eco_patch_final.json || { echo "no patch of $$layout in build/patches"; exit 1; }; \
-	  sed '1a\  $(C_PATCH_NOTE)' build/patches/$$layout/eco_patch_final.json > $(C_PATCH_DIR)/patch_$$(echo $$layout | tr - _).json; \
-	done
+	$(C_ECO) $(C_VARIABLES_$*)
 
 # The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
 # pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.
@@ -314,8 +276,8 @@ define signoff_outline
 	  || { tail -30 $(SIGNOFF_OUT)/$(1)_checks.log; echo "signoff: own checks fail on $(1), see $(SIGNOFF_OUT)/$(1)_checks.log"; status=1; };
 endef
 
-# Stepping C's four configurations are recorded rather than judged by the release bars, which allow no
-# open item; the two flags can't be combined.
+# Stepping C's 1 GHz configurations are recorded rather than judged by the release bars, which allow no open
+# item; the two flags can't be combined.
 C_SIGNOFF_FLAGS := $(patsubst --release,--record,$(SIGNOFF_FLAGS))
 
 C_NARROW_CONFIG := signoff/tomato_sra_narrow_c.toml
@@ -325,11 +287,11 @@ SIGNOFF_LANES := signoff-lane-base signoff-lane-narrow
 
 # The ten configurations run in two lanes side by side, one an outline, each run at SIGNOFF_JOBS threads; a
 # lane's status file tells the whole target whether it passed. Recording runs rewrite runs/signoff.csv, so
-# the base lane takes stepping C first and the narrow lane last, to keep them apart in time.
+# the base lane takes stepping C's 1 GHz layout first and the narrow lane last, to keep them apart in time.
 signoff-lane-base: $(CELL_MODEL_DIR)/cells.f
 	@status=0; \
-	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c,,$(C_SIGNOFF_FLAGS),open) \
 	$(call signoff_outline,tomato_sra_1g_c,$(C_GRADE_CONFIG),base,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
@@ -340,7 +302,7 @@ signoff-lane-narrow: $(CELL_MODEL_DIR)/cells.f
 	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
-	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c,,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
 	echo $$status > $(SIGNOFF_OUT)/$@.status
 

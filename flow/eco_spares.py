@@ -175,6 +175,10 @@ def check_patch(patch, design, masters, nets, insts):
         for pin, net in sorted(gate["pins"].items()):
             if net != TIE and net not in outputs and net not in nets:
                 raise PatchError("patch: gate %s pin %s names net %s, which does not exist" % (gate["id"], pin, net))
+    for gate in patch["gates"]:
+        for name in gate.get("near", []):
+            if name not in insts:
+                raise PatchError("patch: gate %s is to go near %s, which does not exist" % (gate["id"], name))
     for link in patch["connect"]:
         inst = insts.get(link.get("instance"))
         if inst is None:
@@ -245,6 +249,8 @@ def assign(patch, design, masters, nets, insts, outputs, groups):
         return min(distance(centre, pin_location(design, masters, *pin)) for pin in pins)
 
     def anchors(gate):
+        if gate.get("near"):
+            return [pin_location(design, masters, insts[name], None) for name in gate["near"]]
         points = []
         for net in gate["pins"].values():
             if net in outputs and outputs[net]["id"] in placed:
