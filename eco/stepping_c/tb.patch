@@ -1,6 +1,6 @@
 diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
---- a/tb/sra_cases_pkg.sv	2026-12-24 01:44:20.881180459 +0000
-+++ b/tb/sra_cases_pkg.sv	2026-12-24 01:44:20.883770587 +0000
+--- a/tb/sra_cases_pkg.sv	2026-12-24 06:50:31.221346201 +0000
++++ b/tb/sra_cases_pkg.sv	2026-12-24 06:50:31.226175901 +0000
 @@ -23,6 +23,8 @@
          "collide":         run_collide();
          default:           super.run_test();
@@ -24,7 +24,7 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
  
        // masked events are counted but not sent
        set_event_mask((1 << FINAL_SIZE_ERROR) | (1 << STALE_RETURN));
-@@ -1812,6 +1819,648 @@
+@@ -1812,6 +1819,878 @@
        ready_mode[port] = READY_ALWAYS;
        cycles(200);
      endtask
@@ -34,13 +34,17 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +    // its limit, counters past 1024)
 +    task run_stepping_c();
 +      case (test)
-+        "fin":        known_size_returns();
++        "fin":        begin
++          known_size_returns();
++          known_return_fields();
++        end
 +        "overflow":   fin_beside_return(1);
 +        "collide":    begin
 +          fin_beside_return(0);
 +          known_return_burst();
 +        end
 +        "core_reset": known_returns_reset();
++        "ring":       identity_reads();
 +        "errors":     begin
 +          every_way_bit();
 +          connection_over_limit();
@@ -192,6 +196,7 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +    longint wup_cycles[$];
 +    longint hret_cycles[$];
 +    bit [63:0] wup_words[$];
++    bit [31:0] evt_words[$];
 +
 +    task watch_ports();
 +      forever begin
@@ -208,6 +213,8 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +          end
 +          if (vif.hret_valid === 1'b1 && vif.hret_ready === 1'b1)
 +            hret_cycles.push_back(watch_cycle);
++          if (vif.evt_valid === 1'b1 && vif.evt_ready === 1'b1)
++            evt_words.push_back(vif.evt_data);
 +        end
 +      end
 +    endtask
@@ -224,6 +231,7 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +      wup_cycles.delete();
 +      hret_cycles.delete();
 +      wup_words.delete();
++      evt_words.delete();
 +      watching = 1;
 +    endtask
 +
@@ -670,12 +678,234 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +        check_counters();
 +      end
 +    endtask
++
++    // the events seen at the port since the watch began, word for word
++    task expect_events(string text, bit [31:0] expected[$]);
++      bit same;
++      same = evt_words.size() == expected.size();
++      foreach (expected[i])
++        if (same && evt_words[i] != expected[i])
++          same = 0;
++      if (!same) begin
++        fail($sformatf("%s: the %0d events sent are not the %0d expected", text, evt_words.size(), expected.size()));
++        foreach (evt_words[i])
++          $display("    sent %h, slot %h, context %h", evt_words[i], evt_words[i][12:4], evt_words[i][21:13]);
++        foreach (expected[i])
++          $display("    expected %h, slot %h, context %h", expected[i], expected[i][12:4], expected[i][21:13]);
++      end
++    endtask
++
++    // a size-known return: the connection's update alone, for the slot and not the context
++    task expect_connection_only(string text, bit [8:0] slot, longint limit);
++      int streams;
++      streams = 0;
++      foreach (wup_words[i])
++        if (!wup_words[i][0])
++          streams++;
++      if (streams > 0)
++        fail($sformatf("%s: %0d stream window updates sent", text, streams));
++      if (wup_words.size() != 1 || !wup_words[0][0] || wup_words[0][9:1] != slot ||
++          longint'(wup_words[0][57:10]) != limit)
++        fail($sformatf("%s: %0d window updates sent, the first %h, expected one for slot %h with limit %0d", text,
++                       wup_words.size(), wup_words.size() > 0 ? wup_words[0] : 64'd0, slot, limit));
++    endtask
++
++    // a context at a chosen index, with a stream ID whose tag falls in its set
++    task install_at(input int context_index, input bit [8:0] slot, input longint delivered, input int limit,
++                    output bit [29:0] stream_id);
++      int set;
++      int way;
++      set = context_index / 4;
++      way = context_index % 4;
++      stream_id = '0;
++      for (int id = 'h3000; id < 'h3080 && stream_id == 0; id++)
++        if (int'(tag_set(30'(id), slot)) == set)
++          stream_id = 30'(id);
++      if (ways_used[set] > way)
++        fail($sformatf("bench expected context %h to be free", 9'(context_index)));
++      ways_used[set] = way + 1;
++      table_write(TABLE_RANGES, context_index, '0);
++      table_write(TABLE_CONTEXT, context_index, 256'(make_context(1, slot, delivered, limit)));
++      table_write(TABLE_TAG, context_index, 256'(make_tag(1, stream_id[21:0], slot)));
++      settle_tables();
++    endtask
++
++    // Contexts whose index and slot differ in every bit (0x1a5 in slot 0x05a, and the reverse), so that a
++    // record that takes a bit of one field from the other shows it. Each event enters an empty event queue
++    // and goes straight into its output register, except the second of the pair sent with evt_ready held.
++    task known_return_fields();
++      bit [8:0] contexts[2];
++      contexts = '{9'h1a5, 9'h05a};
++      scoreboard.record_outcomes = 1;
++      foreach (contexts[c]) begin
++        bit [8:0] k;
++        bit [8:0] slot;
++        bit [29:0] stream_id;
++        longint limit;
++        int id[3];
++        string text;
++        bit [63:0] updates[$];
++        bit [31:0] events[$];
++        k = contexts[c];
++        slot = ~k;
++        limit = 64'd1 << 30;
++        install_connection(slot, limit);
++        install_at(k, slot, 0, 1 << 19, stream_id);
++
++        // clamped return with the final size open
++        text = $sformatf("clamped host return on context %h in slot %h, final size open", k, slot);
++        watch();
++        send_return(k, 1 << 20);
++        wait_quiet();
++        limit += 1 << 20;
++        updates = {make_update(0, k, 1 << 20), make_update(1, slot, limit)};
++        events = {make_event(RETURN_CLAMPED, slot, k, 0)};
++        expect_updates(text, updates);
++        expect_events(text, events);
++
++        // final size reached at 3000
++        send_frame(k, 0, 1000, 0, id[0]);
++        send_frame(k, 1000, 2000, 1, id[1]);
++        wait_quiet();
++        expect_release(id[0], 1000, 0, 0, 0);
++        expect_release(id[1], 3000, 0, 1, 0);
++
++        // size-known returns, within the clamp and clamped
++        text = $sformatf("host return on context %h in slot %h, final size known", k, slot);
++        watch();
++        send_return(k, 700);
++        wait_quiet();
++        limit += 700;
++        expect_connection_only(text, slot, limit);
++        events.delete();
++        expect_events(text, events);
++
++        text = $sformatf("clamped host return on context %h in slot %h, final size known", k, slot);
++        watch();
++        send_return(k, 5000);
++        wait_quiet();
++        limit += 5000;
++        expect_connection_only(text, slot, limit);
++        events = {make_event(RETURN_CLAMPED, slot, k, 0)};
++        expect_events(text, events);
++        table_read(TABLE_CONTEXT, k, 4);
++        if (context_field(k, 70, 21) != (1 << 20))
++          fail($sformatf("%s: stream limit %0d", text, context_field(k, 70, 21)));
++
++        // two more with evt_ready held, so that the second event waits in the queue
++        text = $sformatf("clamped host returns on context %h in slot %h with evt_ready held", k, slot);
++        ready_mode[PORT_EVT] = READY_HELD;
++        watch();
++        send_return(k, 10);
++        send_return(k, 20);
++        cycles(60);
++        ready_mode[PORT_EVT] = READY_ALWAYS;
++        wait_quiet();
++        updates = {make_update(1, slot, limit + 10), make_update(1, slot, limit + 30)};
++        limit += 30;
++        events = {make_event(RETURN_CLAMPED, slot, k, 0), make_event(RETURN_CLAMPED, slot, k, 0)};
++        expect_updates(text, updates);
++        expect_events(text, events);
++
++        // a fin past the final size, then a stale return
++        text = $sformatf("fin frame past the final size of context %h in slot %h", k, slot);
++        watch();
++        send_frame(k, 3000, 10, 1, id[2]);
++        wait_quiet();
++        expect_slow(id[2], PROTOCOL_ERROR);
++        events = {make_event(FINAL_SIZE_ERROR, slot, k, 10'(id[2]))};
++        expect_events(text, events);
++
++        text = $sformatf("stale host return on context %h in slot %h", k, slot);
++        table_write(TABLE_CONTEXT, k, 256'(make_context(0, slot, 3000, 1 << 20)));
++        settle_tables();
++        watch();
++        send_return(k, 100);
++        wait_quiet();
++        watching = 0;
++        updates.delete();
++        events = {make_event(STALE_RETURN, slot, k, 0)};
++        expect_updates(text, updates);
++        expect_events(text, events);
++      end
++      scoreboard.event_log.delete();
++      scoreboard.update_log.delete();
++      check_counters();
++    endtask
++
++    task identity_read(string text);
++      bit [31:0] data;
++      int status;
++      bit answered;
++      ring_access(0, REG_ID, 0, status, data, answered);
++      if (!answered || status != STATUS_OK || data != model.id_value)
++        fail($sformatf("identity read %s answered %0d with %h (answered %0d)", text, status, data, answered));
++    endtask
++
++    // Accesses to 0x000: a refused write echoes its data, a read after idle cycles with the address held at
++    // 0x000 reads the identity, and a read while the core is not ready is BUSY with data 0. A read carries
++    // data bytes of its own, which a BUSY answer must not echo.
++    task identity_reads();
++      bit [31:0] values[4];
++      int idle[4];
++      bit [31:0] data;
++      int status;
++      bit answered;
++      int busy;
++      values = '{32'h0, 32'hffff_fffe, model.id_value & ~32'd1, 32'h0000_0001};
++      idle = '{1, 7, 40, 333};
++      wait_quiet();
++
++      // refused writes
++      foreach (values[i]) begin
++        ring_access(1, REG_ID, values[i], status, data, answered);
++        if (!answered || status != STATUS_ERROR || data != values[i])
++          fail($sformatf("write of %h to 0x000 answered %0d with %h (answered %0d)", values[i], status, data,
++                         answered));
++        cycles(idle[i]);
++        identity_read($sformatf("%0d idle cycles after a write of %h to 0x000", idle[i], values[i]));
++      end
++
++      // reads with the address held at 0x000
++      foreach (idle[i]) begin
++        cycles(idle[i]);
++        identity_read($sformatf("%0d idle cycles after a read of 0x000", idle[i]));
++      end
++
++      // core reset, then the sweep
++      vif.rst_n = 0;
++      cycles(6);
++      ring_access(0, REG_ID, 32'hffff_ffff, status, data, answered);
++      if (!answered || status != STATUS_BUSY || data != 0)
++        fail($sformatf("read of 0x000 during the core reset answered %0d with %h (answered %0d)", status, data,
++                       answered));
++      @(negedge vif.clk);
++      vif.rst_n = 1;
++      busy = 0;
++      status = STATUS_BUSY;
++      for (int attempt = 0; attempt < 50 && status == STATUS_BUSY; attempt++) begin
++        ring_access(0, REG_ID, 32'h0000_0001 << attempt % 32, status, data, answered);
++        if (!answered || (status == STATUS_BUSY && data != 0) || (status == STATUS_OK && data != model.id_value) ||
++            (status != STATUS_BUSY && status != STATUS_OK))
++          fail($sformatf("read of 0x000 after the core reset answered %0d with %h (answered %0d)", status, data,
++                         answered));
++        if (status == STATUS_BUSY)
++          busy++;
++      end
++      if (busy == 0)
++        fail("no read of 0x000 fell in the sweep");
++      $display("stepping C: %0d reads of 0x000 answered BUSY during the sweep", busy);
++      wait_ready();
++      wait_quiet();
++      identity_read("after the sweep");
++      check_counters();
++    endtask
    endclass
  
  endpackage
 diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
---- a/tb/sra_tb_pkg.sv	2026-12-24 01:44:20.881301305 +0000
-+++ b/tb/sra_tb_pkg.sv	2026-12-24 01:44:20.883905621 +0000
+--- a/tb/sra_tb_pkg.sv	2026-12-24 06:50:31.221470644 +0000
++++ b/tb/sra_tb_pkg.sv	2026-12-24 06:50:32.604672457 +0000
 @@ -355,6 +355,37 @@
      endfunction
    endclass
@@ -762,7 +992,52 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
        h = -1;
        if (port == PORT_REL)
          h = int'(data[20:0]);
-@@ -702,10 +760,16 @@
+@@ -675,8 +733,44 @@
+       return 1;
+     endfunction
+ 
++    function void record_reads();
++      foreach (reads[i]) begin
++        bit [255:0] value;
++        value = model.get(reads[i].table_id, reads[i].index);
++        if (value != read_value[i][$]) begin
++          read_value[i].push_back(value);
++          read_mask[i].push_back(model.known_mask(reads[i].table_id, reads[i].index));
++        end
++      end
++    endfunction
++
++    // Operations of another queue that commute with the head may have taken their slots before it, and a table
++    // read between them returns a word that the committed order never holds. Those words are recorded too.
++    function void record_other_orders(sra_op x);
++      int kinds[3];
++      kinds = '{KIND_FRAME, KIND_RETURN, KIND_TABLE};
++      foreach (kinds[q]) begin
++        sra_op others[$];
++        int count;
++        if (kinds[q] == x.kind)
++          continue;
++        queue(kinds[q], others);
++        count = 0;
++        while (count < others.size() && commute(x, others[count]))
++          count++;
++        model.begin_trial();
++        for (int k = 0; k < count; k++) begin
++          void'(run_op(others[k]));
++          record_reads();
++        end
++        model.end_trial(0);
++      end
++    endfunction
++
+     function void commit(sra_op x);
+       sra_result r;
++      if (reads.size() > 0)
++        record_other_orders(x);
+       r = run_op(x);
+       for (int p = 0; p < 4; p++)
+         for (int i = 0; i < r.count(p); i++)
+@@ -702,10 +796,16 @@
            outcome[x.handle] = r.rel.size() > 0 ? r.rel[0] : r.slow[0];
            outcome_port[x.handle] = r.rel.size() > 0 ? PORT_REL : PORT_SLOW;
          end
@@ -781,7 +1056,23 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
        end
        if (x.handle >= 0) begin
          handle_out.delete(x.handle);
-@@ -733,6 +797,109 @@
+@@ -716,14 +816,7 @@
+         model.warning = "";
+       end
+       committed++;
+-      foreach (reads[i]) begin
+-        bit [255:0] value;
+-        value = model.get(reads[i].table_id, reads[i].index);
+-        if (value != read_value[i][$]) begin
+-          read_value[i].push_back(value);
+-          read_mask[i].push_back(model.known_mask(reads[i].table_id, reads[i].index));
+-        end
+-      end
++      record_reads();
+       case (x.kind)
+         KIND_FRAME:  void'(frames.pop_front());
+         KIND_RETURN: void'(returns.pop_front());
+@@ -733,6 +826,109 @@
          traffic.on_commit(x, r);
      endfunction
  
@@ -891,7 +1182,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
      function void explain(sra_op x);
        sra_result r;
        model.begin_trial();
-@@ -792,6 +959,11 @@
+@@ -792,6 +988,11 @@
          int queue_of[$];
          int pick;
          bit all_complete;
@@ -903,7 +1194,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
          if (frames.size() > 0) begin
            heads.push_back(frames[0]);
            queue_of.push_back(KIND_FRAME);
-@@ -812,6 +984,7 @@
+@@ -812,6 +1013,7 @@
            bit consistent;
            bit complete;
            bit ok;
@@ -911,7 +1202,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
            judge_alone(heads[i], consistent, complete);
            if (!complete)
              all_complete = 0;
-@@ -845,8 +1018,14 @@
+@@ -845,8 +1047,14 @@
                      order = ahead;
                      order.push_front(heads[i]);
                      judge_order(order, head_consistent, head_complete);
@@ -927,7 +1218,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
                    end
                  end
                  break;
-@@ -859,6 +1038,8 @@
+@@ -859,6 +1067,8 @@
            end
          end
          if (pick < 0) begin
@@ -936,7 +1227,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
            if (all_complete) begin
              fail("no pending operation explains the outputs seen");
              dump();
-@@ -868,6 +1049,8 @@
+@@ -868,6 +1078,8 @@
            end
            return;
          end
@@ -945,7 +1236,7 @@ diff -ruN a/tb/sra_tb_pkg.sv b/tb/sra_tb_pkg.sv
          commit(heads[pick]);
        end
      endfunction
-@@ -911,6 +1094,13 @@
+@@ -911,6 +1123,13 @@
        seen_evt.delete();
        handle_out.delete();
        handle_port.delete();
