@@ -34,6 +34,7 @@ include tools/ranges.mk
 include tools/views.mk
 include tools/tools.mk
 include tools/eco.mk
+include tools/mutants.mk
 include checks/checks.mk
 include model/model.mk
 include eco/model_c.mk
@@ -130,14 +131,15 @@ ci-function:
 ci-bench-b:
 	signoff run $(B_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-b -j 4
 
-# stepping C's bench on the patched copy, at both grades, and its reservation assertion seen to fire
+# stepping C's bench on the patched copy at both grades, its reservation assertion seen to fire, and the
+# proofs that two survivors of its seed-3 mutants are equivalent
 C_CONFIG := signoff/tomato_sra_c.toml
 C_GRADE_CONFIG := signoff/tomato_sra_1g_c.toml
 
 ci-bench-c: stepping-c-source
 	signoff run $(C_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-c -j 4
 	signoff run $(C_GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1g-c -j 4
-	$(MAKE) --no-print-directory check-assertion-c
+	$(MAKE) --no-print-directory check-assertion-c check-mutant-equivalence
 
 # stepping C's base patch written from stepping B's base layout and proven on it, and refused with the credit
 # counter's pins left on their old nets
@@ -231,6 +233,20 @@ stepping-c: stepping-c-source
 
 $(C_LAYOUT_TARGETS): stepping-c-%:
 	$(C_ECO) $(C_VARIABLES_$*)
+
+# stepping C's patch record: the stage reports of the four layouts copied into runs/stepping-c/
+C_RECORD_REPORTS := eco_patch.rpt eco_spares.rpt eco_wires.rpt eco_nets.rpt eco_masks.rpt eco_paths.rpt eco_timing.rpt
+C_RECORD_RESULTS := base:build/flow-c narrow:build/flow-narrow-c base-1g:build/flow-1g-c narrow-1g:build/flow-narrow-1g-c
+.PHONY: stepping-c-record
+
+stepping-c-record:
+	@for entry in $(C_RECORD_RESULTS); do \
+	  layout=$${entry%%:*}; results=$${entry#*:}; mkdir -p runs/stepping-c/$$layout; \
+	  for report in $(C_RECORD_REPORTS); do \
+	    test -f $$results/reports/$$report || { echo "stepping C record: no $$results/reports/$$report"; exit 1; }; \
+	    cp $$results/reports/$$report runs/stepping-c/$$layout/; \
+	  done; \
+	done
 
 # The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
 # pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.

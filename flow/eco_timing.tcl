@@ -30,9 +30,11 @@ if {$label eq "after"} {
   set longest {0 {} {} 0}
   set total 0
   set count 0
+  set lengths [open $reports/eco_wires.rpt w]
   foreach net [[ord::get_db_block] getNets] {
     if {![string match eco_* [$net getName]] || [$net getWire] eq "NULL"} continue
     set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    puts $lengths [format "%-40s %8.1f um %3d pins" [$net getName] $length [llength [$net getITerms]]]
     set total [expr {$total + $length}]
     incr count
     if {$length > [lindex $longest 0]} {
@@ -51,6 +53,7 @@ if {$label eq "after"} {
       set longest [list $length [$net getName] [lindex $driver 0] $far]
     }
   }
+  close $lengths
   set wires [open $::env(ECO_TIMING_REPORT) a]
   puts $wires [format "patch nets: %d, %.1f um of wire; longest %s, %.1f um, driven by %s, farthest load %.1f um away" \
     $count $total [lindex $longest 1] [lindex $longest 0] [lindex $longest 2] [lindex $longest 3]]
