@@ -66,14 +66,14 @@ tomato_sra_c,core_area_um2,35154.4
 tomato_sra_c,die_area_um2,36840
 tomato_sra_c,excepted_endpoints,1056
 tomato_sra_c,exceptions,9
-tomato_sra_c,hold_slack_ns,0.014341
+tomato_sra_c,hold_slack_ns,0.013897
 tomato_sra_c,max_delays_ns,1.176
 tomato_sra_c,period_ns,1.176
-tomato_sra_c,power_mw,51.7089
-tomato_sra_c,setup_slack_ns,-0.617365
+tomato_sra_c,power_mw,51.7062
+tomato_sra_c,setup_slack_ns,0.055362
 tomato_sra_c,synth_cells,24821
 tomato_sra_c,timed_endpoints,29823
-tomato_sra_c,wire_length_um,445512
+tomato_sra_c,wire_length_um,444345
 tomato_sra_narrow,bench_mops,425.17
 tomato_sra_narrow,bench_release_latency_cycles,10
 tomato_sra_narrow,cell_area_um2,5097.21
@@ -141,11 +141,11 @@ tomato_sra_narrow_c,core_area_um2,33363.2
 tomato_sra_narrow_c,die_area_um2,34996.4
 tomato_sra_narrow_c,excepted_endpoints,1056
 tomato_sra_narrow_c,exceptions,9
-tomato_sra_narrow_c,hold_slack_ns,0.012367
+tomato_sra_narrow_c,hold_slack_ns,0.012482
 tomato_sra_narrow_c,max_delays_ns,1.176
 tomato_sra_narrow_c,period_ns,1.176
-tomato_sra_narrow_c,power_mw,51.6824
-tomato_sra_narrow_c,setup_slack_ns,-0.588642
+tomato_sra_narrow_c,power_mw,51.6816
+tomato_sra_narrow_c,setup_slack_ns,0.02277
 tomato_sra_narrow_c,synth_cells,24821
 tomato_sra_narrow_c,timed_endpoints,29823
-tomato_sra_narrow_c,wire_length_um,442507
+tomato_sra_narrow_c,wire_length_um,441422
