@@ -30,7 +30,10 @@ and limits, which was made before work on the grade by one reviewer who had
 no part in them (Tomato-SRA design, section "Speed grade at 1 GHz"). Rows
 20 to 24 are the findings of the review of stepping C, which sends no stream
 window update for a host return on a stream whose final size is known
-(Tomato-SRA interface, section "Host return processing").
+(Tomato-SRA interface, section "Host return processing"). Rows 25 to 29 are
+the findings of the review of stepping C's revised patch after release 1.3,
+which forms the new function above the registers' trees (Tomato-SRA design,
+section "Stepping C: a change of function in metal").
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +342,75 @@ window update for a host return on a stream whose final size is known
      - A patch that needs a register needs new base layers.
      - own scan check on the four layouts of stepping C
        (``make check-scan``), which fails on a spare flip-flop in use
+   * - 25
+     - The first patch moved 106 of about 130 leaf loads of ``w9_add``'s tree
+       pin by pin onto spare gates of drive 1 in 18 groups, because the
+       loads that keep the old function share almost every leaf net with
+       those that take the new one. It gave up the sized tree and missed
+       setup by 617 ps at 850 MHz and by over 1 ns at 1 GHz.
+     - high
+     - The new function is formed at the inputs of the tree's root buffers,
+       so that the tree carries it, and the loads that keep the old
+       function move off. Variants that only change the buffering of one
+       structure count as one attempt.
+     - the patch of each layout (``reports/eco_patch.rpt``), setup at SS
+       before and after of every endpoint that a moved pin reaches
+       (``reports/eco_endpoints.rpt``), the worst patched paths stage by
+       stage (``reports/eco_paths.rpt``), and the sign-off of the four
+       configurations of stepping C
+   * - 26
+     - Nine AND2 gates below ``w9_add``'s tree form its inverse with a bit
+       of ``m8_context`` for both the event records and the update queue's
+       first record. Left on the gates, a size-known return on context 0x1A5
+       in slot 0x003 sends a connection update for slot 0x1A7. Moved to the
+       new function, a clamped size-known return's event shows context 0.
+     - high
+     - A tree gate that serves both functions keeps the old one, and its
+       update-queue loads take a spare copy of it from the new select.
+     - ``+test=fin +stepping=C`` (size-known returns on context 0x1A5 in
+       slot 0x05A and on 0x05A in slot 0x1A5, clamped size-known returns
+       with the event's slot and context checked at the port); the
+       equivalence proof of each patched layout
+       (``reports/eco_equivalence.rpt``)
+   * - 27
+     - ``w9_add`` has a QN output only. Ten event output register pins of
+       the old function sit on nets of true polarity shared with
+       update-queue loads. Moved onto the register's output or a buffer of
+       it, an event of context 0x1A5 that goes straight into the empty
+       event queue's output register shows context 0.
+     - medium
+     - Loads of the old function keep their polarity: a buffer for loads of
+       QN polarity, an inverter for loads of true polarity.
+     - ``+test=fin +stepping=C`` (a FIN frame past the final size and a
+       stale return, each event into an empty event queue, context 0x1A5
+       checked); the equivalence proof of each patched layout
+   * - 28
+     - The new function launches from ``w9_return_update`` and
+       ``w9_state[69]``, scan flip-flops of drive 1, and reaches the root
+       buffers 95 to 140 ps after ``w9_add`` does. The added load also slows
+       the other paths of those registers.
+     - high
+     - The select is formed in the spare group nearest the three launching
+       registers, each new load on a register is counted, every endpoint is
+       timed at both periods, and the plan names the further structures to
+       try if a grade still misses.
+     - the worst patched paths stage by stage before and after
+       (``reports/eco_paths.rpt``) and the setup at SS of the whole layout
+       and of every endpoint that a moved pin reaches (``reports/eco.rpt``)
+       of the four layouts; the run record "Stepping C", section "Closure in
+       release 1.4"
+   * - 29
+     - On the 1 GHz layouts, bit 0 of the identity set from the decode of
+       address 0x000 alone would read 1 after a refused ring write of 0 to
+       0x000, after a BUSY read of 0x000, and after idle cycles with the
+       address at 0x000.
+     - medium
+     - The term is qualified as bit 1's read data is: on a ring request only,
+       and not on a write or on a read while the core is not ready.
+     - ``+test=ring +stepping=C`` at both grades (writes to 0x000 refused with
+       the data echoed, reads of 0x000 during a core reset, identity reads
+       after idle cycles); the equivalence proof of each patched layout. The
+       ring node answers a refused write and a BUSY read from its own
+       registers and captures a read's data in the cycle after the load, so
+       the ring runs can't show a fault of this term, and only the proof
+       covers it.

@@ -1136,52 +1136,46 @@ explain the outputs, and replays from it when a later output rules its
 choice out.
 
 Patch method. The change reaches the update queue's entries, pointers,
-clock-gate enables and credits in the same cycle, so the metal-only stage
-(``flow/eco_net_patch.py``) patches at the nets where the function first
-differs rather than register by register:
+clock-gate enables and credits in the same cycle, from the outputs of
+``w9_add``, ``w9_return_update`` and ``w9_state[69]``. In the released
+layouts the first two drive sized trees of buffers and inverters, so the
+metal-only stage (``flow/eco_root_patch.py``) forms the new function above
+the trees and lets them carry it:
 
-1. The compare points that differ are found by random simulation, with
-   register outputs, macro outputs and inputs shared by name.
-2. Both netlists are sampled on the same vectors. A net of stepping C's
-   netlist first differs when no net of the final layout has its values and
-   every one of its inputs has a counterpart, so it can be built from nets
-   the layout already has.
-3. A root is a net of the final layout that, combined with such a net by
-   AND, OR or XOR, gives a net of stepping C's netlist. Its buffer and
-   inverter tree is followed to the cells that read it, and each reading
-   cell may move to the new function.
-4. The loads are chosen by simulation: each root with all its loads, then
-   the roots that together remove the most differences, less each load
-   whose move makes things worse. A load that feeds the patch's own inputs
-   never moves, and scan-in pins always stay on their old nets.
-5. The choice is proven point by point by BDD, and mended where the proof
-   finds a point that the samples missed.
-6. A subtree whose every load moves is cut below its own buffer, which a
-   spare buffer then drives, so that no spare gate of drive 1 drives a whole
-   tree. The patched netlist is proven against stepping C's netlist again
-   before use, and the equivalence check proves the patched layout's
-   netlist equal to it as a step of its own.
-7. A point left different after the loads are chosen is patched at its own
-   input, from a cut of its cone in stepping C's netlist. The cone is cut
-   only at nets proven equal to their match in the layout, since a rare
-   decode that the samples never raise would otherwise be taken for a
-   constant.
-8. The update credit counter changes in two terms at once, so no single
-   root brings it closer to stepping C, and the search leaves its five bits
-   to be patched at their inputs. ``flow/eco_terms.py`` replaces those
-   patches by the counter's own terms: the give-back of the last merge
-   stage and bit 0 of the issue stage's reservation, each joined by the
-   size-known return (``w9_return_update`` and ``w9_state[69]``). The
-   give-back net is found by its function of the registers, the
-   reservation net by proof in the cone of counter bit 0, and the counter
-   is proven before the patch is written.
-9. ``flow/eco_fanout.py`` puts a spare buffer on each net of the layout
-   that two or more of the patch's gates read, so that its driver, often a
-   flip-flop of drive 1, sees one new load.
-
-Each layout's patch is committed in ``eco/stepping_c/``, since the search
-takes about 46 minutes a layout; ``make stepping-c-patches`` derives the
-four again and compares them with the committed ones.
+1. The registers are found by name in the layout, and their trees are
+   followed to the cells that read them.
+2. Every load is sorted by the compare points that it reaches, which random
+   simulation of both netlists marks as changed or not. A load that reaches
+   only changed points takes the new function and one that reaches none
+   keeps the old one. Scan-in pins and the loads that reach only the update
+   credit counter keep the old function.
+3. The select ``w9_add OR (w9_return_update AND w9_state[69])`` is formed
+   in the spare group nearest the three registers, and spare inverters put
+   it, in the QN polarity of ``w9_add``, at the inputs of the tree's root
+   buffers, two root loads each. ``w9_return_update``'s tree takes
+   ``w9_return_update AND NOT w9_state[69]`` the same way.
+4. Loads that keep the old function move off the tree onto the register's
+   output through a spare buffer (QN polarity) or inverter (true polarity),
+   a whole subtree at its buffer's input where all its loads keep it.
+5. A gate of the tree that feeds both functions, such as the nine AND2
+   gates that form the inverse of ``w9_add`` with a bit of ``m8_context``
+   for the event records and for the update queue's first record, keeps the
+   old function. A spare NOR2 copies it from the strongest near net of the
+   tree that carries the select, and its update-queue loads move to the
+   copy.
+6. The counter's give-back of the last merge stage and bit 0 of the issue
+   stage's reservation are each joined by the size-known return. The
+   give-back net is found by its function of the registers, the reservation
+   net by proof in the cone of counter bit 0.
+7. Identity bit 0 is set at the read data register's input: the old input
+   OR an AND of up to four nets of the layout that fits the samples, each
+   candidate proven before it is taken. At 1 GHz this is the request,
+   qualified as bit 1's read data is.
+8. The patch is proven by BDD at every changed point, and simulated and
+   proven where the node limit allows at the others, before it is written
+   with a readable table of its gates and moved pins. The stage proves it
+   again before use, and the equivalence check proves the patched layout's
+   netlist equal to stepping C's netlist as a step of its own.
 
 A patch that needs a register needs new base layers, because the spare
 flip-flops are not on the scan chains. The configurations
@@ -1190,22 +1184,20 @@ flip-flops are not on the scan chains. The configurations
 layout that each changes, with the layers above the change unchanged, and
 judge the patch against stepping C's netlist of the grade.
 
-Status. The four layouts of stepping C are built from the committed
-patches and proven equal to stepping C's netlist of their grade (run record
-"Stepping C"). Each 850 MHz patch takes 45 spare gates, of which four put
-the credit counter on its own terms and three buffer layout nets; the
-1 GHz patches take 213 and 216, most of them rebuilding identity bit 0.
-Both scan-in pins on the roots' trees stay on their old nets, no register
-is patched onto a spare flip-flop, and the route of each layout reaches M7
-with every other net held. Every sign-off check passes on the four layouts
-but setup and the electrical limits on the patched paths: setup at SS
-misses by about 0.6 ns at 850 MHz and over 1.1 ns at 1 GHz, because spare
-gates of drive 1, in groups 20 to 30 um apart, drive the new function to
-the update queue. Meeting it needs new base layers, such as a cluster of
-stronger spare cells beside the update queue and the last merge stage.
-Release 1.3 ships the four layouts with these two items open, and its
-sign-off run repeated every figure on byte-identical layouts (run record
-"Release 1.3 sign-off").
+Status. The patch above the trees takes 23 spare gates on each 850 MHz
+layout and 26 and 25 on the 1 GHz layouts, and each patched layout is
+proven equal to stepping C's netlist of its grade (run record "Stepping C
+closure"). Both 850 MHz layouts close: setup at SS is +50.6 ps on the base
+outline and +15.7 ps on the revision in the stage's own timing. The 1 GHz
+layouts miss by 154.6 and 120.8 ps in sign-off (188.5 and 148.8 ps in the
+stage's own timing), after three structures (leaf by leaf
+in release 1.3, above the tree, and the select one cycle earlier at the
+registers' inputs). The size-known return is the AND of two scan
+flip-flops of drive 1, and two spare gates of drive 1 stand between it and
+the tree. Meeting 1 GHz needs new base layers: the select registered one
+cycle earlier in the RTL of a new base, with a register of its own for the
+old ``w9_add``, or a cluster of stronger spare cells beside the last merge
+stage.
 
 Resets
 ------

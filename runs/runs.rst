@@ -209,3 +209,14 @@ standard-cell area.
      - 0
      - as above
      - Release 1.3 sign-off
+   * - stepping C, four layouts with the patch above the trees (850 MHz
+       base, revision, 1 GHz base, revision)
+     - GDS, sign-off pass on the two 850 MHz layouts but for stale pending
+       rows, open on the 1 GHz two (setup at SS)
+     - +55.4, +22.8, -154.6, -120.8
+     - 0, 0, -4,321 (153 endpoints), -2,210 (62 endpoints)
+     - +13.9, +12.5, +11.7, +15.1
+     - 0
+     - 0
+     - as the stepping C row
+     - Stepping C closure

@@ -12,6 +12,11 @@ netlists, and every sign-off check passes on them but setup and the
 electrical limits on the patched paths, which stay open after three
 attempts.
 
+Release 1.4 replaced these patches and their generators
+(``flow/eco_net_patch.py``, ``flow/eco_terms.py``, ``flow/eco_fanout.py``)
+by the patch above the trees (run record "Stepping C closure"). This record
+keeps what they found.
+
 Source, testbench and netlists
 ------------------------------
 

@@ -23,9 +23,12 @@ of the window updates made in metal alone on the four layouts that ship.
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
 gave SIGNOFF PASS on the six released configurations of steppings A and B
 and the 1 GHz grade, on layouts byte-identical to release 1.2's, and
-SIGNOFF OPEN on stepping C's four, whose setup and electrical limits on the
-patched paths stay open. Every own check and the views' read-back passed on
-all ten layouts (run record "Release 1.3 sign-off"). Release 1.2 (commit
+SIGNOFF OPEN on stepping C's four (run record "Release 1.3 sign-off").
+Since then stepping C's patch has been rebuilt above the registers' trees:
+its 850 MHz layouts now pass every check of the command, and its 1 GHz
+layouts miss only setup at SS (run record "Stepping C closure"). Release
+1.4, which would sign these off from one clean-checkout `make signoff`, is
+not made yet: its run has not been done. Release 1.2 (commit
 476610a, tagged `v1.2`) added the 1 GHz grade, built from stepping B's RTL
 without change and closed at 1.000 ns in both outlines. The 850 MHz grade's
 netlists and layouts are those of release 1.1 (commit edd1062, tagged
@@ -98,90 +101,105 @@ byte and which the release 1.3 sign-off run (commit 7f362ad) repeated, and of th
 
 ![Routed base outline, 1 GHz](runs/layout-1g.png)
 
-### Stepping C, metal-only change of the four layouts that ship (not signed off)
+### Stepping C, metal-only change of the four layouts that ship
 
-Figures of the recorded sign-off runs of `signoff/tomato_sra_c.toml`,
-`signoff/tomato_sra_narrow_c.toml`, `signoff/tomato_sra_1g_c.toml` and
-`signoff/tomato_sra_narrow_1g_c.toml` and of the own checks and the
-metal-only stage on the same layouts (run record "Stepping C", commit
-596f25d), which the release 1.3 sign-off run (commit 7f362ad) repeated on
-byte-identical layouts. Every other check of the command passes on the
-four.
+Figures of the recorded sign-off runs of `signoff/tomato_sra_c.toml` and
+`signoff/tomato_sra_narrow_c.toml` and of the sign-off runs of
+`signoff/tomato_sra_1g_c.toml` and `signoff/tomato_sra_narrow_1g_c.toml`
+on the patch above the trees, and of the own checks and the metal-only
+stage on the same layouts (run record "Stepping C closure", commit
+bcca4e6). Every other check of the command passes on the four.
 
 | Target | Specification | 850 MHz base | 850 MHz rev. | 1 GHz base | 1 GHz rev. |
 |---|---|---|---|---|---|
-| Setup slack at SS | >= 0 | -617.4 ps (open) | -588.6 ps (open) | -1274.6 ps (open) | -1052.6 ps (open) |
-| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +14.3 ps | +12.4 ps | +11.4 ps | +15.0 ps |
-| Slew at SS, pins over 0.32 ns | none | 35 (open) | 35 (open) | 148 (open) | 109 (open) |
+| Setup slack at SS | >= 0 | +55.4 ps | +22.8 ps | -154.6 ps (open) | -120.8 ps (open) |
+| Setup slack at TT, FF | >= 0 | +198.0, +261.0 ps | +188.0, +261.0 ps | +121.0, +173.0 ps | +113.7, +170.9 ps |
+| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +13.9 ps | +12.5 ps | +11.7 ps | +15.1 ps |
+| Slew and capacitance at SS, pins over the limit | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Throughput (`mops`), latency | >= 425 or 500 M/s, <= 12 cycles | 425.17, 10 | 425.17, 10 | 500, 10 | 500, 10 |
 | Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
 | Static IR drop per rail | <= 2% | 1.62% | 1.63% | 1.90% | 1.91% |
 | Cells added, removed or moved; layers changed | none; metal only | 0; M1 to M7 | 0; M1 to M7 | 0; M1 to M7 | 0; M1 to M7 |
-| Spare gates used by the patch | plan: 15 to 18 | 45 | 45 | 213 | 216 |
+| Spare gates used by the patch | plan: about 20 to 25 | 23 | 23 | 26 | 25 |
 | Patched layout's netlist against stepping C's | equal | proven | proven | proven | proven |
-| Mean clock arrival at SS against the 850 MHz layout, clk and ring_clk (own check) | within 10 ps | - | - | +2.2, +2.8 ps | -0.7, -2.9 ps |
+| Mean clock arrival at SS against the 850 MHz layout, clk and ring_clk (own check) | within 10 ps | - | - | 0.0, +2.4 ps | -3.0, -3.0 ps |
+
+![Stepping C's patch on the 850 MHz base layout](runs/patch-c.png)
 
 ## Status
 
 Both steppings of both outlines of the 850 MHz grade and both outlines of
-the 1 GHz grade are signed off (releases 1.2 and 1.3). `make signoff` from
-a clean checkout builds all ten layouts and runs the whole sign-off on all
-ten configurations in two lanes, the six released ones with the flags
-given and stepping C's four with `--record` where the release bars are
-asked for. It passes when the six give SIGNOFF PASS, every own check
-passes, and stepping C's four give SIGNOFF PASS or SIGNOFF OPEN on the items
-of `signoff/pending`; it then names those as not signed off. The own checks
-(floorplan and pins, the drop-in comparison, scan flush, four-state reset,
-SLVT share, clock tree with the drop-in's mean arrival, spare cells) pass
-on the ten layouts and fail on each of their bad inputs, and the hand-off
-views of the eight view folders, functional and shift, are built and read
-back within 5 ps of the flat block. The RTL is frozen as of commit
-631d2c2. Since then only an assertion in `sra_queue` has changed, and the
-identity constant has moved into a package of each stepping. The testbench
-and the reference model are unchanged since release 1.1.
+the 1 GHz grade are signed off (releases 1.2 and 1.3). Stepping C's two
+850 MHz configurations pass every check of the command in their recorded
+runs, but are not yet signed off by a release run. `make signoff` from a
+clean checkout builds
+all ten layouts and runs the whole sign-off on all ten configurations in two
+lanes, eight with the flags given and stepping C's two 1 GHz configurations
+with `--record` where the release bars are asked for. It passes when the
+eight give SIGNOFF PASS, every own check passes, and the two give SIGNOFF
+PASS or SIGNOFF OPEN on the items of `signoff/pending`; it then names those
+as not signed off. The own checks (floorplan and pins, the drop-in
+comparison, scan flush, four-state reset, SLVT share, clock tree with the
+drop-in's mean arrival, spare cells) pass on the ten layouts and fail on
+each of their bad inputs, and the hand-off views of the eight view folders,
+functional and shift, are built and read back at SS, TT and FF within 5 ps
+of the flat block. The RTL is frozen as of commit 631d2c2. Since then only
+an assertion in `sra_queue` has changed, and the identity constant has
+moved into a package of each stepping. The testbench and the reference
+model are unchanged since release 1.1.
 
-Stepping C, which sends only the connection's window update for a host
-return on a context whose final size is known, is built in metal on the
-four layouts that ship and is not signed off. Its source, testbench and
-model are patches in `eco/stepping_c/` on a copy of the released sources,
-and its bench passes at both grades (16 of 16 items, `mops` 425.17 and 500,
-latency 10 cycles). The metal-only patches, committed in `eco/stepping_c/`,
-take 45 spare gates on each 850 MHz layout and 213 and 216 on the 1 GHz
-layouts; each patched layout is proven equal to stepping C's netlist of its
-grade, routes clean up to M7 with every other net held, and passes the own
-checks. Its four configurations (`signoff/tomato_sra_c.toml`,
-`signoff/tomato_sra_narrow_c.toml`, `signoff/tomato_sra_1g_c.toml`,
-`signoff/tomato_sra_narrow_1g_c.toml`) pass every sign-off check but
-`slack` and `electrical`: setup at SS misses by 617.4 and 588.6 ps at
-850 MHz and by 1,274.6 and 1,052.6 ps at 1 GHz, with slew and
-capacitance over their limits on spare pins (run record "Stepping C",
-commit 596f25d, repeated by the release 1.3 run). These stand in
-`signoff/pending` after the attempts that the run record gives; meeting
-them needs new base layers. Release 1.3 ships stepping C with these two
-items open. Since the release, stepping C's protocol model follows the
-new rule (`make model-c`) and its `errors` run has three more checks; no
-layout or netlist has changed.
+Stepping C sends only the connection's window update for a host return on
+a context whose final size is known, and is built in metal on the four
+layouts that ship. Its source, testbench and model are patches in
+`eco/stepping_c/` on a copy of the released sources, and its bench passes
+at both grades (16 of 16 items, `mops` 425.17 and 500, latency 10 cycles).
+The metal-only stage writes each layout's patch from the layout: it forms
+the new select at the inputs of the root buffers of `w9_add`'s and
+`w9_return_update`'s trees, so that the trees' own sized buffers carry it,
+and moves the loads that keep the old function off with the polarity that
+they had. The patch takes 23 spare gates on each 850 MHz layout and 26 and
+25 on the 1 GHz layouts, each patched layout is proven equal to stepping
+C's netlist of its grade, routes clean up to M7 with every other net held,
+and passes the own checks. Both 850 MHz configurations pass every check of
+the command (recorded runs at commit bcca4e6, whose only failures were the
+pending rows of release 1.3, since removed). Both 1 GHz configurations
+pass every check but setup at SS, which misses by
+154.6 and 120.8 ps after three structures of patch (run record "Stepping C
+closure"); meeting it needs new base layers.
 
 Open items and known weaknesses:
 
-- Stepping C: setup at SS and the slew and capacitance limits miss on the
-  patched paths of all four layouts. Spare gates of drive 1, in groups 20
-  to 30 um apart, drive the new function of `w9_add` and
-  `w9_return_update` to the update queue's 928 entry bits, pointers and
-  clock-gate enables; on the 1 GHz layouts identity bit 0, rebuilt from a
-  cut of 43 nets, is the worst path. Spare buffers over the fanout made
-  setup worse. It needs new base layers: a cluster of spare cells of drive
-  2 to 4 beside the update queue and the last merge stage, or the change
-  made in the RTL of a new base.
+- Stepping C at 1 GHz: setup at SS misses on the patched paths of both
+  layouts. The size-known return is the AND of `w9_return_update` and
+  `w9_state[69]`, scan flip-flops of drive 1 36 um apart, and two spare
+  gates of drive 1 stand between it and `w9_add`'s tree, which `w9_add`'s
+  flip-flop of drive 2 drove directly. It needs new base layers: the
+  select registered one cycle earlier in the RTL of a new base, with a
+  register of its own for the old `w9_add`, or a cluster of spare cells of
+  drive 2 to 4 beside the last merge stage.
 - Stepping C: the route held to M3, M4 or M5 stops on pins that a held
   wire of a later pass covers, so every layout changes M1 to M7.
-- Stepping C: no mutant of the default draw lies in its changed lines. The
-  draw of seed 3 puts one there (the give-back term of the credit counter
-  inverted), which is caught, and that draw now catches 26 of 30 and 18 of
-  20 at both grades. Of its survivors, a long counter's bit 20 is not
-  reached by any run, and four others are taken as equivalent on a reading
-  of the RTL, without a proof (run record "Release 1.3 sign-off").
-  Gate-level simulation of stepping C ran only as the sign-off command's
+- Stepping C at 1 GHz: the ring node answers a refused write and a BUSY
+  read from its own registers and captures a read's data in the cycle after
+  the load, so the ring cases can't show a fault of identity bit 0's
+  qualification; only the equivalence proofs cover it.
+- The released testbench's `collide` run fails on correct RTL when the
+  simulator's seed orders a frame and a host return of one context around a
+  table read of that context: its scoreboard records the word only in its
+  own commit order, and a read between two operations that commute returns
+  a word that order never holds (`collide` with seeds 13, 17, 23, 37, 38,
+  72, 75 and 77 of 80 fail on steppings B and C). The RTL returns the word
+  that the interface specifies. Stepping C's testbench patch records the
+  words of every order of commuting operations, and passes 80 of 80 seeds.
+  The released testbench also seeds only the thread that reads `+seed`, so
+  the plusarg does not change `collide`'s traffic, and counts one scoreboard
+  error twice.
+- Stepping C's seed-3 mutant draw: two survivors are proven equivalent from
+  reset (`make check-mutant-equivalence`), two more (the merge sweep flag
+  and the ring crossing's write hold) are equivalent by a written argument
+  only, a long counter's bit 20 is not reached by any run, and the ring
+  crossing's discard is the known equivalent.
+- Gate-level simulation of stepping C ran only as the sign-off command's
   own check.
 
 - Two drawn mutants survive, both equivalent at the specified clocks: the
@@ -194,10 +212,10 @@ Open items and known weaknesses:
   each layout. Part of each die may be unchecked by the deck.
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
-- The timing models of the views, functional and shift, are read back at SS
-  and FF only; the TT models are not compared. The 850 MHz grade's first
-  views are written from stepping A's layouts, not stepping B's, and each
-  stepping C view folder from its patched layout.
+- The shift mode's timing models exist at SS and FF only, and are read back
+  there; the functional models are read back at SS, TT and FF. The 850 MHz
+  grade's first views are written from stepping A's layouts, not stepping
+  B's, and each stepping C view folder from its patched layout.
 - Row points inside the channels between facing macros are up to 94 um from
   a spare group, since the channels hold no spares.
 - The sign-off command counts a V1 via's M1 enclosure as an M1 change, so
@@ -226,12 +244,13 @@ the protocol models.
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
 | `make stepping-b` | stepping B's netlist, and its metal-only change of both outlines into `build/flow-b` and `build/flow-narrow-b` |
 | `make stepping-c-source`, `make synth STEPPING=C` | stepping C's patched sources into `build/stepping-c`, and its netlist (`GRADE=1g` for the 1 GHz grade) |
-| `make stepping-c` | stepping C's netlists of both grades, and the metal-only change of the four layouts that ship, from the committed patches, into `build/flow-c`, `build/flow-narrow-c`, `build/flow-1g-c` and `build/flow-narrow-1g-c` |
-| `make stepping-c-patches` | the four patches derived again (about 46 minutes each, side by side) and compared with those in `eco/stepping_c/` |
+| `make stepping-c` | stepping C's netlists of both grades, and the metal-only change of the four layouts that ship, each patch written from its layout and proven, into `build/flow-c`, `build/flow-narrow-c`, `build/flow-1g-c` and `build/flow-narrow-1g-c` |
+| `make stepping-c-record` | the patch tables and stage reports of the four layouts copied into `runs/stepping-c/` |
+| `make check-assertion-c` | stepping C's reservation assertion on a copy whose reservation comes a cycle late, which must fire |
 | `make check-stepping-c` | the own checks of a stepping C layout (`OUTLINE=narrow`, `GRADE=1g`) |
 | `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
 | `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades, as first laid out and with stepping C's change, into `build/views` (each folder's `tomato_sra.manifest` names its stepping, grade and outline), read back against the layouts |
-| `make signoff` | the three steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade with stepping C's layouts from a clean checkout, the whole sign-off of all ten configurations in two lanes side by side (stepping C's with `--record` in place of `--release`), the own checks on every layout and the views |
+| `make signoff` | the three steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade with stepping C's layouts from a clean checkout, the whole sign-off of all ten configurations in two lanes side by side (stepping C's 1 GHz two with `--record` in place of `--release`), the own checks on every layout and the views |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
 | `make model` | the protocol and pipeline models (outside CI) |
