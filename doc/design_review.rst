@@ -397,8 +397,8 @@ section "Stepping C: a change of function in metal").
      - the worst patched paths stage by stage before and after
        (``reports/eco_paths.rpt``) and the setup at SS of the whole layout
        and of every endpoint that a moved pin reaches (``reports/eco.rpt``)
-       of the four layouts; the run record "Stepping C", section "Closure in
-       release 1.4"
+       of the four layouts; the run record "Stepping C closure", sections
+       "Attempts" and "Sign-off"
    * - 29
      - On the 1 GHz layouts, bit 0 of the identity set from the decode of
        address 0x000 alone would read 1 after a refused ring write of 0 to

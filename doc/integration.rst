@@ -717,7 +717,14 @@ every layout (run record "Release 1.2 sign-off"). Its 850 MHz layouts are
 byte-identical to those of release 1.1 (commit edd1062). Every figure in
 these notes that is not marked otherwise comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.
 
-Stepping C is not part of release 1.2. Its four layouts are judged by
-configurations of their own, ``tomato_sra_c`` and ``tomato_sra_narrow_c``
-against stepping B's layouts and ``tomato_sra_1g_c`` and
-``tomato_sra_narrow_1g_c`` against the 1 GHz grade's.
+Stepping C's four layouts are judged by configurations of their own,
+``tomato_sra_c`` and ``tomato_sra_narrow_c`` against stepping B's layouts
+and ``tomato_sra_1g_c`` and ``tomato_sra_narrow_1g_c`` against the 1 GHz
+grade's. Release 1.4 (commit b651a4c) gave SIGNOFF PASS on stepping C's two
+850 MHz configurations with the release bars, in the same clean-checkout
+run that signed off the six configurations above again on byte-identical
+layouts (run record "Release 1.4 sign-off"). Stepping C at 1 GHz is not
+signed off: setup at SS misses by 154.6 ps on the base outline and 120.8 ps
+on the revision, on the paths of the metal-only patch, and is met at TT and
+FF. Its layouts are proven equal to stepping C's 1 GHz netlist and pass
+every other check of the command.

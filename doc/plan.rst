@@ -1188,7 +1188,9 @@ Status. The patch above the trees takes 23 spare gates on each 850 MHz
 layout and 26 and 25 on the 1 GHz layouts, and each patched layout is
 proven equal to stepping C's netlist of its grade (run record "Stepping C
 closure"). Both 850 MHz layouts close: setup at SS is +50.6 ps on the base
-outline and +15.7 ps on the revision in the stage's own timing. The 1 GHz
+outline and +15.7 ps on the revision in the stage's own timing, +55.4 and
++22.8 ps in sign-off, and release 1.4 signs them off (run record "Release
+1.4 sign-off"). The 1 GHz
 layouts miss by 154.6 and 120.8 ps in sign-off (188.5 and 148.8 ps in the
 stage's own timing), after three structures (leaf by leaf
 in release 1.3, above the tree, and the select one cycle earlier at the

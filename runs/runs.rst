@@ -220,3 +220,14 @@ standard-cell area.
      - 0
      - as the stepping C row
      - Stepping C closure
+   * - all ten configurations, release 1.4 (eight with the release bars,
+       stepping C's two 1 GHz recorded)
+     - GDS, sign-off pass on eight, open on stepping C's 1 GHz two (setup
+       at SS)
+     - as release 1.2 and as the row above
+     - 0 on the eight; -4,321 and -2,210 on the two
+     - as release 1.2 and as the row above
+     - 0
+     - 0
+     - as above
+     - Release 1.4 sign-off

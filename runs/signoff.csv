@@ -36,14 +36,14 @@ tomato_sra_1g_c,core_area_um2,35154.4
 tomato_sra_1g_c,die_area_um2,36840
 tomato_sra_1g_c,excepted_endpoints,1056
 tomato_sra_1g_c,exceptions,9
-tomato_sra_1g_c,hold_slack_ns,0.011426
+tomato_sra_1g_c,hold_slack_ns,0.01174
 tomato_sra_1g_c,max_delays_ns,1
 tomato_sra_1g_c,period_ns,1
-tomato_sra_1g_c,power_mw,60.4459
-tomato_sra_1g_c,setup_slack_ns,-1.27463
+tomato_sra_1g_c,power_mw,60.4282
+tomato_sra_1g_c,setup_slack_ns,-0.154548
 tomato_sra_1g_c,synth_cells,25273
 tomato_sra_1g_c,timed_endpoints,29823
-tomato_sra_1g_c,wire_length_um,451665
+tomato_sra_1g_c,wire_length_um,440779
 tomato_sra_b,bench_mops,425.17
 tomato_sra_b,bench_release_latency_cycles,10
 tomato_sra_b,cell_area_um2,5121.74
@@ -111,14 +111,14 @@ tomato_sra_narrow_1g_c,core_area_um2,33363.2
 tomato_sra_narrow_1g_c,die_area_um2,34996.4
 tomato_sra_narrow_1g_c,excepted_endpoints,1056
 tomato_sra_narrow_1g_c,exceptions,9
-tomato_sra_narrow_1g_c,hold_slack_ns,0.015015
+tomato_sra_narrow_1g_c,hold_slack_ns,0.015096
 tomato_sra_narrow_1g_c,max_delays_ns,1
 tomato_sra_narrow_1g_c,period_ns,1
-tomato_sra_narrow_1g_c,power_mw,60.3826
-tomato_sra_narrow_1g_c,setup_slack_ns,-1.05261
+tomato_sra_narrow_1g_c,power_mw,60.3658
+tomato_sra_narrow_1g_c,setup_slack_ns,-0.120783
 tomato_sra_narrow_1g_c,synth_cells,25273
 tomato_sra_narrow_1g_c,timed_endpoints,29823
-tomato_sra_narrow_1g_c,wire_length_um,450736
+tomato_sra_narrow_1g_c,wire_length_um,441624
 tomato_sra_narrow_b,bench_mops,425.17
 tomato_sra_narrow_b,bench_release_latency_cycles,10
 tomato_sra_narrow_b,cell_area_um2,5097.21

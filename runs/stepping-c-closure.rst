@@ -313,10 +313,11 @@ rebuilt and read back with 0 faults at SS, TT and FF (functional) and SS and
 FF (shift), the largest difference 1.20 ps. ``.ci/run`` on a clean clone of
 commit bcca4e6 passed 12 of 12 steps.
 
-Not run: the release 1.4 run (``make signoff SIGNOFF_FLAGS=--release`` from
-a clean checkout), so stepping C's 850 MHz configurations are not yet judged
-by the release bars and the six released configurations were not run again
-here.
+The release 1.4 run (``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit b651a4c) came after this record: it rebuilt the
+same four DEFs, gave SIGNOFF PASS on the two 850 MHz configurations with
+the release bars and repeated the figures above (run record "Release 1.4
+sign-off").
 
 What is open
 ------------
@@ -324,7 +325,6 @@ What is open
 - Setup at SS on both 1 GHz layouts, after three structures, in
   ``signoff/pending`` with the best figures and the base-layer change that
   it needs.
-- Release 1.4: its clean-checkout run has not been made.
 - TT was timed only in sign-off, for the shipped patch, not for the other
   attempts.
 - The ring node answers a refused write and a BUSY read from its own

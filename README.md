@@ -18,19 +18,19 @@ and pins, and the same mean clock arrival within 10 ps.
 
 ## Targets and results
 
-Release 1.3 is commit 7f362ad, tagged `v1.3`. It adds stepping C, a change
-of the window updates made in metal alone on the four layouts that ship.
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-gave SIGNOFF PASS on the six released configurations of steppings A and B
-and the 1 GHz grade, on layouts byte-identical to release 1.2's, and
-SIGNOFF OPEN on stepping C's four (run record "Release 1.3 sign-off").
-Since then stepping C's patch has been rebuilt above the registers' trees:
-its 850 MHz layouts now pass every check of the command, and its 1 GHz
-layouts miss only setup at SS (run record "Stepping C closure"). Release
-1.4, which would sign these off from one clean-checkout `make signoff`, is
-not made yet: its run has not been done. Release 1.2 (commit
-476610a, tagged `v1.2`) added the 1 GHz grade, built from stepping B's RTL
-without change and closed at 1.000 ns in both outlines. The 850 MHz grade's
+Release 1.4 is commit b651a4c, tagged `v1.4`. It signs off stepping C, a
+change of the window updates made in metal alone, on its two 850 MHz
+layouts, with the patch rebuilt above the registers' trees (run record
+"Stepping C closure"). `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit gave SIGNOFF PASS on eight configurations: the six
+released ones of steppings A and B and the 1 GHz grade, on layouts
+byte-identical to release 1.2's, and stepping C's two at 850 MHz. Stepping
+C's two 1 GHz configurations gave SIGNOFF OPEN on setup at SS alone (run
+record "Release 1.4 sign-off"). Release 1.3 (commit 7f362ad, tagged `v1.3`)
+first built stepping C, with a patch that missed setup on all four layouts.
+Release 1.2 (commit 476610a, tagged `v1.2`) added the 1 GHz grade, built
+from stepping B's RTL without change and closed at 1.000 ns in both
+outlines. The 850 MHz grade's
 netlists and layouts are those of release 1.1 (commit edd1062, tagged
 `v1.1`), and release 1.0 stays buildable at its commit 3680d07, tagged
 `v1.0`. SRAM timing and power rest on typical-only views and are
@@ -41,8 +41,8 @@ the sign-off command's.
 ### 850 MHz grade
 
 Figures of the release 1.1 sign-off run (run record "Release 1.1 sign-off",
-commit edd1062), which the release 1.2 and 1.3 sign-off runs (commits
-476610a and 7f362ad) repeated on byte-identical layouts; the own clock-tree figures are from the
+commit edd1062), which the release 1.2, 1.3 and 1.4 sign-off runs (commits
+476610a, 7f362ad and b651a4c) repeated on byte-identical layouts; the own clock-tree figures are from the
 run record "Closure of the 1 GHz grade", which measured them on the same
 layouts as the reference of the drop-in.
 
@@ -74,8 +74,9 @@ layouts as the reference of the drop-in.
 Figures of the release 1.2 sign-off run of `signoff/tomato_sra_1g.toml`
 and `signoff/tomato_sra_narrow_1g.toml` (run record "Release 1.2 sign-off",
 commit 476610a), which rebuilt the layouts of the recorded runs byte for
-byte and which the release 1.3 sign-off run (commit 7f362ad) repeated, and of the own checks on the same layouts (run record "Closure of the
-1 GHz grade").
+byte and which the release 1.3 and 1.4 sign-off runs (commits 7f362ad
+and b651a4c) repeated, and of the own checks on the same layouts (run
+record "Closure of the 1 GHz grade").
 
 | Target | Specification | Base outline | Revision |
 |---|---|---|---|
@@ -103,12 +104,11 @@ byte and which the release 1.3 sign-off run (commit 7f362ad) repeated, and of th
 
 ### Stepping C, metal-only change of the four layouts that ship
 
-Figures of the recorded sign-off runs of `signoff/tomato_sra_c.toml` and
-`signoff/tomato_sra_narrow_c.toml` and of the sign-off runs of
-`signoff/tomato_sra_1g_c.toml` and `signoff/tomato_sra_narrow_1g_c.toml`
-on the patch above the trees, and of the own checks and the metal-only
-stage on the same layouts (run record "Stepping C closure", commit
-bcca4e6). Every other check of the command passes on the four.
+Figures of the release 1.4 sign-off run (run record "Release 1.4
+sign-off", commit b651a4c), which gave the same figures as the earlier
+runs of the run record "Stepping C closure" (commit bcca4e6) on the same
+DEFs; the spare count and the layers are the metal-only stage's. Every
+other check of the command passes on the four.
 
 | Target | Specification | 850 MHz base | 850 MHz rev. | 1 GHz base | 1 GHz rev. |
 |---|---|---|---|---|---|
@@ -128,11 +128,11 @@ bcca4e6). Every other check of the command passes on the four.
 
 ## Status
 
-Both steppings of both outlines of the 850 MHz grade and both outlines of
-the 1 GHz grade are signed off (releases 1.2 and 1.3). Stepping C's two
-850 MHz configurations pass every check of the command in their recorded
-runs, but are not yet signed off by a release run. `make signoff` from a
-clean checkout builds
+Both steppings of both outlines of the 850 MHz grade, both outlines of
+the 1 GHz grade and stepping C of both outlines of the 850 MHz grade are
+signed off (release 1.4; the first six also in releases 1.2 and 1.3).
+Stepping C of the 1 GHz grade is not signed off: setup at SS is open.
+`make signoff` from a clean checkout builds
 all ten layouts and runs the whole sign-off on all ten configurations in two
 lanes, eight with the flags given and stepping C's two 1 GHz configurations
 with `--record` where the release bars are asked for. It passes when the
@@ -161,8 +161,7 @@ they had. The patch takes 23 spare gates on each 850 MHz layout and 26 and
 25 on the 1 GHz layouts, each patched layout is proven equal to stepping
 C's netlist of its grade, routes clean up to M7 with every other net held,
 and passes the own checks. Both 850 MHz configurations pass every check of
-the command (recorded runs at commit bcca4e6, whose only failures were the
-pending rows of release 1.3, since removed). Both 1 GHz configurations
+the command and are signed off by release 1.4. Both 1 GHz configurations
 pass every check but setup at SS, which misses by
 154.6 and 120.8 ps after three structures of patch (run record "Stepping C
 closure"); meeting it needs new base layers.
