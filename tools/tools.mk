@@ -11,21 +11,30 @@ NUM_CORES := 8
 
 # GRADE=1g lays out the 1 GHz grade from its own netlist and constraints into build/flow-1g and
 # build/flow-narrow-1g, with the 850 MHz grade's floorplan
+# stepping D exists in the 1 GHz grade alone
+ifeq ($(STEPPING),D)
+GRADE := 1g
+endif
 GRADE ?= 850
 GRADE_SUFFIX := $(if $(filter 1g,$(GRADE)),-1g)
 GRADE_FILE_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g)
 OUTLINE ?= base
-BASE_RESULTS := build/flow$(GRADE_SUFFIX)
+# STEPPING=D lays out stepping D, new base layers of the 1 GHz grade, into build/flow-1g-d and
+# build/flow-narrow-1g-d from its own netlist, with its own spare plan (flow/spares_d.tcl)
+STEPPING_SUFFIX := $(if $(filter D,$(STEPPING)),-d)
+BASE_RESULTS := build/flow$(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 ifeq ($(OUTLINE),base)
 FLOW_RESULTS := $(BASE_RESULTS)
 else
-FLOW_RESULTS := build/flow-$(OUTLINE)$(GRADE_SUFFIX)
+FLOW_RESULTS := build/flow-$(OUTLINE)$(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 endif
+# the released 850 MHz layout of stepping A of the same outline, which each 1 GHz layout replaces
+DROPIN_REFERENCE := $(if $(filter base,$(OUTLINE)),build/flow,build/flow-$(OUTLINE))
 FLOW_REPORTS := $(FLOW_RESULTS)/reports
 FLOW_LOGS := $(FLOW_RESULTS)/logs
 FLOW_STAMPS := $(FLOW_RESULTS)/stamps
 
-NETLIST ?= build/synth$(GRADE_SUFFIX)/tomato_sra.v
+NETLIST ?= build/synth$(GRADE_SUFFIX)$(STEPPING_SUFFIX)/tomato_sra.v
 SDC_FILE ?= constraints/func$(GRADE_FILE_SUFFIX).sdc
 SDC_INPUTS := constraints/tomato_sra.sdc constraints/grade_$(GRADE).sdc $(foreach mode,func shift,constraints/$(mode)$(GRADE_FILE_SUFFIX).sdc)
 
@@ -34,6 +43,12 @@ CTS_ARGS ?= -max_skew 60
 
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
   NUM_CORES=$(NUM_CORES) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE) GRADE=$(GRADE) CTS_ARGS="$(CTS_ARGS)"
+
+SPARE_PLAN_FILES :=
+ifeq ($(STEPPING),D)
+FLOW_ENV += SPARE_PLAN=flow/spares_d.tcl
+SPARE_PLAN_FILES := flow/spares_d.tcl
+endif
 
 stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
 
@@ -73,19 +88,19 @@ endif
 $(FLOW_RESULTS)/1_floorplan.def: $(FLOW_RESULTS)/1_floorplan.odb
 
 $(FLOW_RESULTS)/2_place.odb: \
-  $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
+  $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/spare_groups.tcl flow/scan.tcl $(SPARE_PLAN_FILES) $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
 	$(call run_stage,place)
 
 # The 1 GHz grade is a drop-in for the 850 MHz layout of the same outline, and its tree aims at that layout's
 # mean clock arrival at this stage.
 # mean clock arrival at this stage, and at the ECO stage on the routed layout.
 ifeq ($(GRADE),1g)
-CLOCK_REFERENCE := $(patsubst %-1g,%,$(FLOW_RESULTS))/reports/3_cts_latency.rpt
-CLOCK_REFERENCE_FINAL := $(patsubst %-1g,%,$(FLOW_RESULTS))/reports/6_final_latency.rpt
+CLOCK_REFERENCE := $(DROPIN_REFERENCE)/reports/3_cts_latency.rpt
+CLOCK_REFERENCE_FINAL := $(DROPIN_REFERENCE)/reports/6_final_latency.rpt
 FLOW_ENV += CLOCK_REFERENCE=$(CLOCK_REFERENCE) CLOCK_REFERENCE_FINAL=$(CLOCK_REFERENCE_FINAL)
 $(CLOCK_REFERENCE) $(CLOCK_REFERENCE_FINAL):
-	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 OUTLINE=base place
-	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 OUTLINE=$(OUTLINE) finish
+	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 STEPPING=A OUTLINE=base place
+	$(MAKE) --no-print-directory -f tools/tools.mk GRADE=850 STEPPING=A OUTLINE=$(OUTLINE) finish
 endif
 
 $(FLOW_RESULTS)/3_cts.odb: $(call stamp,$(SETUP_INPUTS) flow/cts.tcl flow/clock_arrival.tcl $(FLOW_RESULTS)/2_place.odb \
