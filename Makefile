@@ -28,6 +28,16 @@ SYNTH_DIR := build/synth-c
 endif
 endif
 
+# stepping D is stepping C's function in new base layers of the 1 GHz grade: the patches of eco/stepping_d/ applied
+# to a copy after stepping C's, in build/stepping-d, synthesized at 1.000 ns and laid out anew in both outlines
+D_SOURCE := build/stepping-d
+D_PATCHES := $(C_PATCHES) $(sort $(wildcard eco/stepping_d/*.patch))
+ifeq ($(STEPPING),D)
+GRADE := 1g
+DESIGN := design_1g_d.json
+SYNTH_DIR := build/synth-1g-d
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/ranges.mk
@@ -38,8 +48,9 @@ include tools/mutants.mk
 include checks/checks.mk
 include model/model.mk
 include eco/model_c.mk
+include eco/stepping_d.mk
 
-.PHONY: stepping-c stepping-c-source check-stepping-c help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
+.PHONY: stepping-c stepping-c-source stepping-d-source check-stepping-c help bench mutants early ci signoff signoff-run stepping-b grade-1g check-stepping-b spare-picture views port-margins \
 	pin-map clean ci-function ci-bench-b ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-bench-1g \
 	ci-place-1g ci-bench-c
 

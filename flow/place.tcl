@@ -10,6 +10,12 @@ scan_swap_flops
 set density 0.60
 global_placement -density $density -skip_io
 
+# A spare plan with scan flip-flops places its groups now, so that they join the chains, and holds them while
+# placement refines.
+if {[info exists ::env(SPARE_PLAN)]} {
+  source $::env(SPARE_PLAN)
+}
+
 # chains by location, then every scan pin must be timed
 # The revision takes the base's chains as they are, so that its netlist logic stays that of the base.
 if {[info exists ::env(SCAN_CHAINS)]} {
@@ -24,7 +30,11 @@ check_constraints
 global_placement -timing_driven -skip_initial_place -density $density
 
 # spare cells
-source [file join [file dirname [info script]] spares.tcl]
+if {[info exists ::env(SPARE_PLAN)]} {
+  spare_plan_release
+} else {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 # Ports get their own buffers and scan_en its tree. Both steps pass over a port under case analysis, so the
 # functional hold of scan_en at 0 is lifted around them.
