@@ -1,13 +1,13 @@
-# The 1 GHz grade's layouts are drop-ins for the 850 MHz layouts of the same outline: they are held to their
-# die, rows and pins, and to their mean clock arrival.
+# The 1 GHz grade's layouts, stepping D's included, are drop-ins for the released 850 MHz layouts of stepping A
+# of the same outline: they are held to their die, rows and pins, and to their mean clock arrival.
 ifeq ($(GRADE),1g)
-CHECK_DIR ?= build/checks/$(OUTLINE)-1g
-DROPIN_RESULTS := $(patsubst %-1g,%,$(FLOW_RESULTS))
+CHECK_DIR ?= build/checks/$(OUTLINE)-1g$(STEPPING_SUFFIX)
+DROPIN_RESULTS := $(DROPIN_REFERENCE)
 CHECK_DROPIN_DEF := $(DROPIN_RESULTS)/6_final.def
 CLOCK_SDC ?= constraints/func_1g.sdc
 CLOCK_REFERENCE_DEF ?= $(DROPIN_RESULTS)/6_final.def
 CLOCK_REFERENCE_SPEF ?= $(DROPIN_RESULTS)/extracted.spef
-RESET_NETLISTS ?= build/synth-1g/tomato_sra.v $(FLOW_RESULTS)/6_final.v
+RESET_NETLISTS ?= build/synth-1g$(STEPPING_SUFFIX)/tomato_sra.v $(FLOW_RESULTS)/6_final.v
 endif
 CHECK_DIR ?= build/checks/$(OUTLINE)
 CHECK_DROPIN_DEF ?=
@@ -36,6 +36,7 @@ CLOCK_ENV = CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT
 
 SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
 SPARE_CASE ?=
+SPARE_MIX ?= $(if $(filter D,$(STEPPING)),D,A)
 
 CELL_MODEL_DIR := build/checks/models
 CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
@@ -50,9 +51,25 @@ include tools/checks.mk
 .PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
 	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
 	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares check-spares-selftest check-eco-selftest check-floorplan-dropin-cases
+	check-spares check-spares-selftest check-eco-selftest check-floorplan-dropin-cases check-stepping-d
 
 check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree check-spares
+
+# Stepping D's layout of OUTLINE gets every own check of a final layout, against the released 850 MHz layout
+# of stepping A of its outline and, for the revision, against stepping D's base layout. The floorplan check
+# reads the layout as it stands, so that no stage of the flow is run again from here.
+ifeq ($(STEPPING),D)
+check-stepping-d:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_BASE_DEF=$(BASE_RESULTS)/6_final.def CHECK_DROPIN_DEF=$(CHECK_DROPIN_DEF) \
+	  $(FLOORPLAN_CHECK) > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)|floorplan check" $(CHECK_DIR)/floorplan.log || tail -5 $(CHECK_DIR)/floorplan.log; \
+	  [ $$status -eq 0 ] && grep -q "^floorplan check: all passed" $(CHECK_DIR)/floorplan.log
+	$(CHECK_MAKE) check-scan check-reset-x check-slvt check-clock-tree check-spares
+else
+check-stepping-d:
+	$(CHECK_MAKE) check-stepping-d STEPPING=D
+endif
 
 # floorplan, pins and scan targets, on the placed design and on the routed layout; the revision is also held to
 # the base layout's pins
@@ -165,7 +182,7 @@ check-clock-tree:
 # spare cells on the routed layout
 check-spares:
 	@mkdir -p $(CHECK_DIR)
-	@SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(SPARE_CASE) $(OPENROAD_SCRIPT) checks/spare_check.tcl \
+	@SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(SPARE_CASE) SPARE_MIX=$(SPARE_MIX) $(OPENROAD_SCRIPT) checks/spare_check.tcl \
 		> $(CHECK_DIR)/spares.log 2>&1; status=$$?; \
 		grep "^spares:" $(CHECK_DIR)/spares.log; \
 		if [ $$status -ne 0 ] || ! grep -q "^spares: PASS$$" $(CHECK_DIR)/spares.log; then \
@@ -176,6 +193,11 @@ check-spares:
 check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
 	check-spares-selftest check-eco-selftest
 
+# a plain spare flip-flop of the placed netlist made a scan spare: left off its chain, stitched into a chain
+# of the other clock, and stitched as the flow does, which must pass
+SCAN_SPARE_SOURCE ?= $(FLOW_RESULTS)/2_place.v
+SCAN_SPARE_DIR = $(CHECK_DIR)/selftest/scan_spare
+
 check-scan-selftest:
 	$(EXPECT_FAILURE) "ends on the synchronizer first stage u_core_reset.first_stage" \
 		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_synchronizer_end.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_end
@@ -185,6 +207,14 @@ check-scan-selftest:
 		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_broken.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_broken
 	$(EXPECT_FAILURE) "chain 0 (clk) FAILS" \
 		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CASES)/scan_gated.v SCAN_DIR=$(CHECK_DIR)/selftest/scan_gated
+	@mkdir -p $(SCAN_SPARE_DIR)
+	for mode in off foreign stitched; do \
+		python3 $(CASES)/scan_spare.py $$mode $(SCAN_SPARE_SOURCE) $(SCAN_SPARE_DIR)/$$mode.v || exit 1; done
+	$(EXPECT_FAILURE) "scan spare spare_00_sdff_0 of clock 'clk' is on no chain" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(SCAN_SPARE_DIR)/off.v SCAN_DIR=$(SCAN_SPARE_DIR)/off
+	$(EXPECT_FAILURE) "scan spare spare_00_sdff_0 of clock 'ring_clk' is on a chain of clk" \
+		$(CHECK_MAKE) check-scan SCAN_NETLIST=$(SCAN_SPARE_DIR)/foreign.v SCAN_DIR=$(SCAN_SPARE_DIR)/foreign
+	$(CHECK_MAKE) check-scan SCAN_NETLIST=$(SCAN_SPARE_DIR)/stitched.v SCAN_DIR=$(SCAN_SPARE_DIR)/stitched
 
 check-reset-x-selftest:
 	$(EXPECT_FAILURE) "reset X: hret_ready is x" \
@@ -206,9 +236,19 @@ check-clock-tree-selftest:
 		CLOCK_REFERENCE_SDC=$(CASES)/clock_skew.sdc \
 		CHECK_DIR=$(CHECK_DIR)/selftest
 
+# stepping D's rules on a layout of the released mix, which has no strong group, with a spare flip-flop on the
+# ring clock, and with a mouth group deep in a channel
 check-spares-selftest:
 	$(EXPECT_FAILURE) "spares: spread FAIL" \
 		$(CHECK_MAKE) check-spares SPARE_CASE=$(CASES)/spares_region_removed.tcl CHECK_DIR=$(CHECK_DIR)/selftest/spares
+	$(EXPECT_FAILURE) "no inv_x2 in spare_strong_0" \
+		$(CHECK_MAKE) check-spares SPARE_MIX=D CHECK_DIR=$(CHECK_DIR)/selftest/spares_strong
+	$(EXPECT_FAILURE) "spare_00_dff_0 on ring_clk outside spare_ring" \
+		$(CHECK_MAKE) check-spares SPARE_MIX=D SPARE_CASE=$(CASES)/spares_ring_outside.tcl \
+		CHECK_DIR=$(CHECK_DIR)/selftest/spares_ring
+	$(EXPECT_FAILURE) "um deep in the blockage at" \
+		$(CHECK_MAKE) check-spares SPARE_MIX=D SPARE_CASE=$(CASES)/spares_mouth_deep.tcl \
+		CHECK_DIR=$(CHECK_DIR)/selftest/spares_mouth
 
 # the ECO patch on a small case, then on a new netlist with an extra register and on one that changes a port
 ECO_CASE = python3 flow/eco_patch.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --final $(CASES)/eco_final.v

@@ -53,6 +53,11 @@ proc flop_clock {inst} {
   lindex [kit_source [$inst findITerm CLK] 1] 0
 }
 
+# Spare flip-flops of scan cells are held to a chain like any other; plain spare flip-flops stay off the chains.
+proc is_scan_spare {inst} {
+  expr {[string match spare_* [$inst getName]] && [kit_is_scan_flop [$inst getMaster]]}
+}
+
 proc is_first_stage {inst} {
   if {[regexp {(^|[./])first_stage(\$|\[|$)} [$inst getName]]} {
     return 1
@@ -162,18 +167,31 @@ foreach chain $chains {
     fault "chain $chain ends on the synchronizer first stage [[lindex $flops end] getName]"
   }
 
+  foreach inst $flops {
+    if {[is_scan_spare $inst] && $clocks ne [list [flop_clock $inst]]} {
+      fault "chain $chain: scan spare [$inst getName] of clock '[flop_clock $inst]' is on a chain of [join $clocks {, }]"
+    }
+  }
+
   set first [expr {[llength $flops] ? [[lindex $flops 0] getName] : "-"}]
   set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]
   puts $report [string map {\\ {}} [format "%-6s %-9s %7d %10d  %s ... %s" $chain [join $clocks +] [llength $flops] $inversions $first $last]]
   dict set lengths $chain [list [llength $flops] [expr {$inversions % 2}] [lindex $clocks 0]]
 }
 
-# flip-flops on no chain; spare flip-flops have no scan, and one that an ECO uses is listed
+# flip-flops on no chain; plain spare flip-flops have no scan, and one that an ECO uses is listed
 set missing {}
 set spares 0
+set scan_spares 0
 foreach inst [$block getInsts] {
-  if {![kit_is_flop [$inst getMaster]] || [dict exists $on_chain [$inst getName]]} continue
-  if {[string match spare_*_dff_* [$inst getName]]} {
+  if {![kit_is_flop [$inst getMaster]]} continue
+  if {[dict exists $on_chain [$inst getName]]} {
+    if {[is_scan_spare $inst]} { incr scan_spares }
+    continue
+  }
+  if {[is_scan_spare $inst]} {
+    fault "scan spare [$inst getName] of clock '[flop_clock $inst]' is on no chain"
+  } elseif {[string match spare_*_dff_* [$inst getName]]} {
     incr spares
     set output [[$inst findITerm QN] getNet]
     if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
@@ -184,6 +202,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $spares spare flip-flops on no chain"
+if {$scan_spares} {
+  puts "scan: $scan_spares scan spare flip-flops on chains"
+}
 if {[llength $missing]} {
   fault "[llength $missing] flip-flops are on no chain, such as [lindex $missing 0]"
 }
@@ -236,6 +257,13 @@ puts $instance "$top dut (\n  [join $connections ",\n  "]\n);"
 close $instance
 
 puts "scan: [llength $chains] chains traced in $netlist"
+set longest -1
+dict for {chain entry} $lengths {
+  if {$longest < 0 || [lindex $entry 0] > [lindex [dict get $lengths $longest] 0]} { set longest $chain }
+}
+if {$longest >= 0} {
+  puts "scan: longest chain $longest with [lindex [dict get $lengths $longest] 0] flip-flops"
+}
 set report [open $out_dir/chains.rpt]
 puts -nonewline [read $report]
 close $report

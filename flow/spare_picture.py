@@ -1,5 +1,7 @@
 # Draws the die, the macros, the placement blockages and the spare groups of a final DEF, each group as a
-# dot at the mean of its cells with a circle of the 25 um spread bound. Given a metal-only change's edits,
+# dot at the mean of its cells. Grid groups are red dots with a circle of the 25 um spread bound; stepping D's
+# strong groups are purple, channel mouth groups teal and the ring clock's group magenta, each a larger square.
+# Given a metal-only change's edits,
 # it also draws the spares that the change uses and the wires of the nets that it changes. Run by KLayout:
 #   klayout -zz -r flow/spare_picture.py -rd def_file=DEF -rd lef_files="LEF ..." -rd out_file=PNG
 #     [-rd edits_file=EDITS]
@@ -60,7 +62,7 @@ for line in open(def_file):
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             macros.append((x, y, x + width, y + height))
-        spare = re.match(r"spare_(\d\d)_", name)
+        spare = re.match(r"spare_(\d\d|strong_\d+|mouth_\d+|ring)_", name)
         if spare:
             width, height = masters.get(master, (0.0, 0.0))
             groups.setdefault(spare.group(1), []).append((x + width / 2, y + height / 2))
@@ -96,6 +98,7 @@ group_layer = layout.layer(4, 0)
 reach_layer = layout.layer(5, 0)
 wire_layer = layout.layer(6, 0)
 used_layer = layout.layer(7, 0)
+class_layers = {"strong": layout.layer(8, 0), "mouth": layout.layer(9, 0), "ring": layout.layer(10, 0)}
 
 
 def box(x0, y0, x1, y1):
@@ -107,11 +110,17 @@ for shape in macros:
     top.shapes(macro_layer).insert(box(*shape))
 for shape in blockages:
     top.shapes(blockage_layer).insert(box(*shape))
-for cells in groups.values():
+classes = {}
+for group, cells in groups.items():
     x = sum(cell[0] for cell in cells) / len(cells)
     y = sum(cell[1] for cell in cells) / len(cells)
-    top.shapes(group_layer).insert(box(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
-    top.shapes(reach_layer).insert(pya.DPolygon.ellipse(box(x - 25, y - 25, x + 25, y + 25), 64))
+    kind = "grid" if group.isdigit() else group.split("_")[0]
+    classes[kind] = classes.get(kind, 0) + 1
+    if kind == "grid":
+        top.shapes(group_layer).insert(box(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
+        top.shapes(reach_layer).insert(pya.DPolygon.ellipse(box(x - 25, y - 25, x + 25, y + 25), 64))
+    else:
+        top.shapes(class_layers[kind]).insert(box(x - 3, y - 3, x + 3, y + 3))
 
 # patch wires drawn 0.6 um wide, used spares 4 um square, so that both show at the picture's scale
 for x0, y0, x1, y1 in wires:
@@ -127,7 +136,8 @@ view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "spares"
 styles = [(die_layer, 0x808080, 1), (macro_layer, 0x4060c0, 2), (blockage_layer, 0xc0a040, 3),
           (reach_layer, 0x40a040, 1), (group_layer, 0xd02020, 0), (wire_layer, 0x202020, 0),
-          (used_layer, 0xe08000, 0)]
+          (used_layer, 0xe08000, 0), (class_layers["strong"], 0x7020b0, 0), (class_layers["mouth"], 0x00a0a0, 0),
+          (class_layers["ring"], 0xe020e0, 0)]
 for layer, color, pattern in styles:
     properties = pya.LayerPropertiesNode()
     info = layout.get_info(layer)
@@ -142,5 +152,5 @@ view.zoom_box(box(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
 view.save_image(out_file, 1200, int(1200 * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
 if patch_nets and not used:
     raise RuntimeError("spare picture: no spare of " + edits_file + " in " + def_file)
-print("spare picture: {} groups, {} macros, {} blockages, {} used spares, {} patch wires into {}".format(
-    len(groups), len(macros), len(blockages), len(used), len(wires), out_file))
+print("spare picture: {} groups ({}), {} macros, {} blockages, {} used spares, {} patch wires into {}".format(
+    len(groups), ", ".join("{} {}".format(kind, count) for kind, count in sorted(classes.items())), len(macros), len(blockages), len(used), len(wires), out_file))
