@@ -65,9 +65,13 @@ help:
 	@echo "make stepping-c stepping C: its netlist of each grade, and the metal-only change of the four layouts"
 	@echo "                that ship into build/flow*-c"
 	@echo "make grade-1g   the 1 GHz grade: its netlist and both outlines into build/synth-1g and build/flow*-1g"
+	@echo "make stepping-d stepping D: its netlist and both outlines of the 1 GHz grade into build/synth-1g-d and"
+	@echo "                build/flow*-1g-d"
 	@echo "make views      hand-off views of both outlines of both grades into build/views, and their read-back"
 	@echo "make early      early sign-off of the placed design (GRADE=1g: of the 1 GHz grade)"
-	@echo "make signoff    the ten configurations from a clean checkout, then sign-off and the own checks on each"
+	@echo "make signoff    every layout from a clean checkout, the ten earlier ones compared with release 1.4's,"
+	@echo "                then sign-off, the own checks and the views of stepping D's two configurations"
+	@echo "make signoff-all  the same, with sign-off and the own checks of all twelve configurations and every view"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
 	@echo "make model-c    stepping C's protocol model on the patched copy"
@@ -100,10 +104,10 @@ early: $(FLOW_RESULTS)/2_place.odb
 # continuous integration: each step is counted, and the last line gives the totals. The steps run in two lanes
 # side by side, one of the sign-off command's function checks and one of the layout steps, each step into its
 # log in build/ci, whose end is shown when it fails.
-CI_FUNCTION_STEPS := ci-function ci-bench-b ci-bench-1g ci-bench-c
-CI_LAYOUT_STEPS := ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-place-1g ci-eco-c
+CI_FUNCTION_STEPS := ci-function ci-bench-b ci-bench-1g ci-bench-c ci-bench-d
+CI_LAYOUT_STEPS := ci-synth ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-place-1g ci-eco-c ci-place-d
 CI_LANES := ci-lane-function ci-lane-layout
-.PHONY: $(CI_LANES) ci-eco-c
+.PHONY: $(CI_LANES) ci-eco-c ci-bench-d ci-place-d
 
 define ci_lane
 	@passed=0; failed=0; \
@@ -125,7 +129,7 @@ ci-lane-layout:
 ci:
 	@mkdir -p build/ci
 	@rm -f $(addprefix build/ci/,$(addsuffix .count,$(CI_LANES)))
-	@$(MAKE) --no-print-directory stepping-c-source
+	@$(MAKE) --no-print-directory stepping-c-source stepping-d-source
 	@$(MAKE) --no-print-directory -j 2 $(CI_LANES)
 	@passed=0; failed=0; \
 	for lane in $(CI_LANES); do \
@@ -162,6 +166,16 @@ ci-eco-c: stepping-c-source
 	$(MAKE) --no-print-directory build/flow-c/reports/eco_proof.rpt build/flow-c/reports/eco_refusal.rpt \
 	  $(C_VARIABLES_base) $(C_ECO_VARIABLES)
 
+# stepping D's bench at the 1 GHz grade's periods, and its base outline placed with its spare plan, with the
+# equivalence of the placed netlist to its RTL
+ci-bench-d: stepping-d-source
+	signoff run $(D_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-d -j 4
+
+ci-place-d: stepping-d-source
+	$(MAKE) --no-print-directory synth STEPPING=D
+	$(MAKE) --no-print-directory place STEPPING=D
+	$(MAKE) --no-print-directory equivalence STEPPING=D EQUIV_NETLIST=build/flow-1g-d/2_place.v
+
 ci-synth: synth
 
 ci-place: place
@@ -186,22 +200,57 @@ ci-place-1g:
 	$(MAKE) --no-print-directory place early GRADE=1g
 	$(MAKE) --no-print-directory equivalence GRADE=1g EQUIV_NETLIST=build/flow-1g/2_place.v
 
-# sign-off from a clean checkout: steppings A and B of both outlines, the 1 GHz grade's two layouts and stepping C's
-# four layouts rebuilt, then the command and the own checks on each of the ten, and the hand-off views with their
-# read-back. The target passes when every own check passes and each configuration gives SIGNOFF PASS, but
-# stepping C's may end SIGNOFF OPEN on the items of signoff/pending, and are then listed as not signed off.
+# Sign-off from a clean checkout: every layout rebuilt, the ten earlier ones compared with release 1.4's, then the
+# command and the own checks on stepping D's two configurations (on all twelve with signoff-all), and the hand-off
+# views with their read-back. The target passes when every own check passes and each configuration gives
+# SIGNOFF PASS, but stepping C's 1 GHz configurations may end SIGNOFF OPEN on the items of signoff/pending, and
+# are then listed as not signed off.
 NARROW_CONFIG := signoff/tomato_sra_narrow.toml
 B_CONFIG := signoff/tomato_sra_b.toml
 NARROW_B_CONFIG := signoff/tomato_sra_narrow_b.toml
 SIGNOFF_FLAGS ?=
 
-signoff:
+signoff signoff-all:
 	$(MAKE) --no-print-directory finish picture
 	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory stepping-b
 	$(MAKE) --no-print-directory grade-1g
 	$(MAKE) --no-print-directory stepping-c
-	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory stepping-d
+	$(MAKE) --no-print-directory check-earlier-layouts
+	$(MAKE) --no-print-directory signoff-run $(if $(filter signoff-all,$@),SIGNOFF_ALL=1)
+
+# stepping D: its netlist at 1.000 ns, then both outlines laid out anew as drop-ins for the 850 MHz layouts
+stepping-d: stepping-d-source
+	$(MAKE) --no-print-directory synth STEPPING=D
+	$(MAKE) --no-print-directory finish picture STEPPING=D
+	$(MAKE) --no-print-directory narrow STEPPING=D
+
+# The ten earlier layouts rebuild byte for byte: their final DEFs and netlists and the synthesized netlists
+# against the full checksums of release 1.4's build. The GDS merge stamps the time, so GDS files are not
+# compared. 'make release-checksums RELEASE_BUILD=folder' writes the list from a release's build folder.
+RELEASE_CHECKSUMS := runs/release-1.4.md5
+EARLIER_LAYOUTS := flow flow-narrow flow-b flow-narrow-b flow-1g flow-narrow-1g flow-c flow-narrow-c flow-1g-c \
+  flow-narrow-1g-c
+EARLIER_NETLISTS := synth synth-b synth-1g synth-c synth-1g-c
+EARLIER_FILES := $(foreach layout,$(EARLIER_LAYOUTS),$(layout)/6_final.def $(layout)/6_final.v) \
+  $(addsuffix /tomato_sra.v,$(EARLIER_NETLISTS))
+RELEASE_BUILD ?=
+.PHONY: check-earlier-layouts release-checksums stepping-d signoff-all
+
+check-earlier-layouts:
+	@cd build && md5sum --strict -c $(CURDIR)/$(RELEASE_CHECKSUMS) > earlier-layouts.log 2>&1; status=$$?; \
+	  cat earlier-layouts.log; \
+	  [ $$(grep -c ': OK$$' earlier-layouts.log) -eq $(words $(EARLIER_FILES)) ] || status=1; \
+	  if [ $$status -eq 0 ]; then echo "earlier layouts: all $(words $(EARLIER_FILES)) files equal release 1.4's"; \
+	  else echo "earlier layouts: FAIL, a file differs from release 1.4's or is missing"; fi; exit $$status
+
+release-checksums:
+	@test -n "$(RELEASE_BUILD)" || { echo "release checksums: give RELEASE_BUILD, a release's build folder"; exit 1; }
+	{ echo "# full MD5 checksums of release 1.4's final DEFs and netlists, relative to build/;"; \
+	  echo "# written by 'make release-checksums' from the build folder of that release's sign-off run"; \
+	  cd $(RELEASE_BUILD) && md5sum $(EARLIER_FILES); } > $(RELEASE_CHECKSUMS).new
+	mv $(RELEASE_CHECKSUMS).new $(RELEASE_CHECKSUMS)
 
 # the 1 GHz grade: stepping B's RTL synthesized at 1.000 ns, laid out in both outlines as drop-ins for the
 # 850 MHz layouts
@@ -315,23 +364,39 @@ SIGNOFF_LANES := signoff-lane-base signoff-lane-narrow
 # The ten configurations run in two lanes side by side, one an outline, each run at SIGNOFF_JOBS threads; a
 # lane's status file tells the whole target whether it passed. Recording runs rewrite runs/signoff.csv, so
 # the base lane takes stepping C's 1 GHz layout first and the narrow lane last, to keep them apart in time.
+# Stepping D's configuration opens each lane. SIGNOFF_ALL=1 adds the five earlier configurations of the outline;
+# recording runs rewrite runs/signoff.csv, so the base lane takes stepping C's 1 GHz layout second and the
+# narrow lane last, to keep them apart in time.
+D_CONFIG := signoff/tomato_sra_1g_d.toml
+D_NARROW_CONFIG := signoff/tomato_sra_narrow_1g_d.toml
+SIGNOFF_ALL ?=
+
 signoff-lane-base: $(CELL_MODEL_DIR)/cells.f
 	@status=0; \
+	$(call signoff_outline,tomato_sra_1g_d,$(D_CONFIG),base,check-stepping-d,STEPPING=D,$(SIGNOFF_FLAGS)) \
+	$(if $(SIGNOFF_ALL), \
 	$(call signoff_outline,tomato_sra_1g_c,$(C_GRADE_CONFIG),base,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
 	$(call signoff_outline,tomato_sra_c,$(C_CONFIG),base,check-stepping-c,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra,$(CONFIG),base,check-all,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_b,$(B_CONFIG),base,check-stepping-b,,$(SIGNOFF_FLAGS)) \
-	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
+	$(call signoff_outline,tomato_sra_1g,$(GRADE_CONFIG),base,check-all,GRADE=1g,$(SIGNOFF_FLAGS))) \
 	echo $$status > $(SIGNOFF_OUT)/$@.status
 
 signoff-lane-narrow: $(CELL_MODEL_DIR)/cells.f
 	@status=0; \
+	$(call signoff_outline,tomato_sra_narrow_1g_d,$(D_NARROW_CONFIG),narrow,check-stepping-d,STEPPING=D,$(SIGNOFF_FLAGS)) \
+	$(if $(SIGNOFF_ALL), \
 	$(call signoff_outline,tomato_sra_narrow,$(NARROW_CONFIG),narrow,check-all,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_b,$(NARROW_B_CONFIG),narrow,check-stepping-b,,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_1g,$(NARROW_GRADE_CONFIG),narrow,check-all,GRADE=1g,$(SIGNOFF_FLAGS)) \
 	$(call signoff_outline,tomato_sra_narrow_c,$(C_NARROW_CONFIG),narrow,check-stepping-c,,$(SIGNOFF_FLAGS)) \
-	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open) \
+	$(call signoff_outline,tomato_sra_narrow_1g_c,$(C_NARROW_GRADE_CONFIG),narrow,check-stepping-c,GRADE=1g,$(C_SIGNOFF_FLAGS),open)) \
 	echo $$status > $(SIGNOFF_OUT)/$@.status
+
+# The views are stepping D's alone, or with SIGNOFF_ALL=1 those of every layout; the read-back's self-test reads
+# the views of both grades' base outline.
+SIGNOFF_VIEWS := $(if $(SIGNOFF_ALL),view-files views-readback,$(foreach outline,$(VIEW_D_OUTLINES),views-readback-$(outline)))
+SIGNOFF_COUNT := $(if $(SIGNOFF_ALL),twelve,two)
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -342,26 +407,27 @@ signoff-run:
 	for lane in $(SIGNOFF_LANES); do [ "$$(cat $(SIGNOFF_OUT)/$$lane.status 2>/dev/null)" = 0 ] || status=1; done; \
 	$(MAKE) --no-print-directory check-selftest check-floorplan-layout-cases eco-b-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-dropin-cases GRADE=1g || status=1; \
-	$(MAKE) --no-print-directory view-files views-readback views-readback-selftest \
+	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS) views-readback-selftest \
 	  || { echo "signoff: the hand-off views fail"; status=1; }; \
 	if [ -s $(SIGNOFF_OUT)/open.list ]; then \
 	  echo "signoff: not signed off, open items in signoff/pending: $$(sort $(SIGNOFF_OUT)/open.list | tr '\n' ' ')"; \
 	fi; \
 	if [ $$status -eq 0 ] && [ ! -s $(SIGNOFF_OUT)/open.list ]; then \
-	  echo "signoff: all three steppings and both grades of both outlines signed off, own checks pass"; \
+	  echo "signoff: all $(SIGNOFF_COUNT) configurations signed off, own checks pass"; \
 	elif [ $$status -eq 0 ]; then \
-	  echo "signoff: every other configuration signed off, own checks pass on all ten"; \
+	  echo "signoff: every other configuration signed off, own checks pass on all $(SIGNOFF_COUNT)"; \
 	fi; \
 	exit $$status
 
-# hand-off views of both outlines of both grades, as first laid out and as changed for stepping C, read back
-# against the layouts and the flat blocks
+# hand-off views of both outlines of both grades, as first laid out, as changed for stepping C and of stepping D,
+# read back against the layouts and the flat blocks
 views:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory narrow
 	$(MAKE) --no-print-directory stepping-b
 	$(MAKE) --no-print-directory grade-1g
 	$(MAKE) --no-print-directory stepping-c
+	$(MAKE) --no-print-directory stepping-d
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory views-readback views-readback-selftest
 

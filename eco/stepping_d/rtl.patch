@@ -1,15 +1,7 @@
 diff -ruN a/rtl/sra_merge.sv b/rtl/sra_merge.sv
---- a/rtl/sra_merge.sv	2026-12-24 16:59:27.563344952 +0000
-+++ b/rtl/sra_merge.sv	2026-12-24 16:59:27.745580170 +0000
-@@ -55,7 +55,6 @@
-   output logic         unreserve_slow,
-   output logic         unreserve_event,
-   output logic [1:0]   unreserve_updates,
--  output logic         size_known_return,
- 
-   output logic         table_done,
-   output logic [1:0]   table_done_status,
-@@ -637,6 +636,9 @@
+--- a/rtl/sra_merge.sv	2026-12-24 17:27:56.119716862 +0000
++++ b/rtl/sra_merge.sv	2026-12-24 17:27:58.915891493 +0000
+@@ -637,6 +637,9 @@
    logic w9_return;
    logic w9_return_update;
    logic w9_add;
@@ -19,7 +11,7 @@ diff -ruN a/rtl/sra_merge.sv b/rtl/sra_merge.sv
    logic w9_read;
    logic w9_table_finish;
    logic w9_event;
-@@ -651,6 +653,9 @@
+@@ -651,6 +654,9 @@
        w9_return <= 1'b0;
        w9_return_update <= 1'b0;
        w9_add <= 1'b0;
@@ -29,15 +21,14 @@ diff -ruN a/rtl/sra_merge.sv b/rtl/sra_merge.sv
        w9_read <= 1'b0;
        w9_table_finish <= 1'b0;
        w9_event <= 1'b0;
-@@ -664,6 +669,14 @@
+@@ -664,6 +670,13 @@
        w9_return <= issue_cycle && m8_return;
        w9_return_update <= issue_cycle && return_update;
        w9_add <= issue_cycle && m8_add;
 +      // The update queue's push is decided here, from the record that M7 chose (the forwarded one included),
 +      // so that its loads take it from registers of their own: a connection add or a return on a context whose
-+      // final size is known pushes the connection's update alone (RFC 9000, section 13.3), any other return
-+      // that updates its context pushes both, and the size-known return gives back the entry it reserved for
-+      // the stream update.
++      // final size is known pushes the connection's update alone (RFC 9000, section 13.3), and any other
++      // return that updates its context pushes both.
 +      w9_connection_only <= issue_cycle && (m8_add || (return_update && m8_final_known));
 +      w9_stream_update <= issue_cycle && return_update && !m8_final_known;
 +      w9_give_back <= issue_cycle && return_update && m8_final_known;
@@ -52,7 +43,7 @@ diff -ruN a/rtl/sra_merge.sv b/rtl/sra_merge.sv
    logic [255:0] table_word;
  
    assign add_over_limit = w9_add && (w9_connection[96:49] > w9_connection[48:1]);
-@@ -707,15 +719,12 @@
+@@ -707,15 +719,15 @@
    assign stream_window = w9_state[47:0] + {27'd0, w9_state[90:70]};
    assign stream_update = {6'd0, stream_window, m8_context, 1'b0};
    assign connection_update = {6'd0, w9_connection[48:1], m8_slot, 1'b1};
@@ -64,37 +55,20 @@ diff -ruN a/rtl/sra_merge.sv b/rtl/sra_merge.sv
 -  assign push_update_count = (w9_return_update && !w9_state[69]) ? 2'd2 : (connection_only ? 2'd1 : 2'd0);
 -  assign push_update_data0 = connection_only ? connection_update : stream_update;
 +  // The push count and the first record come from the registers above, which are never both set. A stale
-+  // return gives back both entries it reserved, a size-known return the one it does not use.
++  // return gives back both entries it reserved. A size-known return gives back two and reserves one again in
++  // this cycle, in which no reservation falls: a direct give-back of one would lengthen the credit counter's
++  // adder behind the late window update ready.
 +  assign push_update_count = {w9_stream_update, w9_connection_only};
 +  assign push_update_data0 = w9_connection_only ? connection_update : stream_update;
    assign push_update_data1 = connection_update;
 -  assign unreserve_updates = ((w9_return && !w9_return_update) || size_known_return) ? 2'd2 : 2'd0;
-+  assign unreserve_updates = {w9_return && !w9_return_update, w9_give_back};
++  assign size_known_return = w9_give_back;
++  assign unreserve_updates = ((w9_return && !w9_return_update) || w9_give_back) ? 2'd2 : 2'd0;
  
    // table operation finish
    always_comb begin
-diff -ruN a/rtl/sra_release.sv b/rtl/sra_release.sv
---- a/rtl/sra_release.sv	2026-12-24 16:59:27.563418660 +0000
-+++ b/rtl/sra_release.sv	2026-12-24 16:59:27.746003203 +0000
-@@ -24,7 +24,6 @@
-   input  logic         unreserve_slow,
-   input  logic         unreserve_event,
-   input  logic [1:0]   unreserve_updates,
--  input  logic         size_known_return,
- 
-   input  logic         push_release,
-   input  logic [127:0] push_release_descriptor,
-@@ -95,7 +94,7 @@
-     .clk             (clk),
-     .rst_n           (rst_n),
-     .scan_en         (scan_en),
--    .reserve_count   ({reserve_updates[1], reserve_updates[0] || size_known_return}),
-+    .reserve_count   (reserve_updates),
-     .unreserve_count (unreserve_updates),
-     .push_count      (push_update_count),
-     .push_data0      (push_update_data0),
 diff -ruN a/rtl/stepping/sra_stepping_c.sv b/rtl/stepping/sra_stepping_c.sv
---- a/rtl/stepping/sra_stepping_c.sv	2026-12-24 16:59:27.563879495 +0000
+--- a/rtl/stepping/sra_stepping_c.sv	2026-12-24 17:27:56.121924723 +0000
 +++ b/rtl/stepping/sra_stepping_c.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,7 +0,0 @@
 -package sra_stepping_pkg;
@@ -106,7 +80,7 @@ diff -ruN a/rtl/stepping/sra_stepping_c.sv b/rtl/stepping/sra_stepping_c.sv
 -endpackage
 diff -ruN a/rtl/stepping/sra_stepping_d.sv b/rtl/stepping/sra_stepping_d.sv
 --- a/rtl/stepping/sra_stepping_d.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/stepping/sra_stepping_d.sv	2026-12-24 16:59:27.761191845 +0000
++++ b/rtl/stepping/sra_stepping_d.sv	2026-12-24 17:27:56.128506600 +0000
 @@ -0,0 +1,7 @@
 +package sra_stepping_pkg;
 +
@@ -115,43 +89,3 @@ diff -ruN a/rtl/stepping/sra_stepping_d.sv b/rtl/stepping/sra_stepping_d.sv
 +  localparam logic [31:0] IDENTITY = 32'h5352_4104;
 +
 +endpackage
-diff -ruN a/rtl/tomato_sra.sv b/rtl/tomato_sra.sv
---- a/rtl/tomato_sra.sv	2026-12-24 16:59:27.563991595 +0000
-+++ b/rtl/tomato_sra.sv	2026-12-24 16:59:27.746305540 +0000
-@@ -409,7 +409,6 @@
-   logic         unreserve_slow;
-   logic         unreserve_event;
-   logic [1:0]   unreserve_updates;
--  logic         size_known_return;
- 
-   sra_merge #(
-     .RANGES (RANGES)
-@@ -462,7 +461,6 @@
-     .unreserve_slow          (unreserve_slow),
-     .unreserve_event         (unreserve_event),
-     .unreserve_updates       (unreserve_updates),
--    .size_known_return       (size_known_return),
-     .table_done              (table_done),
-     .table_done_status       (table_done_status),
-     .table_done_load         (table_done_load),
-@@ -495,7 +493,6 @@
-     .unreserve_slow          (unreserve_slow),
-     .unreserve_event         (unreserve_event),
-     .unreserve_updates       (unreserve_updates),
--    .size_known_return       (size_known_return),
-     .push_release            (push_release),
-     .push_release_descriptor (push_release_descriptor),
-     .push_slow               (push_slow),
-@@ -515,12 +512,4 @@
-     .update_sent             (update_sent)
-   );
- 
--  // The update queue's credit counter takes a size-known return's give-back of one entry as two given back
--  // and one reserved, which holds only while no reservation falls in a cycle in which the last merge stage
--  // writes.
--  assert property (@(posedge clk) disable iff (!core_reset_n)
--                   reserve_updates != 2'd0 |-> !(w9_write_state || w9_write_ranges || w9_write_connection
--                                                 || push_update_count != 2'd0 || unreserve_updates != 2'd0))
--    else $error("an update reservation falls in a write cycle of the last merge stage");
--
- endmodule
