@@ -15,7 +15,19 @@ set setup_miss [expr {[worst_slack max] < 0}]
 set hold_miss [expr {[worst_slack min] < 0}]
 puts "eco: setup [worst_slack max] ps, hold [worst_slack min] ps before repair"
 
-if {$setup_miss || $hold_miss} {
+# Stepping D also repairs pins over the slew or capacitance limit here: the scan enable's leaves are sized at
+# placement, and a leaf of drive 1 came out over the limit once its loads were routed. The functional hold of
+# scan_en at 0 hides its slews, so it is lifted for the check and the repair, as at placement.
+set electrical_miss 0
+if {[info exists ::env(ECO_ELECTRICAL)]} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set electrical_miss [regexp {VIOLATED} $text]
+  puts "eco: [regexp -all {VIOLATED} $text] pins over the slew or capacitance limit before repair"
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+if {$setup_miss || $hold_miss || $electrical_miss} {
   set fillers {}
   foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -30,6 +42,11 @@ if {$setup_miss || $hold_miss} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  if {$electrical_miss} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$setup_miss} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   }
@@ -75,7 +92,7 @@ if {$setup_miss || $hold_miss} {
 
 check_placement
 write_db $results/5_eco.odb
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $electrical_miss} {
   extract_wires
 }
 
