@@ -1,5 +1,6 @@
 # The 1 GHz grade's layouts, stepping D's included, are drop-ins for the released 850 MHz layouts of stepping A
-# of the same outline: they are held to their die, rows and pins, and to their mean clock arrival.
+# of the same outline: they are held to their die, rows, pins and top supply grid, and to their mean clock
+# arrival.
 ifeq ($(GRADE),1g)
 CHECK_DIR ?= build/checks/$(OUTLINE)-1g$(STEPPING_SUFFIX)
 DROPIN_RESULTS := $(DROPIN_REFERENCE)
@@ -108,11 +109,16 @@ check-floorplan-layout-cases:
 	  run_case $$case build/flow-narrow/6_final.def $(BASE_RESULTS)/6_final.def narrow || exit 1; \
 	done
 
-# the drop-in comparison of a 1 GHz layout with a pin moved
+# the drop-in comparison of a 1 GHz layout with a signal pin, an M8 strap and a macro's M5 strap moved; the pin
+# must fail the pin comparison and each strap the supply comparison
 check-floorplan-dropin-cases:
 	@mkdir -p $(CHECK_DIR)
-	@$(FLOORPLAN_CASE); run_case $(CASES)/floorplan_dropin_moved_pin.tcl $(FLOW_RESULTS)/6_final.def "" $(OUTLINE) \
-	  $(CHECK_DROPIN_DEF) || exit 1
+	@$(FLOORPLAN_CASE); for case in moved_pin moved_m8_strap moved_macro_strap; do \
+	  run_case $(CASES)/floorplan_dropin_$$case.tcl $(FLOW_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.def $(OUTLINE) \
+	    $(CHECK_DROPIN_DEF) || exit 1; \
+	  verdict=$$([ $$case = moved_pin ] && echo drop-in || echo "drop-in supply"); \
+	  grep -q "^FAIL $$verdict:" $(CHECK_DIR)/case.log || { echo "$$case: not failed by the $$verdict comparison"; exit 1; }; \
+	done
 
 # scan chains traced, then shifted
 check-scan: check-scan-flush

@@ -326,6 +326,210 @@ if {[info exists ::env(CHECK_DROPIN_DEF)] && $::env(CHECK_DROPIN_DEF) ne ""} {
     "$matched of [dict size $reference_pins] pins, die and [llength $rows] rows as in the reference; [join [lrange $dropin_faults 0 9] {, }]"
 }
 
+# The supply of a drop-in layout against the reference: the supply pins, the top grid's M8 and M9 straps with the
+# vias from M7 to M8 and from M8 to M9, and each macro's own M5 straps with their vias to M4. Shapes are compared
+# as sets in DEF units, the layout's read from the database and the reference's from its DEF text.
+set supply_groups {{supply pins} M8 M9 {M7-M8 vias} {M8-M9 vias} {macro M5 straps} {macro M4-M5 vias}}
+
+# The macro grid's halo (0.27 um) keeps the core straps off each macro, so a strap or via inside the grown box
+# belongs to the macro grid.
+set macro_halo [expr {round(0.27 * $dbu)}]
+set macro_boxes [lmap inst $macros {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+    [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]
+}]
+
+proc supply_group {layers x0 y0 x1 y1} {
+  switch -- $layers {
+    M8 - M9 { return $layers }
+    M7-M8 - M8-M9 { return "$layers vias" }
+    M5 - M4-M5 {
+      foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x0 >= $left && $y0 >= $bottom && $x1 <= $right && $y1 <= $top} {
+          return [expr {$layers eq "M5" ? "macro M5 straps" : "macro M4-M5 vias"}]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc via_layers {bottom top} {
+  join [lsort -command {apply {{a b} {expr {[string range $a 1 end] - [string range $b 1 end]}}}} [list $bottom $top]] -
+}
+
+proc def_section {text name path} {
+  set start [string first "\n$name " $text]
+  set end [string first "\nEND $name" $text $start]
+  if {$start < 0 || $end < 0} { error "no $name section in $path" }
+  split [string range $text [string first "\n" $text [expr {$start + 1}]] $end] "\n"
+}
+
+# supply pins and grouped special wiring of a DEF, as shape counts, with the lines that could not be read
+proc read_def_supply {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set shapes [dict create]
+  set unparsed {}
+
+  set via_pairs [dict create]
+  foreach line [def_section $text VIAS $path] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s+- (\S+) } $line -> name]} { lappend unparsed $line; continue }
+    set metals [lsort -unique [regexp -all -inline {M\d+(?= \()} $line]]
+    if {[regexp {\+ LAYERS (\S+) \S+ (\S+)} $line -> bottom top]} {
+      dict set via_pairs $name [via_layers $bottom $top]
+    } elseif {[llength $metals] == 2} {
+      dict set via_pairs $name [via_layers {*}$metals]
+    } else {
+      lappend unparsed $line
+    }
+  }
+
+  set pin ""
+  set port {}
+  foreach line [def_section $text PINS $path] {
+    if {[regexp {^\s+- (\S+) } $line -> name]} {
+      set pin [expr {[regexp {\+ USE (POWER|GROUND)} $line] ? $name : ""}]
+      set port {}
+      continue
+    }
+    if {$pin eq ""} continue
+    if {[regexp {^\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x0 y0 x1 y1]} {
+      lappend port [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N( ;)?$} $line -> x y last]} {
+      foreach shape $port {
+        lassign $shape layer x0 y0 x1 y1
+        dict incr shapes [list {supply pins} $pin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+      set port {}
+      if {$last ne ""} { set pin "" }
+    } elseif {![regexp {^\s+\+ PORT$} $line]} {
+      lappend unparsed $line
+    }
+  }
+
+  set net ""
+  set tech [ord::get_db_tech]
+  foreach line [def_section $text SPECIALNETS $path] {
+    if {[regexp {^\s+- (\S+) } $line -> net] || [string trim $line] in {"" ";"}} continue
+    if {![regexp {^\s+(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) (?:\( (-?\d+) (-?\d+) \)|(\S+))(?: ;)?$} \
+            $line -> layer width x y x_end y_end via]} {
+      lappend unparsed $line
+      continue
+    }
+    if {$via ne ""} {
+      if {[dict exists $via_pairs $via]} {
+        set layers [dict get $via_pairs $via]
+      } elseif {[set tech_via [$tech findVia $via]] ne "NULL"} {
+        set layers [via_layers [[$tech_via getBottomLayer] getName] [[$tech_via getTopLayer] getName]]
+      } else {
+        lappend unparsed $line
+        continue
+      }
+      set group [supply_group $layers $x $y $x $y]
+      if {$group ne ""} { dict incr shapes [list $group $net $via $x $y] }
+      continue
+    }
+    set half [expr {$width / 2}]
+    if {$x == $x_end} {
+      set box [list [expr {$x - $half}] [expr {min($y, $y_end)}] [expr {$x + $half}] [expr {max($y, $y_end)}]]
+    } elseif {$y == $y_end} {
+      set box [list [expr {min($x, $x_end)}] [expr {$y - $half}] [expr {max($x, $x_end)}] [expr {$y + $half}]]
+    } else {
+      lappend unparsed $line
+      continue
+    }
+    set group [supply_group $layer {*}$box]
+    if {$group ne ""} { dict incr shapes [list $group $net {*}$box] }
+  }
+  list $shapes $unparsed
+}
+
+proc supply_shape {key} {
+  if {[string match *vias [lindex $key 0]]} {
+    lassign $key group net via x y
+    return [format "%s %s %s at (%.3f, %.3f)" $group $net $via [um $x] [um $y]]
+  }
+  lassign [lrange $key end-3 end] x0 y0 x1 y1
+  format "%s (%.3f, %.3f) (%.3f, %.3f)" [join [lrange $key 0 end-4]] [um $x0] [um $y0] [um $x1] [um $y1]
+}
+
+if {[info exists ::env(CHECK_DROPIN_DEF)] && $::env(CHECK_DROPIN_DEF) ne ""} {
+  lassign [read_def_supply $::env(CHECK_DROPIN_DEF)] reference_supply unparsed
+
+  # the layout's supply pins and grouped special wiring
+  set layout_supply [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        dict incr layout_supply [list {supply pins} [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} { set via [$sbox getTechVia] }
+          lassign [$sbox getViaXY] x y
+          set group [supply_group [via_layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] $x $y $x $y]
+          set key [list $group [$net getName] [$via getName] $x $y]
+        } else {
+          set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          set group [supply_group [[$sbox getTechLayer] getName] {*}$box]
+          set key [list $group [$net getName] {*}$box]
+        }
+        if {$group ne ""} { dict incr layout_supply $key }
+      }
+    }
+  }
+
+  # both ways, shape by shape
+  set compared [dict create]
+  set matched [dict create]
+  foreach group $supply_groups {
+    dict set compared $group 0
+    dict set matched $group 0
+  }
+  set missing {}
+  dict for {key count} $reference_supply {
+    set group [lindex $key 0]
+    set found [expr {[dict exists $layout_supply $key] ? [dict get $layout_supply $key] : 0}]
+    dict incr compared $group $count
+    dict incr matched $group [expr {min($count, $found)}]
+    if {$found < $count} { lappend missing [supply_shape $key] }
+  }
+  set extra {}
+  dict for {key count} $layout_supply {
+    set found [expr {[dict exists $reference_supply $key] ? [dict get $reference_supply $key] : 0}]
+    if {$count > $found} { lappend extra [supply_shape $key] }
+  }
+
+  set supply_faults {}
+  if {[llength $unparsed]} {
+    lappend supply_faults "[llength $unparsed] of the reference's lines not read, the first '[string trim [lindex $unparsed 0]]'"
+  }
+  foreach group $supply_groups {
+    if {[dict get $compared $group] == 0} { lappend supply_faults "no $group in the reference" }
+  }
+  if {[llength $missing]} {
+    lappend supply_faults "[llength $missing] missing ([join [lrange $missing 0 4] {, }])"
+  }
+  if {[llength $extra]} {
+    lappend supply_faults "[llength $extra] extra ([join [lrange $extra 0 4] {, }])"
+  }
+  set counts [lmap group $supply_groups {format "%s %d of %d" $group [dict get $matched $group] [dict get $compared $group]}]
+  verdict "drop-in supply" [expr {[llength $supply_faults] == 0}] \
+    "shapes as in the reference: [join $counts {, }]; [join $supply_faults {; }]"
+}
+
 # layers: signal pins and the router's signal layers up to M7, supply pins on M9
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set top_signal [lindex [lsort -command {apply {{a b} {expr {[lsearch $::layer_order $a] - [lsearch $::layer_order $b]}}}} [lsort -unique $signal_layers]] end]
