@@ -44,6 +44,21 @@ tomato_sra_1g_c,setup_slack_ns,-0.154548
 tomato_sra_1g_c,synth_cells,25273
 tomato_sra_1g_c,timed_endpoints,29823
 tomato_sra_1g_c,wire_length_um,440779
+tomato_sra_1g_d,bench_mops,500
+tomato_sra_1g_d,bench_release_latency_cycles,10
+tomato_sra_1g_d,cell_area_um2,5137.25
+tomato_sra_1g_d,core_area_um2,35154.4
+tomato_sra_1g_d,die_area_um2,36840
+tomato_sra_1g_d,excepted_endpoints,1056
+tomato_sra_1g_d,exceptions,9
+tomato_sra_1g_d,hold_slack_ns,0.013952
+tomato_sra_1g_d,max_delays_ns,1
+tomato_sra_1g_d,period_ns,1
+tomato_sra_1g_d,power_mw,60.6212
+tomato_sra_1g_d,setup_slack_ns,0.040741
+tomato_sra_1g_d,synth_cells,25172
+tomato_sra_1g_d,timed_endpoints,29947
+tomato_sra_1g_d,wire_length_um,438722
 tomato_sra_b,bench_mops,425.17
 tomato_sra_b,bench_release_latency_cycles,10
 tomato_sra_b,cell_area_um2,5121.74
@@ -119,6 +134,21 @@ tomato_sra_narrow_1g_c,setup_slack_ns,-0.120783
 tomato_sra_narrow_1g_c,synth_cells,25273
 tomato_sra_narrow_1g_c,timed_endpoints,29823
 tomato_sra_narrow_1g_c,wire_length_um,441624
+tomato_sra_narrow_1g_d,bench_mops,500
+tomato_sra_narrow_1g_d,bench_release_latency_cycles,10
+tomato_sra_narrow_1g_d,cell_area_um2,5136.61
+tomato_sra_narrow_1g_d,core_area_um2,33363.2
+tomato_sra_narrow_1g_d,die_area_um2,34996.4
+tomato_sra_narrow_1g_d,excepted_endpoints,1056
+tomato_sra_narrow_1g_d,exceptions,9
+tomato_sra_narrow_1g_d,hold_slack_ns,0.015146
+tomato_sra_narrow_1g_d,max_delays_ns,1
+tomato_sra_narrow_1g_d,period_ns,1
+tomato_sra_narrow_1g_d,power_mw,60.64
+tomato_sra_narrow_1g_d,setup_slack_ns,0.045839
+tomato_sra_narrow_1g_d,synth_cells,25172
+tomato_sra_narrow_1g_d,timed_endpoints,29947
+tomato_sra_narrow_1g_d,wire_length_um,447158
 tomato_sra_narrow_b,bench_mops,425.17
 tomato_sra_narrow_b,bench_release_latency_cycles,10
 tomato_sra_narrow_b,cell_area_um2,5097.21
