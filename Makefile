@@ -308,6 +308,22 @@ stepping-c-record:
 	  done; \
 	done
 
+# stepping D's closure record: the routed worst endpoints and the final clock arrivals of both layouts copied
+# into runs/stepping-d/, with the layout and spare pictures into runs/
+D_RECORD_REPORTS := 4_route_endpoints.rpt 6_final_latency.rpt
+D_RECORD_RESULTS := base:build/flow-1g-d:1g-d narrow:build/flow-narrow-1g-d:narrow-1g-d
+.PHONY: stepping-d-record
+
+stepping-d-record:
+	@for entry in $(D_RECORD_RESULTS); do \
+	  IFS=: read -r layout results picture <<< "$$entry"; mkdir -p runs/stepping-d/$$layout; \
+	  for file in $(addprefix reports/,$(D_RECORD_REPORTS)) layout.png spares.png; do \
+	    test -f $$results/$$file || { echo "stepping D record: no $$results/$$file"; exit 1; }; \
+	  done; \
+	  cp $(addprefix $$results/reports/,$(D_RECORD_REPORTS)) runs/stepping-d/$$layout/; \
+	  cp $$results/layout.png runs/layout-$$picture.png; cp $$results/spares.png runs/spares-$$picture.png; \
+	done
+
 # The own checks that a metal-only change can affect: spares, scan chains and the state after reset. Placement,
 # pins and the clock tree are those of stepping A, since the cells and the clock nets are unchanged.
 check-stepping-b:

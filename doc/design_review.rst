@@ -33,7 +33,9 @@ window update for a host return on a stream whose final size is known
 (Tomato-SRA interface, section "Host return processing"). Rows 25 to 29 are
 the findings of the review of stepping C's revised patch after release 1.3,
 which forms the new function above the registers' trees (Tomato-SRA design,
-section "Stepping C: a change of function in metal").
+section "Stepping C: a change of function in metal"). Rows 30 to 34 are the
+findings of the review of stepping D, stepping C's function in new base
+layers of the 1 GHz grade, made before work on it.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +416,64 @@ section "Stepping C: a change of function in metal").
        registers and captures a read's data in the cycle after the load, so
        the ring runs can't show a fault of this term, and only the proof
        covers it.
+   * - 30
+     - Stepping D's change written into the working RTL, or its spare mix
+       into the placement scripts, would stop stepping C's patch from
+       applying and change the netlists and layouts of every earlier
+       stepping.
+     - high
+     - Stepping D's RTL, identity, testbench and model changes are patches
+       applied after stepping C's to a copy; its spare plan is a file of its
+       own that only stepping D's layouts read.
+     - ``make check-earlier-layouts``: the ten earlier final DEFs and
+       netlists and the five synthesized netlists against release 1.4's
+       full checksums, in the run record "Release 1.5 sign-off";
+       ``signoff lock`` in every configuration's run
+   * - 31
+     - The flow aimed the clock tree and ran the drop-in and mean-arrival
+       checks against a layout derived from the stepping's own grade, so a
+       copy for stepping D would have held it to nothing tied to the
+       released layout.
+     - high
+     - Stepping D's tree is aimed at the released 850 MHz layout of stepping
+       A of the same outline, and the own drop-in and clock-tree checks take
+       that layout as their reference.
+     - ``make check-stepping-d`` of both outlines: the drop-in (die, rows,
+       613 pins, supply pins, M8 and M9 straps and vias, macro straps) and
+       the mean arrival of ``clk`` and ``ring_clk`` at SS, TT and FF against
+       the released layout; the run record "Stepping D closure"
+   * - 32
+     - The GDS writer stamps the time, so rebuilt GDS files never compare
+       byte for byte, and release 1.4's record held only 8-digit prefixes of
+       the checksums.
+     - medium
+     - The earlier layouts are compared by final DEF and netlist, with the
+       full checksums committed.
+     - ``make check-earlier-layouts`` against ``runs/release-1.4.md5``, seen
+       to fail on a changed checksum; the run record "Release 1.5 sign-off"
+   * - 33
+     - The patched testbench and model chose the new return rule by the
+       letter C, so on stepping D every case of stepping C would have been
+       skipped silently and the model would have expected the stream
+       update.
+     - medium
+     - The rule is chosen by the stepping's identity (0x53524103 and above),
+       and stepping D's identity is known to the model.
+     - stepping D's 16 bench runs at the 1 GHz grade's periods beside
+       stepping C's, each directed case printing its result, and six
+       mutants of the new rule caught (run record "Stepping D testbench,
+       mutants and protocol model")
+   * - 34
+     - Spare flip-flops inserted after stitching would stay off the chains
+       with every check passing; ring clock spares spread over the core
+       would move ``ring_clk``'s mean arrival by about 11 ps; groups in one
+       outline only would stop the revision's restitch by name.
+     - medium
+     - Scan spares are placed before stitching, the scan check fails a scan
+       spare off a chain of its own clock, ring clock spares sit only in
+       the group beside the ring node, and both outlines have the same
+       groups.
+     - ``make check-scan-selftest`` (a scan spare left off its chain and one
+       on a chain of the other clock are refused), ``make check-stepping-d``
+       of both outlines (56 scan spares on chains, 3 ring clock spares in
+       ``spare_ring``), the revision's restitch from the base's chains

@@ -401,6 +401,11 @@ core inputs (400 ps).
      - 88
      - ``scan_in[16]``, ``scan_out[16]``
 
+Stepping D's layouts carry 56 scan spare flip-flops with their data inputs
+tied low, 54 on the core chains and two on the ring chain, so its core
+chains hold 419 or 420 flip-flops and its ring chain 90. Its 51 plain spare
+flip-flops are not on the chains.
+
 Both outlines have the same chains in the same order. ASAP7's scan
 flip-flop has only an inverted output, so a chain may invert what it shifts.
 The inversion of each chain is given by the scan flush check's trace
@@ -698,6 +703,23 @@ layout that it changes, and so are the throughput and the latency.
      - 0x53524103
      - 850 MHz and 1 GHz
      - MAX_DATA only
+   * - D
+     - 0x53524104
+     - 1 GHz
+     - MAX_DATA only
+
+Stepping D takes stepping C's function into new base layers of the 1 GHz
+grade, in both outlines, and replaces stepping C there. Its ports behave as
+stepping C's do, and each of its layouts is a drop-in for the released
+850 MHz layout of the same outline, as the 1 GHz grade's first layouts are:
+the same die, rows, 613 pins, supply pins, M8 and M9 grid and macro straps,
+and the mean clock arrival of ``clk`` and ``ring_clk`` at SS and FF within
+10 ps. A top that takes stepping D changes nothing but the views, which
+``make stepping-d views`` writes into ``build/views/base-1g-d/`` and
+``build/views/narrow-1g-d/``, and the identity that its software expects.
+The port budgets and the power figures are those of the 1 GHz grade.
+``make stepping-d`` builds its layouts into ``build/flow-1g-d`` and
+``build/flow-narrow-1g-d``.
 
 RFC 9000, section 13.3, asks an endpoint to stop sending MAX_STREAM_DATA once
 the receiving part of a stream is in the "Size Known" state. Steppings A and
