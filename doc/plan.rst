@@ -1201,6 +1201,53 @@ cycle earlier in the RTL of a new base, with a register of its own for the
 old ``w9_add``, or a cluster of stronger spare cells beside the last merge
 stage.
 
+Stepping D: new base layers at 1 GHz
+------------------------------------
+
+Stepping D (identity 0x53524104) is the 1 GHz grade's next base-layer
+tapeout, in both outlines, with stepping C's function. Its ports behave as
+stepping C's do. Each layout is a drop-in for the released 850 MHz layout
+of stepping A of the same outline, as the grade's first layouts are, and
+its clock tree is aimed at that layout while it is built.
+
+RTL. The update queue's push is decided in ``sra_merge`` from the record
+that M7 chose, forwarded records included, into three registers of the last
+merge stage: ``w9_connection_only`` (a connection add or a size-known
+return: push count 1, connection record first), ``w9_stream_update`` (any
+other return that updates its context: push count 2) and ``w9_give_back``
+(the size-known return). ``w9_add`` keeps the event queue's loads. The
+update credit counter keeps stepping C's joined give-back, two given back
+and one reserved again, with ``w9_give_back`` in place of the AND of two
+registers, and the testbench keeps the assertion that no reservation falls
+in a write cycle of the last merge stage. A direct give-back of one entry
+puts the counter's adder behind ``wup_ready`` and cost about 30 ps there
+(run record "Stepping D closure").
+
+Source. Stepping D's RTL, testbench and model changes are the patches in
+``eco/stepping_d/``, applied after stepping C's to a copy in
+``build/stepping-d``, so that every earlier netlist and layout rebuilds
+byte for byte. The testbench and model choose the size-known rule by the
+stepping's identity, so every case of stepping C runs on stepping D.
+
+Spares and scan. Stepping D's spare plan (``flow/spares_d.tcl``) keeps the
+grid of 50 groups with a scan spare flip-flop in each, and adds two groups
+of stronger cells (BUFx4, INVx2, INVx4, NAND2x2, NOR2x2, AOI21, OAI21)
+beside the last merge stage's push registers and the release unit's queues,
+a group at the south mouth of each channel, and one group beside the ring
+node that holds the only spare flip-flops of ``ring_clk``. The 766 spares
+are about 2.25% of the cells. The scan spares, data tied low, are placed
+before the chains are stitched and sit on chains of their own clock: 16
+core chains of 419 or 420 and a ring chain of 90. The revision restitches
+the base's chains by name.
+
+Layout. The floorplan, pins, clock tree plan and power grid are the 1 GHz
+grade's. The ECO stage of stepping D's layouts also repairs pins over the
+slew or capacitance limit on the routed layout, with the scan enable's
+functional hold lifted, because a leaf of the scan enable's tree came out
+over the limit after routing. The configurations are
+``signoff/tomato_sra_1g_d.toml`` and ``signoff/tomato_sra_narrow_1g_d.toml``
+with the grade's locked limits.
+
 Resets
 ------
 

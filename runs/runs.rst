@@ -231,3 +231,30 @@ standard-cell area.
      - 0
      - as above
      - Release 1.4 sign-off
+   * - stepping D, direct give-back (base, revision)
+     - GDS, sign-off stopped after timing
+     - +25.1, +16.0
+     - 0
+     - not read
+     - 0
+     - 0
+     - 5,137
+     - Stepping D closure
+   * - stepping D, joined give-back (base, revision)
+     - GDS, sign-off pass on the revision, base electrical fail (slew)
+     - +40.7, +45.8
+     - 0
+     - +14.0, +15.1
+     - 0
+     - 0
+     - 5,137
+     - Stepping D closure
+   * - stepping D, joined give-back with the ECO stage's slew repair
+     - GDS, sign-off pass on both (recorded)
+     - +40.7, +45.8
+     - 0
+     - +14.0, +15.1
+     - 0
+     - 0
+     - 5,137
+     - Stepping D closure

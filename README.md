@@ -18,6 +18,13 @@ and pins, and the same mean clock arrival within 10 ps.
 
 ## Targets and results
 
+Release 1.5 takes stepping C's function into new base layers of the 1 GHz
+grade as stepping D (identity 0x53524104), laid out anew in both outlines
+as drop-ins for the released 850 MHz layouts, and signs it off with the
+release bars (run records "Stepping D closure" and "Release 1.5 sign-off").
+Stepping D replaces stepping C in the 1 GHz grade. The ten earlier layouts
+rebuild byte for byte from the same checkout.
+
 Release 1.4 is commit b651a4c, tagged `v1.4`. It signs off stepping C, a
 change of the window updates made in metal alone, on its two 850 MHz
 layouts, with the patch rebuilt above the registers' trees (run record
@@ -126,27 +133,66 @@ other check of the command passes on the four.
 
 ![Stepping C's patch on the 850 MHz base layout](runs/patch-c.png)
 
+### Stepping D, new base layers of the 1 GHz grade
+
+Figures of the recording sign-off runs of `signoff/tomato_sra_1g_d.toml`
+and `signoff/tomato_sra_narrow_1g_d.toml` at commit 828de09 (run record
+"Stepping D closure"), both SIGNOFF PASS, and of the own checks
+(`make check-stepping-d`) on the same layouts. The update queue's push is
+decided by three registers of the last merge stage, and the spare plan adds
+scan spares on the chains, strong groups beside the last merge stage and
+the release unit's queues, channel mouth groups and ring clock spares
+beside the ring node.
+
+| Target | Specification | Base outline | Revision |
+|---|---|---|---|
+| Setup slack at SS, 1.000 ns, 5% OCV, 35 ps uncertainty | >= 0 | +40.7 ps | +45.8 ps |
+| Setup slack at TT, FF | >= 0 | +134.4, +183.4 ps | +144.9, +194.8 ps |
+| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +14.0 ps | +15.1 ps |
+| Shift mode at 100 MHz, setup at SS | >= 0 | +688.8 ps | +750.4 ps |
+| Slew and capacitance, pins over the limit | none | 0 | 0 |
+| Mean clock arrival of `clk` at SS, FF against the released 850 MHz layout (own check) | within 10 ps | -2.8, -2.8 ps | +2.0, +0.1 ps |
+| Mean clock arrival of `ring_clk` at SS, FF against the same (own check) | within 10 ps | -1.7, +0.7 ps | -1.3, +0.3 ps |
+| Die, rows, pins, supply pins, M8 and M9 grid, macro straps against the same (own check) | the same | same, 613 of 613 pins | same, 613 of 613 pins |
+| Clock skew at SS (own check) | <= 80 ps | 24.8 ps | 23.6 ps |
+| Throughput (`mops`) at 1.000 ns, latency | >= 500 M/s, <= 12 cycles | 500, 10 | 500, 10 |
+| SLVT share of cells (own check) | <= 35% | 5.7% | 5.3% |
+| Static IR drop, worst rail | <= 2% | 1.90% | 1.91% |
+| Utilization, sign-off | as the 1 GHz grade | 50.59% | 53.30% |
+| Router violations, judged DRC markers | 0 | 0, 0 | 0, 0 |
+| Spare cells, largest distance to a grid group (own check) | about 2%, about 25 um | 766 (2.25%), 17.3 um | 766 (2.26%), 16.6 um |
+| Scan chains, longest (own check) | 17 chains of at most 500 | 420, 56 scan spares on chains | the same chains |
+| Cells | at most 50,000 | 25,172 synthesized | same netlist |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | same RTL |
+| Lines and branches covered | >= 90% | 99.4%, 99.0% | same RTL |
+| Netlists against stepping D's RTL | equal | synthesized, placed and final proven | final proven |
+
+![Routed base outline, stepping D](runs/layout-1g-d.png)
+
 ## Status
 
 Both steppings of both outlines of the 850 MHz grade, both outlines of
 the 1 GHz grade and stepping C of both outlines of the 850 MHz grade are
 signed off (release 1.4; the first six also in releases 1.2 and 1.3).
-Stepping C of the 1 GHz grade is not signed off: setup at SS is open.
-`make signoff` from a clean checkout builds
-all ten layouts and runs the whole sign-off on all ten configurations in two
-lanes, eight with the flags given and stepping C's two 1 GHz configurations
-with `--record` where the release bars are asked for. It passes when the
-eight give SIGNOFF PASS, every own check passes, and the two give SIGNOFF
-PASS or SIGNOFF OPEN on the items of `signoff/pending`; it then names those
-as not signed off. The own checks (floorplan and pins, the drop-in
-comparison, scan flush, four-state reset, SLVT share, clock tree with the
-drop-in's mean arrival, spare cells) pass on the ten layouts and fail on
-each of their bad inputs, and the hand-off views of the eight view folders,
-functional and shift, are built and read back at SS, TT and FF within 5 ps
-of the flat block. The RTL is frozen as of commit 631d2c2. Since then only
-an assertion in `sra_queue` has changed, and the identity constant has
-moved into a package of each stepping. The testbench and the reference
-model are unchanged since release 1.1.
+Stepping D of both outlines of the 1 GHz grade gives SIGNOFF PASS in its
+recording runs and replaces stepping C there. Stepping C of the 1 GHz grade
+is not signed off: setup at SS is open. `make signoff` from a clean
+checkout builds all twelve layouts, compares the ten earlier ones byte for
+byte with release 1.4's final DEFs and netlists, and runs the whole
+sign-off, the own checks and the views on stepping D's two configurations;
+`make signoff-all` runs the whole sign-off on all twelve in the same two
+lanes, with stepping C's two 1 GHz configurations given `--record` where
+the release bars are asked for, and passes when the others give SIGNOFF
+PASS, every own check passes, and those two give SIGNOFF PASS or SIGNOFF
+OPEN on the items of `signoff/pending`. The own checks (floorplan and pins,
+the drop-in comparison with the supply grid, scan flush, four-state reset,
+SLVT share, clock tree with the drop-in's mean arrival, spare cells) pass
+on the twelve layouts and fail on each of their bad inputs, and the
+hand-off views are built and read back at SS, TT and FF within 5 ps of the
+flat block. The RTL is frozen as of commit 631d2c2. Since then only an
+assertion in `sra_queue` has changed, and the identity constant has moved
+into a package of each stepping; steppings C and D are patches on a copy.
+The testbench and the reference model are unchanged since release 1.1.
 
 Stepping C sends only the connection's window update for a host return on
 a context whose final size is known, and is built in metal on the four
@@ -166,16 +212,26 @@ pass every check but setup at SS, which misses by
 154.6 and 120.8 ps after three structures of patch (run record "Stepping C
 closure"); meeting it needs new base layers.
 
+Stepping D takes that function into new base layers of the 1 GHz grade,
+with the push decided by registers of its own in the last merge stage, and
+is signed off in both outlines (table above). Its source, testbench and
+model are patches in `eco/stepping_d/`, applied after stepping C's; the
+bench runs every run and directed case of stepping C on it at the grade's
+periods (run record "Stepping D testbench, mutants and protocol model").
+
 Open items and known weaknesses:
 
 - Stepping C at 1 GHz: setup at SS misses on the patched paths of both
-  layouts. The size-known return is the AND of `w9_return_update` and
-  `w9_state[69]`, scan flip-flops of drive 1 36 um apart, and two spare
-  gates of drive 1 stand between it and `w9_add`'s tree, which `w9_add`'s
-  flip-flop of drive 2 drove directly. It needs new base layers: the
-  select registered one cycle earlier in the RTL of a new base, with a
-  register of its own for the old `w9_add`, or a cluster of spare cells of
-  drive 2 to 4 beside the last merge stage.
+  layouts, and it stays a listed miss in `signoff/pending`. The size-known
+  return is the AND of `w9_return_update` and `w9_state[69]`, scan
+  flip-flops of drive 1 36 um apart, and two spare gates of drive 1 stand
+  between it and `w9_add`'s tree, which `w9_add`'s flip-flop of drive 2
+  drove directly. Stepping D is its answer in new base layers.
+- Stepping D: no mutant draw of the sign-off command has put a mutant on
+  the three new registers of the last merge stage; six hand-written mutants
+  of the new rule are caught by the bench. The drop-in check compares the
+  supply pins, the M8 and M9 grid and the macros' straps, not the core
+  grid's M5 to M7 straps.
 - Stepping C: the route held to M3, M4 or M5 stops on pins that a held
   wire of a later pass covers, so every layout changes M1 to M7.
 - Stepping C at 1 GHz: the ring node answers a refused write and a BUSY
@@ -237,7 +293,7 @@ the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: testbench, coverage and mutants, stepping B's testbench, the 1 GHz grade's testbench at its periods and stepping C's testbench at both grades on the patched copy; synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, the 1 GHz grade's base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's committed base patch proven on stepping B's base layout and refused with the credit counter's pins left on their old nets |
+| `make ci` | the test command, in two lanes side by side: testbench, coverage and mutants, stepping B's testbench, the 1 GHz grade's testbench at its periods stepping C's testbench at both grades on the patched copy and stepping D's testbench; synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, the 1 GHz grade's base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's committed base patch proven on stepping B's base layout and refused with the credit counter's pins left on their old nets, and stepping D's base outline placed with its spare plan and its placed netlist proven equal to its RTL |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
@@ -247,9 +303,14 @@ the protocol models.
 | `make stepping-c-record` | the patch tables and stage reports of the four layouts copied into `runs/stepping-c/` |
 | `make check-assertion-c` | stepping C's reservation assertion on a copy whose reservation comes a cycle late, which must fire |
 | `make check-stepping-c` | the own checks of a stepping C layout (`OUTLINE=narrow`, `GRADE=1g`) |
+| `make stepping-d` | stepping D's patched sources, its netlist at 1.000 ns and both outlines laid out anew into `build/synth-1g-d`, `build/flow-1g-d` and `build/flow-narrow-1g-d` (`STEPPING=D` with any layout, check or `synth` target) |
+| `make check-stepping-d` | the own checks of a stepping D layout against the released 850 MHz layout of its outline (`OUTLINE=narrow`) |
+| `make model-d`, `make stepping-d-record` | stepping C's protocol model on stepping D's copy (outside CI), and the closure record's reports and pictures copied into `runs/` |
+| `make check-earlier-layouts` | the ten earlier layouts' final DEFs and netlists and the five earlier synthesized netlists against release 1.4's full checksums (`runs/release-1.4.md5`) |
 | `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
 | `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades, as first laid out and with stepping C's change, into `build/views` (each folder's `tomato_sra.manifest` names its stepping, grade and outline), read back against the layouts |
-| `make signoff` | the three steppings of both outlines of the 850 MHz grade and both outlines of the 1 GHz grade with stepping C's layouts from a clean checkout, the whole sign-off of all ten configurations in two lanes side by side (stepping C's 1 GHz two with `--record` in place of `--release`), the own checks on every layout and the views |
+| `make signoff` | every layout from a clean checkout, the ten earlier ones compared byte for byte with release 1.4's, then the whole sign-off of stepping D's two configurations in two lanes side by side, their own checks, the self-tests and their views with the read-back |
+| `make signoff-all` | the same with the whole sign-off and own checks of all twelve configurations in the same two lanes (stepping C's 1 GHz two with `--record` in place of `--release`) and every view |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
 | `make model` | the protocol and pipeline models (outside CI) |
