@@ -227,13 +227,140 @@ mutants, the queue assertion and the range fallback"). No mutant of this
 draw lies on the new registers or on the push count, first record and
 give-back that they drive.
 
-A second draw, ``--seed 4`` (``--only lock,design,bench,mutants``), caught
-29 of 30 mutants (96.7%) and 17 of 20 in control logic (85%). It puts four
-mutants into the last merge stage (``w9_frame``, ``w9_read``, ``w9_add`` and
-the event give-back), all caught, but none on the three new registers or the
-terms that they drive. A draw with ``--seed 3`` ended after 41 mutants without
-a verdict or ``mutants.csv``, when stepping D's copy was applied again under
-it, and was not repeated.
+Seeded draws
+~~~~~~~~~~~~
+
+The sign-off command cannot aim a draw at a module or at lines. Other draws
+are taken with ``--seed``, and every one below ran on the RTL with the joined
+give-back, one at a time::
+
+    signoff run signoff/tomato_sra_1g_d.toml --only lock,design,bench,mutants --seed 5 --out build/signoff/d-mutants-seed5 -j 4
+
+``mutants.csv`` gives each mutant's place as the file and line in stepping
+D's copy, with the register whose logic it changes. The new lines of
+``sra_merge.sv`` are 657 to 659 (reset), 677 to 679 (the three registers) and
+726, 727, 729 and 730 (push count, first record, ``size_known_return`` and
+``unreserve_updates``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 26 12 28
+
+   * - Seed
+     - Caught, all
+     - Caught, control logic
+     - Time
+     - On the new lines
+   * - 4
+     - 29 of 30 (96.7%), 1 set aside
+     - 17 of 20 (85%), 1 equivalent
+     - 344 s
+     - none
+   * - 5
+     - 29 of 30 (96.7%), 1 equivalent, 1 set aside
+     - 18 of 20 (90%)
+     - 244 s
+     - mutant 26, caught
+   * - 6
+     - 27 of 30 (90%), 1 equivalent
+     - 18 of 20 (90%)
+     - 302 s
+     - none
+   * - 7
+     - 27 of 30 (90%)
+     - 20 of 20 (100%), 1 equivalent
+     - 196 s
+     - none
+   * - 8
+     - 27 of 30 (90%), 1 set aside
+     - 17 of 20 (85%)
+     - 321 s
+     - none
+   * - 9
+     - 29 of 30 (96.7%), 1 equivalent
+     - 19 of 20 (95%)
+     - 257 s
+     - none
+   * - 10
+     - 27 of 30 (90%), 2 set aside
+     - 20 of 20 (100%), 1 equivalent, 1 set aside
+     - 283 s
+     - none
+
+Every draw passes both bars (85% of all, 70% in control logic). A draw with
+``--seed 3`` ended after 41 mutants without a verdict or ``mutants.csv``,
+because stepping D's copy was applied again under it, and was not repeated.
+
+Of the seven draws only seed 5 put a mutant on the new lines, and
+``backpressure +seed=2`` catches it::
+
+    sra_merge.sv:677: 'return_update && m8_final_known' inverted in 'm8_add || (return_update && m8_final_known)', in the logic of u_merge.w9_connection_only
+
+No draw put a mutant on ``w9_stream_update``, ``w9_give_back``, the push
+count, the first record, ``size_known_return`` or ``unreserve_updates``. The
+neighbouring terms of the last merge stage (``w9_frame``, ``w9_read``,
+``w9_add``, ``w9_event``, ``w9_write_state``, ``w9_write_ranges``,
+``w9_write_connection``, ``add_over_limit``, the event code and the event and
+release give-backs) were drawn 18 times, and all of them were caught.
+
+Two survivors sit on the update path that the new registers drive, and
+neither has a test yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Seed, mutant
+     - Change
+     - Shows only when
+   * - 8, 93
+     - ``push_count == 2'd2`` stuck at 1 in the enable of the update queue's
+       entry 15 (``sra_queue.sv:53``)
+     - the entry after the tail still holds an update, so the queue is one
+       entry short of full
+   * - 10, 21
+     - ``update_credits[2]`` stuck at 1 in ``add_credit``
+       (``sra_issue.sv:85``)
+     - a connection add arrives while no update credit is left
+
+Every survivor of the seeded draws is listed below, with no new test or
+proof. Only the two above touch stepping D's change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Seed
+     - Survivors
+   * - 4
+     - ``t4_set[4]`` at a tag RAM's address, the ring's ``request_address``
+       load, ``r6_inject`` of the lookup, bit 6 of ``sweep_count``
+   * - 5
+     - an update queue entry's gate clock inverted, the core reset stuck at 1
+       in the release queue's ``stored``, the ring reset stuck at 1 in
+       ``byte_index``
+   * - 6
+     - an event queue entry's gate clock inverted, ``out_valid`` stuck in the
+       event queue load, bit 6 of a range RAM's address, bit 1 of
+       ``table_losses + 1``, the core reset stuck at 1 in the release queue's
+       ``sent``
+   * - 7
+     - a release queue entry's gate clock inverted, ``t4_set[5]`` at a tag
+       RAM's address, ``held_sweep`` inverted
+   * - 8
+     - ``r6_sweep`` in a context RAM's enable, the read of ``u_fifo_high``
+       stuck at 1, bit 3 of a range RAM's address, ``push_count == 2'd2`` in
+       the update queue (above), ``push_count[0]`` in an event queue entry's
+       enable, ``m8_end_inside`` in ``past_final``
+   * - 9
+     - the core reset stuck at 1 in ``select_connection_a``, ``t4_frame`` in
+       ``carry_load``
+   * - 10
+     - the core reset stuck at 1 in ``r6_frame``, ``update_credits[2]`` in
+       ``add_credit`` (above), bit 106 of a connection RAM's write data
+
+Hand-written mutants
+~~~~~~~~~~~~~~~~~~~~
 
 Six mutants of the new rule, written by hand into copies of ``sra_merge`` in
 ``build/stepping-d-mutants/``, were run through stepping D's bench
@@ -286,12 +413,20 @@ update after the final size is known the target fails within 781 states::
 What is open
 ------------
 
-- No draw of the sign-off command has yet put a mutant on the new registers.
-  Seeds 3 (no verdict) and 4 were tried, and the new rule is covered by the
-  six mutants written by hand.
-- The survivors of the seed-4 draw (``t4_set[4]`` at a tag RAM's address,
-  the ring's ``request_address`` load, ``r6_inject`` of the lookup, bit 6 of
-  ``sweep_count``) are listed, with no new test or proof.
-- The default draw was not run again on the RTL with the joined give-back.
-- Gate-level simulation, equivalence and every layout check of stepping D
-  were not run here.
+- Seeds 4 to 10 were drawn on the RTL with the joined give-back (seed 3 gave
+  no verdict). Only seed 5 reached the new lines (``w9_connection_only``,
+  caught). ``w9_stream_update``, ``w9_give_back`` and the give-back terms
+  are covered only by the six mutants written by hand.
+- The seeded draws' survivors are listed above with no new test or proof.
+  Two lie on the update path that the new registers drive: seed 8's mutant
+  93 (the push count of two held at 1 in the enable of the update queue's
+  entry 15, seen only with the queue one entry short of full) and seed 10's
+  mutant 21 (``update_credits[2]`` held at 1 in ``add_credit``, seen only
+  when a connection add finds no update credit). Both conditions are read
+  from the RTL and are not yet tested.
+- The default draw on the RTL with the joined give-back ran in the
+  recording sign-off runs of both configurations (run record "Stepping D
+  closure"): 29 of 30 caught, 19 of 20 in control logic, with lines and
+  branches covered at 99.4% and 99.0%.
+- Gate-level simulation, equivalence and the layout checks of stepping D
+  are in the run record "Stepping D closure".
