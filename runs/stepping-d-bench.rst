@@ -49,7 +49,9 @@ patches in ``eco/stepping_d/`` applied after stepping C's to the copy in
    * - ``tb.patch``
      - the size-known cases and the clamped-return check of the errors run
        are chosen by ``size_known_connection_only()``, no longer by the
-       letter C; each directed case prints one result line
+       letter C; each directed case prints one result line. Two cases of
+       the update path (``update_queue_wrap`` and
+       ``add_without_update_credit``) are added to the collide run.
 
 Stepping C's copy is built from stepping C's patches alone and is
 byte-identical to a fresh application of them, so nothing of stepping D
@@ -65,8 +67,11 @@ paced runs, 0.997 ns for ring, crossing and reset runs)::
     signoff run signoff/tomato_sra_1g_d.toml --only lock,design,bench --out build/signoff/d-bench -j 4
 
 Each gave 16 of 16 bench items, ``bench_mops`` 500 and a release latency of
-10 cycles. Every run checks the same operations over the same cycles on both
-steppings.
+10 cycles. Both were run again with the two update-path cases in stepping
+D's testbench (``build/signoff/d-survivors-bench`` and
+``d-survivors-bench-c``), with the same verdicts and figures. Every run
+checks the same operations over the same cycles on both steppings, except
+collide, which runs the two new cases on stepping D alone.
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +128,14 @@ steppings.
    * - ``collide``
      - pass
      - pass
-     - 12,560, 114,988
+     - 12,560, 114,988 on stepping C, 12,658, 129,628 on stepping D
 
 The directed cases written for stepping C run inside these runs, and a case
 that fails prints ``BENCH FAIL`` and fails its run. Stepping D's testbench
 prints one line for each case. It was also run on stepping C's RTL with
-``+stepping=C`` (``build/stepping-d-cross``, 16 of 16 bench items), so that
-stepping C's cases print theirs:
+``+stepping=C`` (``build/stepping-d-cross``, and again with the update-path
+cases in ``build/stepping-d-survivors/cross``, 16 of 16 bench items each), so
+that stepping C's cases print theirs:
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +201,16 @@ stepping C's cases print theirs:
      - pass
      - pass
      - passed, 3 reads BUSY in the sweep
+   * - ``update_queue_wrap``
+     - ``collide``
+     - pass
+     - pass
+     - passed
+   * - ``add_without_update_credit``
+     - ``collide``
+     - pass
+     - pass
+     - passed
 
 Mutants and coverage
 --------------------
@@ -303,8 +319,7 @@ neighbouring terms of the last merge stage (``w9_frame``, ``w9_read``,
 ``w9_write_connection``, ``add_over_limit``, the event code and the event and
 release give-backs) were drawn 18 times, and all of them were caught.
 
-Two survivors sit on the update path that the new registers drive, and
-neither has a test yet:
+Two survivors sit on the update path that the new registers drive:
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +338,81 @@ neither has a test yet:
        (``sra_issue.sv:85``)
      - a connection add arrives while no update credit is left
 
-Every survivor of the seeded draws is listed below, with no new test or
-proof. Only the two above touch stepping D's change:
+Each of the two now has a directed case in the collide run, added by
+stepping D's testbench patch. The cases observe the ports alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Sequence and checks
+   * - ``update_queue_wrap``
+     - With ``wup_ready`` held, 72 size-known returns on slot 56 are
+       offered and 16 fill the queue to one entry short of full (one
+       credit left). ``wup_ready`` is then raised for exactly one cycle
+       48 times, 30 cycles apart, so each step sends one update and lets
+       one return push the next, and the tail goes round the 16 entries
+       three times with the entry after it still holding an update. Every
+       step must send exactly one update. The 72 updates are then compared
+       word for word.
+   * - ``add_without_update_credit``
+     - With ``wup_ready`` held, 16 size-known returns on slot 57 leave one
+       update credit, and a connection add takes it. A second add is
+       written to COMMAND and must still be running in STATUS 300 cycles
+       later, with no update sent. After ``wup_ready`` is raised the add
+       must finish, and the 18 updates are compared word for word.
+
+The ``wup_ready`` pulse is set up at the falling edge, so that the sink
+drives it high for one rising edge only. Each mutant was written by hand
+into a copy of stepping D's RTL in ``build/stepping-d-survivors/`` and run
+through stepping D's bench::
+
+    signoff run build/stepping-d-survivors/m93/config.toml --only design,bench --out build/signoff/d-survivors-93 -j 4
+
+The mutants check runs its mutants on a netlist without the RTL's
+assertions, so mutant 21 was also run with the update queue's assertion
+taken out of the copy (``m21-bare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Mutant
+     - Bench items
+     - First failure (collide)
+   * - 93
+     - 15 of 16
+     - ``update_queue_wrap``, 2 checks failed: the 7th, 23rd and 39th
+       updates, once for every turn of the tail, are replaced by a later
+       update of the same connection
+   * - 21
+     - 15 of 16
+     - the queue's assertion stops the run when the second add is pushed
+       (126,861 ns)
+   * - 21, no assertion
+     - 15 of 16
+     - ``add_without_update_credit``, 2 checks failed: the add finishes
+       with no credit (127,498 ns), and its update overwrites the oldest
+       one held
+
+Mutant 93 shows as a lost update in the scoreboard::
+
+    BENCH FAIL scoreboard: no pending operation explains the outputs seen
+      pending host return context 216 slot 56 consumed 7 (cycle 118689)
+        predicts wup 00000000000000000004000000007071
+        seen wup 00000000000000000004000000039c71
+
+and mutant 21 without the assertion as::
+
+    BENCH FAIL 127498 ns: a connection add finished with no update credit left and wup_ready held
+
+The other eleven runs pass under each mutant. The unmutated RTL passes
+both cases on steppings C and D (see above). The draws were not repeated,
+so the mutants check has not yet counted these two mutants as caught.
+
+Every survivor of the seeded draws is listed below. Only the two above
+touch stepping D's change, and only they have a new test:
 
 .. list-table::
    :header-rows: 1
@@ -350,14 +438,17 @@ proof. Only the two above touch stepping D's change:
    * - 8
      - ``r6_sweep`` in a context RAM's enable, the read of ``u_fifo_high``
        stuck at 1, bit 3 of a range RAM's address, ``push_count == 2'd2`` in
-       the update queue (above), ``push_count[0]`` in an event queue entry's
-       enable, ``m8_end_inside`` in ``past_final``
+       the update queue (above, now caught by ``update_queue_wrap``),
+       ``push_count[0]`` in an event queue entry's enable,
+       ``m8_end_inside`` in ``past_final``
    * - 9
      - the core reset stuck at 1 in ``select_connection_a``, ``t4_frame`` in
        ``carry_load``
    * - 10
      - the core reset stuck at 1 in ``r6_frame``, ``update_credits[2]`` in
-       ``add_credit`` (above), bit 106 of a connection RAM's write data
+       ``add_credit`` (above, now caught by
+       ``add_without_update_credit``), bit 106 of a connection RAM's write
+       data
 
 Hand-written mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -417,13 +508,12 @@ What is open
   no verdict). Only seed 5 reached the new lines (``w9_connection_only``,
   caught). ``w9_stream_update``, ``w9_give_back`` and the give-back terms
   are covered only by the six mutants written by hand.
-- The seeded draws' survivors are listed above with no new test or proof.
-  Two lie on the update path that the new registers drive: seed 8's mutant
-  93 (the push count of two held at 1 in the enable of the update queue's
-  entry 15, seen only with the queue one entry short of full) and seed 10's
-  mutant 21 (``update_credits[2]`` held at 1 in ``add_credit``, seen only
-  when a connection add finds no update credit). Both conditions are read
-  from the RTL and are not yet tested.
+- The two survivors on the update path, seed 8's mutant 93 and seed 10's
+  mutant 21, are caught by ``update_queue_wrap`` and
+  ``add_without_update_credit`` when written by hand into a copy of the RTL.
+  Seeds 8 and 10 were not drawn again, so their figures above are those
+  of the draws before the cases. The other survivors of the seeded draws
+  still have no new test or proof.
 - The default draw on the RTL with the joined give-back ran in the
   recording sign-off runs of both configurations (run record "Stepping D
   closure"): 29 of 30 caught, 19 of 20 in control logic, with lines and

@@ -1,6 +1,6 @@
 diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
---- a/tb/sra_cases_pkg.sv	2026-12-24 17:02:20.764650082 +0000
-+++ b/tb/sra_cases_pkg.sv	2026-12-24 17:05:17.443695394 +0000
+--- a/tb/sra_cases_pkg.sv	2026-12-24 19:09:36.898156737 +0000
++++ b/tb/sra_cases_pkg.sv	2026-12-24 19:13:42.678214580 +0000
 @@ -23,8 +23,8 @@
          "collide":         run_collide();
          default:           super.run_test();
@@ -21,7 +21,7 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
          expect_update(1, 3, (64'd1 << 40) + (1 << 21) - 1);
          expect_no_update(0, a);
        end else begin
-@@ -1820,31 +1820,65 @@
+@@ -1820,31 +1820,71 @@
        cycles(200);
      endtask
  
@@ -56,6 +56,12 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
 +          errors_before = errors;
            known_return_burst();
 +          case_done("known_return_burst", errors_before);
++          errors_before = errors;
++          update_queue_wrap();
++          case_done("update_queue_wrap", errors_before);
++          errors_before = errors;
++          add_without_update_credit();
++          case_done("add_without_update_credit", errors_before);
 +        end
 +        "core_reset": begin
 +          errors_before = errors;
@@ -94,7 +100,7 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
      // Tag compare: every bit of the stream ID and the slot, in each of the four ways, has to match at 0 and at
      // 1. Four streams fill one set, and the four whose stream IDs and slots are their complements fill another.
      task every_way_bit();
-@@ -2262,8 +2296,8 @@
+@@ -2262,8 +2302,8 @@
          expect_updates($sformatf("host return %0d cycles from a %s, its update %0d cycles after the frame", offset,
                                   frame_text, wup_cycles[0] - frame_cycle), expected);
        end
@@ -105,7 +111,111 @@ diff -ruN a/tb/sra_cases_pkg.sv b/tb/sra_cases_pkg.sv
        if (adjacent == 0 || first == 0)
          fail("host returns did not meet the fin frame in both orders and in the next slot");
        check_counters();
-@@ -2685,7 +2719,7 @@
+@@ -2470,6 +2510,103 @@
+       end
+     endtask
+ 
++    // The update queue is held one entry short of full while its tail goes round three times. wup_ready is
++    // raised for one cycle at a time, so each size-known return pushes one update in place of the one sent and
++    // an entry beside the tail always holds an update that has not been sent.
++    task update_queue_wrap();
++      int k;
++      longint limit;
++      longint sent_before;
++      bit [63:0] expected[$];
++      limit = 64'd1 << 40;
++      install_connection(56, limit);
++      install_known(56, 950, 3000, 1 << 19, 0, k);
++      wait_quiet();
++      ready_mode[PORT_WUP] = READY_HELD;
++      watch();
++      for (int i = 0; i < 72; i++) begin
++        send_return(k, 1 + i);
++        limit += 1 + i;
++        expected.push_back(make_update(1, 56, limit));
++      end
++      cycles(200);
++
++      // one update out, one return in
++      for (int step = 0; step < 48; step++) begin
++        sent_before = wup_count;
++        @(negedge vif.clk);
++        ready_mode[PORT_WUP] = READY_ALWAYS;
++        @(negedge vif.clk);
++        ready_mode[PORT_WUP] = READY_HELD;
++        cycles(30);
++        if (wup_count != sent_before + 1 || vif.wup_valid !== 1'b1 || return_list.size() == 0)
++          fail($sformatf("update queue step %0d: %0d updates sent for one cycle of wup_ready, %0d returns left",
++                         step, wup_count - sent_before, return_list.size()));
++      end
++
++      ready_mode[PORT_WUP] = READY_ALWAYS;
++      wait_quiet();
++      watching = 0;
++      expect_updates("72 size-known host returns through an update queue held one entry short of full", expected);
++      check_counters();
++    endtask
++
++    // 16 size-known returns and one connection add take every update credit with wup_ready held. A second
++    // add must then wait in the command until an update is sent.
++    task add_without_update_credit();
++      int k;
++      longint limit;
++      longint ring_cycles;
++      bit [31:0] status;
++      bit [63:0] expected[$];
++      sra_op op;
++      limit = 64'd1 << 40;
++      install_connection(57, limit);
++      install_known(57, 951, 3000, 1 << 19, 0, k);
++      wait_quiet();
++      ready_mode[PORT_WUP] = READY_HELD;
++      watch();
++      for (int i = 0; i < 16; i++) begin
++        send_return(k, 1 + i);
++        limit += 1 + i;
++        expected.push_back(make_update(1, 57, limit));
++      end
++      for (int waited = 0; waited < 2000 && (return_list.size() > 0 || return_offered); waited++)
++        cycles(1);
++      cycles(40);
++
++      // the last credit
++      connection_add(57, 0, 100);
++      limit += 100;
++      expected.push_back(make_update(1, 57, limit));
++
++      // no credit left
++      stage({192'd0, 32'd200, 32'd0}, 2);
++      op = new(KIND_TABLE);
++      op.operation = OP_CONNECTION_ADD;
++      op.table_id = TABLE_CONNECTION;
++      op.index = 57;
++      op.staging = staging;
++      confirm_table();
++      scoreboard.add(op);
++      write_command(OP_CONNECTION_ADD, TABLE_CONNECTION, 57);
++      cycles(300);
++      reg_read(REG_STATUS, status);
++      if (!status[0])
++        fail("a connection add finished with no update credit left and wup_ready held");
++      if (wup_words.size() != 0)
++        fail($sformatf("%0d window updates sent with wup_ready held", wup_words.size()));
++      limit += 200;
++      expected.push_back(make_update(1, 57, limit));
++
++      ready_mode[PORT_WUP] = READY_ALWAYS;
++      wait_table(op, ring_cycles);
++      wait_quiet();
++      watching = 0;
++      expect_updates("16 size-known host returns and two connection adds with wup_ready held", expected);
++      check_counters();
++    endtask
++
+     // the events seen at the port since the watch began, word for word
+     task expect_events(string text, bit [31:0] expected[$]);
+       bit same;
+@@ -2685,7 +2822,7 @@
        end
        if (busy == 0)
          fail("no read of 0x000 fell in the sweep");
