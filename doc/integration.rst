@@ -739,6 +739,11 @@ every layout (run record "Release 1.2 sign-off"). Its 850 MHz layouts are
 byte-identical to those of release 1.1 (commit edd1062). Every figure in
 these notes that is not marked otherwise comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.
 
+Stepping D's two layouts are judged by ``tomato_sra_1g_d`` and
+``tomato_sra_narrow_1g_d``. Release 1.5 (commit fdcec89) gave SIGNOFF PASS
+on both with the release bars, from a clean checkout that also rebuilt the
+ten earlier layouts byte for byte (run record "Release 1.5 sign-off").
+
 Stepping C's four layouts are judged by configurations of their own,
 ``tomato_sra_c`` and ``tomato_sra_narrow_c`` against stepping B's layouts
 and ``tomato_sra_1g_c`` and ``tomato_sra_narrow_1g_c`` against the 1 GHz

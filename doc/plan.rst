@@ -1248,6 +1248,12 @@ over the limit after routing. The configurations are
 ``signoff/tomato_sra_1g_d.toml`` and ``signoff/tomato_sra_narrow_1g_d.toml``
 with the grade's locked limits.
 
+Status. Both layouts meet the grade's limits and the drop-in: setup at SS
++40.7 ps on the base outline and +45.8 ps on the revision, hold at FF +14.0
+and +15.1 ps, static drop 1.90% and 1.91%, and the mean clock arrival within
+3 ps of the released 850 MHz layouts. Release 1.5 signs them off (run
+record "Release 1.5 sign-off").
+
 Resets
 ------
 

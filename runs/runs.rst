@@ -258,3 +258,13 @@ standard-cell area.
      - 0
      - 5,137
      - Stepping D closure
+   * - stepping D's two configurations, release 1.5 (release bars), ten
+       earlier layouts rebuilt and compared
+     - GDS, sign-off pass on both, 25 of 25 earlier files equal
+     - +40.7, +45.8
+     - 0
+     - +14.0, +15.1
+     - 0
+     - 0
+     - 5,137
+     - Release 1.5 sign-off

@@ -21,9 +21,12 @@ and pins, and the same mean clock arrival within 10 ps.
 Release 1.5 takes stepping C's function into new base layers of the 1 GHz
 grade as stepping D (identity 0x53524104), laid out anew in both outlines
 as drop-ins for the released 850 MHz layouts, and signs it off with the
-release bars (run records "Stepping D closure" and "Release 1.5 sign-off").
-Stepping D replaces stepping C in the 1 GHz grade. The ten earlier layouts
-rebuild byte for byte from the same checkout.
+release bars. Release 1.5 is commit fdcec89, tagged `v1.5`: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it gave SIGNOFF PASS on
+both configurations of stepping D, passed the own checks and the views'
+read-back, and rebuilt the ten earlier layouts with final DEFs and netlists
+byte-identical to release 1.4's (run records "Stepping D closure" and
+"Release 1.5 sign-off"). Stepping D replaces stepping C in the 1 GHz grade.
 
 Release 1.4 is commit b651a4c, tagged `v1.4`. It signs off stepping C, a
 change of the window updates made in metal alone, on its two 850 MHz
@@ -137,7 +140,9 @@ other check of the command passes on the four.
 
 Figures of the recording sign-off runs of `signoff/tomato_sra_1g_d.toml`
 and `signoff/tomato_sra_narrow_1g_d.toml` at commit 828de09 (run record
-"Stepping D closure"), both SIGNOFF PASS, and of the own checks
+"Stepping D closure"), both SIGNOFF PASS, which the release 1.5 sign-off
+run (commit fdcec89) repeated on byte-identical layouts with the release
+bars, and of the own checks
 (`make check-stepping-d`) on the same layouts. The update queue's push is
 decided by three registers of the last merge stage, and the spare plan adds
 scan spares on the chains, strong groups beside the last merge stage and
@@ -174,8 +179,8 @@ beside the ring node.
 Both steppings of both outlines of the 850 MHz grade, both outlines of
 the 1 GHz grade and stepping C of both outlines of the 850 MHz grade are
 signed off (release 1.4; the first six also in releases 1.2 and 1.3).
-Stepping D of both outlines of the 1 GHz grade gives SIGNOFF PASS in its
-recording runs and replaces stepping C there. Stepping C of the 1 GHz grade
+Stepping D of both outlines of the 1 GHz grade is signed off by release
+1.5 and replaces stepping C there. Stepping C of the 1 GHz grade
 is not signed off: setup at SS is open. `make signoff` from a clean
 checkout builds all twelve layouts, compares the ten earlier ones byte for
 byte with release 1.4's final DEFs and netlists, and runs the whole
@@ -227,9 +232,13 @@ Open items and known weaknesses:
   flip-flops of drive 1 36 um apart, and two spare gates of drive 1 stand
   between it and `w9_add`'s tree, which `w9_add`'s flip-flop of drive 2
   drove directly. Stepping D is its answer in new base layers.
-- Stepping D: no mutant draw of the sign-off command has put a mutant on
-  the three new registers of the last merge stage; six hand-written mutants
-  of the new rule are caught by the bench. The drop-in check compares the
+- Stepping D: of seven seeded mutant draws, one put a mutant on the three
+  new registers of the last merge stage (caught); six hand-written mutants
+  of the new rule are caught by the bench. Two seeded survivors on the
+  update path got directed cases after the release commit (commit 43c272a),
+  and the other seeded survivors, outside stepping D's change, have no test
+  or proof (run record "Stepping D testbench, mutants and protocol
+  model"). The drop-in check compares the
   supply pins, the M8 and M9 grid and the macros' straps, not the core
   grid's M5 to M7 straps.
 - Stepping C: the route held to M3, M4 or M5 stops on pins that a held
