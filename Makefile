@@ -412,7 +412,7 @@ signoff-lane-narrow: $(CELL_MODEL_DIR)/cells.f
 # The views are stepping D's alone, or with SIGNOFF_ALL=1 those of every layout; the read-back's self-test reads
 # the views of both grades' base outline.
 SIGNOFF_VIEWS := $(if $(SIGNOFF_ALL),view-files views-readback,$(foreach outline,$(VIEW_D_OUTLINES),views-readback-$(outline)))
-SIGNOFF_COUNT := $(if $(SIGNOFF_ALL),twelve,two)
+SIGNOFF_COUNT := $(if $(SIGNOFF_ALL),all twelve,both)
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -429,9 +429,9 @@ signoff-run:
 	  echo "signoff: not signed off, open items in signoff/pending: $$(sort $(SIGNOFF_OUT)/open.list | tr '\n' ' ')"; \
 	fi; \
 	if [ $$status -eq 0 ] && [ ! -s $(SIGNOFF_OUT)/open.list ]; then \
-	  echo "signoff: all $(SIGNOFF_COUNT) configurations signed off, own checks pass"; \
+	  echo "signoff: $(SIGNOFF_COUNT) configurations signed off, own checks pass"; \
 	elif [ $$status -eq 0 ]; then \
-	  echo "signoff: every other configuration signed off, own checks pass on all $(SIGNOFF_COUNT)"; \
+	  echo "signoff: every other configuration signed off, own checks pass on $(SIGNOFF_COUNT)"; \
 	fi; \
 	exit $$status
 
