@@ -629,8 +629,9 @@ Register ring
 The block holds one ring node on ``ring_clk``. The ring master addresses it
 by the ``hops`` byte of a request, which must equal the number of nodes ahead
 of it on the chain, so each of the four copies is reached with the hops count
-of its own place in the chain. Packets for other nodes are forwarded one
-``ring_clk`` cycle later, requests with ``hops`` reduced by one. The packet
+of its own place in the chain. Packets for other nodes are forwarded two
+``ring_clk`` cycles later, because the ``hops`` byte waits for the ``command``
+byte behind it, and requests leave with ``hops`` reduced by one. The packet
 format and the register map are given in Tomato-SRA interface, sections
 "Register ring" and "Registers".
 
@@ -643,10 +644,11 @@ the block by two flip-flops of its own clock. The chip must:
 1. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running for at least
    four cycles of each.
 2. Release them in either order.
-3. Wait for the init sweep, which takes 512 ``clk`` cycles after the
-   internal release of ``rst_n``. Ring accesses are answered ``BUSY`` until
-   it has finished, and ``frm_ready`` and ``hret_ready`` stay low. Software
-   can read ``ID`` until the response is ``OK``.
+3. Wait for the init sweep. ``frm_ready`` and ``hret_ready`` stay low until
+   the 520th rising edge of ``clk`` after ``rst_n`` rises, 517 cycles after
+   the internal release, and ring accesses are answered ``BUSY`` until the
+   sweep has finished. Software can read ``ID`` until the response is
+   ``OK``.
 4. Install connections and streams over the ring, in the order given in
    Tomato-SRA interface, section "Tables".
 

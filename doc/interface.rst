@@ -455,7 +455,8 @@ bytes.
      - delivered point: every byte below it has been released in order
    * - ``final_size``
      - 68:48
-     - final size past the delivered point
+     - final size past the delivered point, not specified while
+       ``final_known`` is 0
    * - ``final_known``
      - 69
      - a FIN has been accepted
@@ -497,7 +498,8 @@ their order in the word is not specified.
      - 240+i
      - range i is in use
 
-Bits from 240 + ``RANGES`` up are written as 0 and read back as written.
+Bits 40 x ``RANGES`` to 239, and from 240 + ``RANGES`` up, are written as 0
+and read back as written.
 ``RANGES`` is 6 in this design.
 
 To install a stream, software writes its connection word if the slot is new,
@@ -595,11 +597,16 @@ Operation order
 
 The core accepts one operation every two cycles: a frame, a host return, a
 ring table operation or one step of the init sweep. A waiting frame always
-takes the next slot. A host return takes a slot that no frame claims. A ring
-table operation takes a slot that neither claims, and after it has lost 8
-such slots to host returns it takes the next slot that no frame claims. A
-frame or host return claims a slot only when every output queue that it may
-write has a free entry, so a blocked output never holds up the others.
+takes the next slot. A host return takes a slot that no frame claims, and a
+frame and a host return accepted at the same edge take slots in either order.
+A ring table operation takes a slot that neither claims, and after it has lost
+8 such slots to host returns it takes the next slot that no frame claims.
+
+Each output has a queue. An operation claims a slot only when every queue
+that it may write has a free entry, which it reserves, so the pipeline never
+stalls after issue and a blocked output holds up only the operations that may
+write it: frames and injects (release, slow path, event), host returns
+(window update, event) and connection adds (window update, event).
 
 Operations take effect in the order in which they take slots, and each one
 sees every table change of the operations before it. This settles every case
@@ -632,11 +639,6 @@ where requests meet:
    * - the release and slow path outputs of one stream
      - free; DMA placement and software must not assume an order between the
        two ports
-
-Each output has a queue. An operation is issued only when every queue that
-it may write has a free entry reserved for it, so the pipeline never stalls
-after issue. Back-pressure on an output therefore reaches only ``frm_ready``
-and ``hret_ready``.
 
 Release latency is counted in cycles of ``clk``. Cycle 0 is the cycle that
 follows the edge at which a frame is transferred on ``frm_``, and the latency
@@ -676,13 +678,12 @@ bytes in consecutive cycles, most significant byte of each field first.
 A node forwards a response unchanged, and a request with ``hops`` not 0 with
 ``hops`` less one, two cycles later. It takes a request with ``hops`` equal to
 0, performs the access, and sends a response with ``hops`` 0, bit 7 of
-``command`` set, bit 0 as in the request, the status in bits 6:5, the same
-address, and the read data (the write data for a write; 0 for a read answered
-``BUSY`` or ``ERROR``). An address with any of bits 15:12 set is answered
-``ERROR``. A gap in ``ring_in_valid`` within a packet drops the packet. The
-master keeps at most one request on the ring and waits for its response, and
-a request for this node that arrives while it is still busy with the previous
-one is ignored.
+``command`` set, bit 0 as in the request, bits 4:1 at 0, the status in bits
+6:5, the same address, and the read data (the write data for a write; 0 for a
+read answered ``BUSY`` or ``ERROR``). An address with any of bits 15:12 set is
+answered ``ERROR``. The master keeps at most one request on the ring and waits
+for its response. A request for this node is ignored if its ``command`` byte
+arrives before the node has sent the last byte of its previous response.
 
 .. list-table::
    :header-rows: 1
@@ -696,11 +697,17 @@ one is ignored.
      - the access was made
    * - 1
      - ``BUSY``
-     - the core is in reset or its init sweep, or a table operation is still
-       running; the access was not made
+     - the core is in reset or its init sweep, or the access writes
+       ``COMMAND`` or ``DATA0`` to ``DATA7`` while a table operation runs.
+       The access was not made.
    * - 2
      - ``ERROR``
-     - no register at the address; nothing was changed
+     - the address holds no register, or the register does not take the
+       access. The access was not made.
+
+A node takes no request from a packet with a gap in ``ring_in_valid``. The
+bytes on either side of the gap may still be forwarded as shorter packets,
+which later nodes and the master discard.
 
 Registers
 ---------
@@ -727,17 +734,20 @@ registers are answered ``ERROR``.
      - RO
      - bit 0 table operation running, bits 2:1 status of the last table
        operation (0 ``OK``, 2 ``ERROR``), bits 15:8 number of table
-       operations started, modulo 256
+       operations started, modulo 256. Bits 7:3 and 31:16 read 0.
    * - 0x002
      - ``COMMAND``
      - RW
      - writing starts a table operation: bits 3:0 operation, bits 7:4 table,
-       bits 16:8 index
+       bits 16:8 index. A read returns these fields of the last operation
+       started in bits 16:0 and 0 in the other bits. A write answered
+       ``BUSY`` or ``ERROR`` leaves it unchanged.
    * - 0x003
      - ``EVENT_MASK``
      - RW
-     - bit n (15 to 0) set suppresses events of code n on ``evt_data``;
-       they are still counted; bits 31:16 read as 0
+     - bit n (15 to 0) set suppresses events of code n on ``evt_data``,
+       which are still counted. The mask applies when an event is raised,
+       so events already queued still leave. Bits 31:16 read 0.
    * - 0x010 to 0x017
      - ``DATA0`` to ``DATA7``
      - RW
@@ -771,16 +781,20 @@ registers are answered ``ERROR``.
      - RO
      - window updates sent
 
-Counters wrap at 2^32 and are cleared by a core reset. ``EVENT_MASK`` and the
-staging word are also cleared by a core reset.
+``RELEASES``, ``DUPLICATES``, ``SLOW`` and ``UPDATES`` count a record when it
+is transferred on its port. Counters wrap at 2^32 and are cleared by a core
+reset. ``COMMAND``, ``EVENT_MASK`` and the staging word are also cleared by a
+core reset.
 
 Table operations
 ~~~~~~~~~~~~~~~~
 
 A write to ``COMMAND`` while no operation runs starts one; it runs in a free
-slot of the pipeline, and ``STATUS`` bit 0 stays set until it has finished. A
-write to ``COMMAND`` or ``DATA0`` to ``DATA7`` while one runs is answered
-``BUSY`` and has no effect.
+slot of the pipeline, and ``STATUS`` bit 0 stays set until it has finished.
+While an operation runs, every write to ``COMMAND`` or ``DATA0`` to ``DATA7``
+is answered ``BUSY`` whatever its value and leaves ``STATUS`` unchanged. Other
+accesses are made, and a read of ``DATA0`` to ``DATA7`` returns the staging
+word as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -849,13 +863,14 @@ unknown state until both of its sides have been reset once.
 A core reset (``rst_n`` low) stops all frame, host return and table traffic
 and empties the intake FIFO and every output queue. While it is asserted and
 until the init sweep has cleared the valid bits of the tag, connection and
-context state tables (256 steps, 512 cycles), ``frm_ready`` and ``hret_ready`` are low
-and every output valid is low. The reset is synchronized by two flip-flops, so
-these outputs fall at the third rising edge of ``clk`` after ``rst_n`` falls.
-Frames and returns held inside the block are lost. Ring accesses are answered
-``BUSY`` from the moment the reset reaches the ring node until the sweep has
-finished. Range words are not cleared: software rewrites them when it
-reinstalls each stream after a core reset.
+context state tables, ``frm_ready`` and ``hret_ready`` are low and every output
+valid is low. The reset is synchronized by two flip-flops, so these outputs
+fall at the third rising edge of ``clk`` after ``rst_n`` falls, and
+``frm_ready`` and ``hret_ready`` rise at the 520th rising edge of ``clk``
+after ``rst_n`` rises. Frames and returns held inside the block are lost.
+Ring accesses are answered ``BUSY`` from the moment the reset reaches the ring
+node until the sweep has finished. Range words are not cleared: software
+rewrites them when it reinstalls each stream after a core reset.
 
 An access that the ring node has passed to the core and whose answer has not
 yet reached the ring node when the reset does is answered ``BUSY``. A write

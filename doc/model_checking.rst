@@ -246,11 +246,17 @@ Both models pass. Writing and running them settled the following points.
        one context and one connection word, so a host return in the next
        slot would read a stale valid word of the other bank.
    * - Connection add
-     - A connection add to a slot whose connection is not valid changes
-       nothing and sends no window update. The specification is silent.
+     - A connection add to a slot whose connection is not valid adds both
+       amounts and sends its window update, as on a valid connection
+       (Tomato-SRA interface, section "Table operations"). The pipeline
+       model writes the connection word of an add only when it is valid,
+       so it does not cover this case.
    * - Blocked frame
-     - A waiting frame without a free release entry still claims the slot,
-       so host returns and table operations wait behind it.
+     - A waiting frame without a free release entry claims no slot, so host
+       returns and the table operations other than an inject go on
+       (Tomato-SRA interface, section "Operation order"). The pipeline model
+       keeps the slot for such a frame, so it does not cover an operation
+       that passes it.
 
 Each mutation below was run once to show that the checks catch it.
 

@@ -157,8 +157,8 @@ no frame claims, and a ring table operation or sweep step a slot that neither
 claims. A table operation that has lost 8 slots to host returns takes the
 next slot that no frame claims. Before an operation is issued, every output
 queue that it may write reserves an entry for it, so the pipeline never
-stalls after issue and back-pressure reaches only the intake FIFO and
-``hret_ready``.
+stalls after issue. The operations that a blocked output holds up are listed
+in Tomato-SRA interface, section "Operation order".
 
 Cycles are counted from the frame's acceptance as in Tomato-SRA interface,
 section "Operation order".
@@ -370,7 +370,9 @@ transferred frame always has an entry. A burst at
 one frame a cycle fills the FIFO by one entry every two cycles, so about 256
 back-to-back frames are taken before ``frm_ready`` falls. With the release
 and slow path outputs held, the intake holds 145 frames before ``frm_ready``
-stays low (testbench run ``+test=overflow``).
+stays low when frames for the release port and the slow path alternate
+(testbench run ``+test=overflow``), and 137 when every frame is for the
+release port.
 
 Host returns have no FIFO. Because ``hret_ready`` is registered in the same
 way, the host return input holds two entries, the input register and one
