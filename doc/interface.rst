@@ -280,7 +280,9 @@ Window update
      - context index for a stream, connection slot for a connection
    * - ``limit``
      - 57:10
-     - new limit, an absolute byte offset
+     - new limit, an absolute byte offset; a connection's limit is sent as
+       its low 48 bits, which the transmit side extends from the limit that
+       it sent before (RFC 9000, section 4.1)
    * - ``reserved``
      - 63:58
      - 0
@@ -288,8 +290,8 @@ Window update
 Window updates come from host returns and from ``CONNECTION_ADD`` alone, and
 leave in the order in which their operations took slots. A connection add
 sends one connection record. A valid host return sends its stream's record
-and then its connection's, next to each other on the port, except in
-stepping C on a context whose final size is known, where it sends the
+and then its connection's, next to each other on the port, except from
+stepping C on, on a context whose final size is known, where it sends the
 connection's record alone. A stale return sends none (section "Host return
 processing").
 
@@ -431,13 +433,29 @@ Connection word, 128 bits, one for each of the 512 slots.
      - the slot holds a connection
    * - ``limit``
      - 48:1
-     - connection data limit (MAX_DATA sent to the peer)
+     - connection data limit (MAX_DATA sent to the peer), bits 47:0
    * - ``total``
      - 96:49
-     - sum over the connection's streams of the highest received offset
+     - sum over the connection's streams of the highest received offset,
+       bits 47:0
+   * - ``limit_high``
+     - 110:97
+     - limit, bits 61:48 (stepping E)
+   * - ``total_high``
+     - 124:111
+     - total, bits 61:48 (stepping E)
    * - ``reserved``
-     - 127:97
+     - 127:125
      - written as 0
+
+In stepping E the limit and the total are 62 bits, the range of MAX_DATA
+(RFC 9000, section 4.1), and every check compares their whole values. A sum
+past 2^62 - 1 wraps. In steppings A to D bits 127:97 are reserved, written as
+0 and kept as written, and the limit and the total are held in their low 48
+bits. A limit raised past 2^48 - 1 there wraps, and every later frame of the
+connection, and a connection add, then reports
+``CONNECTION_FLOW_CONTROL_ERROR`` although the connection is within its
+limit.
 
 Context state word, 128 bits, one for each of the 512 contexts. Offsets past
 the delivered point are 21 bits wide, since a stream window is at most 2^20
@@ -575,7 +593,7 @@ part of a stream is in the "Size Known" state.
 
    * - ``final_known``
      - Steppings A and B
-     - Stepping C
+     - Steppings C to E
    * - 0
      - stream update, then connection update
      - stream update, then connection update
@@ -583,7 +601,7 @@ part of a stream is in the "Size Known" state.
      - stream update, then connection update
      - connection update only
 
-In stepping C a return on a context whose final size is known still raises
+From stepping C on, a return on a context whose final size is known still raises
 and clamps the stream limit in the context state word, and still gives its
 ``RETURN_CLAMPED`` event, although no stream update shows the new limit.
 The return sees the final size of every frame that took a slot before it,
@@ -727,8 +745,9 @@ registers are answered ``ERROR``.
      - ``ID``
      - RO
      - ASCII "SRA" and the version: 0x53524101 (version 1) in stepping A,
-       0x53524102 (version 2) in stepping B and 0x53524103 (version 3) in
-       stepping C, the same in both speed grades
+       0x53524102 (version 2) in stepping B, 0x53524103 (version 3) in
+       stepping C, 0x53524104 (version 4) in stepping D and 0x53524105
+       (version 5) in stepping E, in every speed grade
    * - 0x001
      - ``STATUS``
      - RO
@@ -819,7 +838,7 @@ word as it stands.
        limit of the slot at the index, in one slot, whether or not the
        connection is valid; sends a connection window update with the new
        limit, and a ``CONNECTION_FLOW_CONTROL_ERROR`` event if the new total
-       exceeds the new limit
+       exceeds the new limit (whole values, section "Tables")
 
 .. list-table::
    :header-rows: 1
