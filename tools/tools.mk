@@ -20,15 +20,17 @@ GRADE_SUFFIX := $(if $(filter 1g,$(GRADE)),-1g)
 GRADE_FILE_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g)
 OUTLINE ?= base
 # STEPPING=D lays out stepping D, new base layers of the 1 GHz grade, into build/flow-1g-d and
-# build/flow-narrow-1g-d from its own netlist, with its own spare plan (flow/spares_d.tcl)
-STEPPING_SUFFIX := $(if $(filter D,$(STEPPING)),-d)
+# build/flow-narrow-1g-d from its own netlist, with its own spare plan (flow/spares_d.tcl); STEPPING=E lays out
+# stepping E in either grade (build/flow-e, build/flow-1g-e and their revisions) with the same spare plan
+STEPPING_SUFFIX := $(if $(filter D,$(STEPPING)),-d,$(if $(filter E,$(STEPPING)),-e))
 BASE_RESULTS := build/flow$(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 ifeq ($(OUTLINE),base)
 FLOW_RESULTS := $(BASE_RESULTS)
 else
 FLOW_RESULTS := build/flow-$(OUTLINE)$(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 endif
-# the released 850 MHz layout of stepping A of the same outline, which each 1 GHz layout replaces
+# the released 850 MHz layout of stepping A of the same outline, which each 1 GHz layout and each layout of
+# stepping E replaces
 DROPIN_REFERENCE := $(if $(filter base,$(OUTLINE)),build/flow,build/flow-$(OUTLINE))
 FLOW_REPORTS := $(FLOW_RESULTS)/reports
 FLOW_LOGS := $(FLOW_RESULTS)/logs
@@ -45,7 +47,7 @@ FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR
   NUM_CORES=$(NUM_CORES) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUTLINE=$(OUTLINE) GRADE=$(GRADE) CTS_ARGS="$(CTS_ARGS)"
 
 SPARE_PLAN_FILES :=
-ifeq ($(STEPPING),D)
+ifneq ($(filter D E,$(STEPPING)),)
 FLOW_ENV += SPARE_PLAN=flow/spares_d.tcl ECO_ELECTRICAL=1
 SPARE_PLAN_FILES := flow/spares_d.tcl
 endif
@@ -91,10 +93,10 @@ $(FLOW_RESULTS)/2_place.odb: \
   $(call stamp,$(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/spare_groups.tcl flow/scan.tcl $(SPARE_PLAN_FILES) $(FLOW_RESULTS)/1_floorplan.odb $(REVISION_REPORT) $(SCAN_CHAINS))
 	$(call run_stage,place)
 
-# The 1 GHz grade is a drop-in for the 850 MHz layout of the same outline, and its tree aims at that layout's
-# mean clock arrival at this stage.
-# mean clock arrival at this stage, and at the ECO stage on the routed layout.
-ifeq ($(GRADE),1g)
+# The 1 GHz grade and stepping E are drop-ins for the 850 MHz layout of the same outline, and their trees aim at
+# that layout's mean clock arrival at this stage, and at the ECO stage on the routed layout.
+DROPIN := $(filter 1g,$(GRADE))$(filter E,$(STEPPING))
+ifneq ($(DROPIN),)
 CLOCK_REFERENCE := $(DROPIN_REFERENCE)/reports/3_cts_latency.rpt
 CLOCK_REFERENCE_FINAL := $(DROPIN_REFERENCE)/reports/6_final_latency.rpt
 FLOW_ENV += CLOCK_REFERENCE=$(CLOCK_REFERENCE) CLOCK_REFERENCE_FINAL=$(CLOCK_REFERENCE_FINAL)

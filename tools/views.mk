@@ -13,12 +13,12 @@ VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_CHECK := build/views-check
-# the layouts: both outlines of the 850 MHz grade, and of the 1 GHz grade (base-1g, narrow-1g), each as first
-# laid out and as changed in metal for stepping C (base-c, narrow-c, base-1g-c, narrow-1g-c), and stepping D's
-# new base layers of the 1 GHz grade (base-1g-d, narrow-1g-d)
-VIEW_EARLIER_OUTLINES := base narrow base-1g narrow-1g base-c narrow-c base-1g-c narrow-1g-c
-VIEW_D_OUTLINES := base-1g-d narrow-1g-d
-VIEW_OUTLINES := $(VIEW_EARLIER_OUTLINES) $(VIEW_D_OUTLINES)
+# the layouts: both outlines of the 850 MHz grade, and of the 1 GHz grade (base-1g, narrow-1g), as first laid
+# out, stepping D's new base layers of the 1 GHz grade (base-1g-d, narrow-1g-d), and stepping E's new base layers
+# of both grades (base-e, narrow-e, base-1g-e, narrow-1g-e)
+VIEW_EARLIER_OUTLINES := base narrow base-1g narrow-1g base-1g-d narrow-1g-d
+VIEW_E_OUTLINES := base-e narrow-e base-1g-e narrow-1g-e
+VIEW_OUTLINES := $(VIEW_EARLIER_OUTLINES) $(VIEW_E_OUTLINES)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_MODEL_CORNERS_func := SS TT FF
@@ -34,8 +34,8 @@ view_results = $(patsubst build/flow-base%,build/flow%,build/flow-$(1))
 # each grade's constraint files: func.sdc and shift.sdc, or func_1g.sdc and shift_1g.sdc
 view_sdc_suffix = $(if $(findstring -1g,$(1)),_1g)
 # which stepping, grade and outline a layout is: the 850 MHz grade's first layouts are stepping A's, the 1 GHz
-# grade's stepping B's, the metal-only change of either gives stepping C, and stepping D has its own
-view_layout = stepping $(if $(filter %-d,$(1)),D,$(if $(filter %-c,$(1)),C,$(if $(findstring -1g,$(1)),B,A))), \
+# grade's stepping B's, and steppings D and E have their own
+view_layout = stepping $(if $(filter %-e,$(1)),E,$(if $(filter %-d,$(1)),D,$(if $(findstring -1g,$(1)),B,A))), \
   $(if $(findstring -1g,$(1)),1 GHz,850 MHz) grade, $(firstword $(subst -, ,$(1))) outline
 view_stamp = $(addprefix $(VIEWS_STAMPS)/,$(addsuffix .md5,$(1)))
 # timing model of mode $(1) at corner $(2); the functional ones keep the plain names
