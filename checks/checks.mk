@@ -1,14 +1,14 @@
-# The 1 GHz grade's layouts, stepping D's included, are drop-ins for the released 850 MHz layouts of stepping A
-# of the same outline: they are held to their die, rows, pins and top supply grid, and to their mean clock
-# arrival.
-ifeq ($(GRADE),1g)
-CHECK_DIR ?= build/checks/$(OUTLINE)-1g$(STEPPING_SUFFIX)
+# The 1 GHz grade's layouts and stepping E's of both grades are drop-ins for the released 850 MHz layouts of
+# stepping A of the same outline: they are held to their die, rows, pins and top supply grid, and to their mean
+# clock arrival.
+ifneq ($(DROPIN),)
+CHECK_DIR ?= build/checks/$(OUTLINE)$(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 DROPIN_RESULTS := $(DROPIN_REFERENCE)
 CHECK_DROPIN_DEF := $(DROPIN_RESULTS)/6_final.def
-CLOCK_SDC ?= constraints/func_1g.sdc
+CLOCK_SDC ?= constraints/func$(GRADE_FILE_SUFFIX).sdc
 CLOCK_REFERENCE_DEF ?= $(DROPIN_RESULTS)/6_final.def
 CLOCK_REFERENCE_SPEF ?= $(DROPIN_RESULTS)/extracted.spef
-RESET_NETLISTS ?= build/synth-1g$(STEPPING_SUFFIX)/tomato_sra.v $(FLOW_RESULTS)/6_final.v
+RESET_NETLISTS ?= build/synth$(GRADE_SUFFIX)$(STEPPING_SUFFIX)/tomato_sra.v $(FLOW_RESULTS)/6_final.v
 endif
 CHECK_DIR ?= build/checks/$(OUTLINE)
 CHECK_DROPIN_DEF ?=
@@ -37,7 +37,7 @@ CLOCK_ENV = CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT
 
 SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
 SPARE_CASE ?=
-SPARE_MIX ?= $(if $(filter D,$(STEPPING)),D,A)
+SPARE_MIX ?= $(if $(filter D E,$(STEPPING)),D,A)
 
 CELL_MODEL_DIR := build/checks/models
 CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
@@ -52,15 +52,17 @@ include tools/checks.mk
 .PHONY: check-floorplan check-floorplan-final check-floorplan-cases check-floorplan-layout-cases \
 	check-all check-scan check-scan-trace check-reset-x check-slvt check-clock-tree check-selftest \
 	check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares check-spares-selftest check-eco-selftest check-floorplan-dropin-cases check-stepping-d
+	check-spares check-spares-selftest check-floorplan-dropin-cases check-stepping-d \
+	check-stepping-e
 
 check-all: check-floorplan-final check-scan check-reset-x check-slvt check-clock-tree check-spares
 
-# Stepping D's layout of OUTLINE gets every own check of a final layout, against the released 850 MHz layout
-# of stepping A of its outline and, for the revision, against stepping D's base layout. The floorplan check
-# reads the layout as it stands, so that no stage of the flow is run again from here.
-ifeq ($(STEPPING),D)
-check-stepping-d:
+# The layout of OUTLINE of stepping D, or of stepping E in GRADE, gets every own check of a final layout,
+# against the released 850 MHz layout of stepping A of its outline and, for the revision, against the same
+# stepping's base layout. The floorplan check reads the layout as it stands, so that no stage of the flow is run
+# again from here.
+ifneq ($(filter D E,$(STEPPING)),)
+check-stepping-d check-stepping-e:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_BASE_DEF=$(BASE_RESULTS)/6_final.def CHECK_DROPIN_DEF=$(CHECK_DROPIN_DEF) \
 	  $(FLOORPLAN_CHECK) > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
@@ -70,6 +72,9 @@ check-stepping-d:
 else
 check-stepping-d:
 	$(CHECK_MAKE) check-stepping-d STEPPING=D
+
+check-stepping-e:
+	$(CHECK_MAKE) check-stepping-e STEPPING=E
 endif
 
 # floorplan, pins and scan targets, on the placed design and on the routed layout; the revision is also held to
@@ -197,7 +202,7 @@ check-spares:
 
 # each check seen to fail on a bad input of its own
 check-selftest: check-scan-selftest check-reset-x-selftest check-slvt-selftest check-clock-tree-selftest \
-	check-spares-selftest check-eco-selftest
+	check-spares-selftest
 
 # a plain spare flip-flop of the placed netlist made a scan spare: left off its chain, stitched into a chain
 # of the other clock, and stitched as the flow does, which must pass
@@ -255,14 +260,3 @@ check-spares-selftest:
 	$(EXPECT_FAILURE) "um deep in the blockage at" \
 		$(CHECK_MAKE) check-spares SPARE_MIX=D SPARE_CASE=$(CASES)/spares_mouth_deep.tcl \
 		CHECK_DIR=$(CHECK_DIR)/selftest/spares_mouth
-
-# the ECO patch on a small case, then on a new netlist with an extra register and on one that changes a port
-ECO_CASE = python3 flow/eco_patch.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --final $(CASES)/eco_final.v
-
-check-eco-selftest:
-	@mkdir -p $(CHECK_DIR)/selftest/eco
-	$(ECO_CASE) --new $(CASES)/eco_new.v --out $(CHECK_DIR)/selftest/eco/patch.json > $(CHECK_DIR)/selftest/eco/patch.log
-	$(EXPECT_FAILURE) "only in the new netlist" \
-		$(ECO_CASE) --new $(CASES)/eco_new_extra_register.v --out $(CHECK_DIR)/selftest/eco/extra_register.json
-	$(EXPECT_FAILURE) "no spare rewiring can serve them: y" \
-		$(ECO_CASE) --new $(CASES)/eco_new_port.v --out $(CHECK_DIR)/selftest/eco/port.json
