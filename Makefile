@@ -89,7 +89,7 @@ help:
 	@echo "make signoff-all  the same, with sign-off and the own checks of all ten configurations and every view"
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      protocol and pipeline models"
-	@echo "make model-c    stepping C's protocol model on the patched copy (model-d, model-e: on D's and E's)"
+	@echo "make model-c    stepping C's protocol model on the patched copy (model-d: on stepping D's)"
 	@echo "make ranges     the testbench at four and five ranges (not in CI)"
 	@echo "make spare-picture  the spare groups of a final layout in build/flow*/spares.png"
 	@echo "make pin-map    the pin map of both outlines in doc/pin_map.rst, from the final layouts"
@@ -304,15 +304,26 @@ D_RECORD_REPORTS := 4_route_endpoints.rpt 6_final_latency.rpt
 D_RECORD_RESULTS := base:build/flow-1g-d:1g-d narrow:build/flow-narrow-1g-d:narrow-1g-d
 .PHONY: stepping-d-record
 
+RECORD_FOLDER ?= runs/stepping-d
+
 stepping-d-record:
 	@for entry in $(D_RECORD_RESULTS); do \
-	  IFS=: read -r layout results picture <<< "$$entry"; mkdir -p runs/stepping-d/$$layout; \
+	  IFS=: read -r layout results picture <<< "$$entry"; mkdir -p $(RECORD_FOLDER)/$$layout; \
 	  for file in $(addprefix reports/,$(D_RECORD_REPORTS)) layout.png spares.png; do \
-	    test -f $$results/$$file || { echo "stepping D record: no $$results/$$file"; exit 1; }; \
+	    test -f $$results/$$file || { echo "record: no $$results/$$file"; exit 1; }; \
 	  done; \
-	  cp $(addprefix $$results/reports/,$(D_RECORD_REPORTS)) runs/stepping-d/$$layout/; \
+	  cp $(addprefix $$results/reports/,$(D_RECORD_REPORTS)) $(RECORD_FOLDER)/$$layout/; \
 	  cp $$results/layout.png runs/layout-$$picture.png; cp $$results/spares.png runs/spares-$$picture.png; \
 	done
+
+# stepping E's closure record, as stepping D's: the four layouts' reports into runs/stepping-e/ and their
+# pictures into runs/
+E_RECORD_RESULTS := base:build/flow-e:e narrow:build/flow-narrow-e:narrow-e base-1g:build/flow-1g-e:1g-e \
+  narrow-1g:build/flow-narrow-1g-e:narrow-1g-e
+.PHONY: stepping-e-record
+
+stepping-e-record:
+	@$(MAKE) --no-print-directory stepping-d-record D_RECORD_RESULTS="$(E_RECORD_RESULTS)" RECORD_FOLDER=runs/stepping-e
 
 # One configuration's sign-off into its log, then its own checks into theirs; a lane fails if either fails.
 # A configuration given "open" as its last argument may end SIGNOFF OPEN: it is then listed as not signed
