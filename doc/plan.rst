@@ -840,7 +840,8 @@ stepping's own identity. ``make synth STEPPING=B`` writes stepping B's netlist
 to ``build/synth-b``.
 
 Stepping B is made in metal alone from stepping A's final layout of each
-outline (``make stepping-b``). The stage works in these steps:
+outline (``make stepping-b`` at commit fdcec89, tag ``v1.5``; this checkout
+no longer builds the metal-only changes). The stage works in these steps:
 
 1. The registers whose next state differs between stepping A's final
    netlist and stepping B's netlist are found by random simulation, with
@@ -1255,6 +1256,54 @@ Status. Both layouts meet the grade's limits and the drop-in: setup at SS
 and +15.1 ps, static drop 1.90% and 1.91%, and the mean clock arrival within
 3 ps of the released 850 MHz layouts. Release 1.5 signs them off (run
 record "Release 1.5 sign-off").
+
+Stepping E: connection limits past 48 bits
+------------------------------------------
+
+A connection's data limit and highest-received total are sums over its
+streams and grow up to 2^62 - 1 (RFC 9000, section 4.1). Steppings A to D
+hold both in 48 bits of the connection word. The limit wraps when a return
+or a connection add raises it past 2^48 - 1, and every later frame of the
+connection then fails the connection check although its peer kept to the
+limit. Stepping E (identity 0x53524105) holds both in 62 bits and is
+otherwise stepping D. It is laid out anew in both grades and both outlines,
+since the change adds registers and widens two adders, and replaces
+stepping C at 850 MHz and stepping D at 1 GHz.
+
+RTL. The high 14 bits of the limit and the total take bits 110:97 and
+124:111 of the connection word, which were reserved, so the memories and
+the ring's table words keep their width. In the merge stage the 49-bit
+difference of the low parts is kept as it was, with its borrow in bit 48,
+and three registers beside it hold whether the limit's high part is below,
+equal to or one above the total's. The true headroom is the high difference
+less the borrow, times 2^48, plus the low difference, so the connection
+check finds a negative headroom, or one below 2^21, from those bits without
+a wider subtraction in series. The total and the limit are summed in 62
+bits, and a connection add compares the whole values. The window update
+keeps its 48-bit ``limit``.
+
+Source, testbench and model. Stepping E's changes are the patches in
+``eco/stepping_e/``, applied after stepping D's to a copy in
+``build/stepping-e``. The model holds the connection at the width of the
+stepping under test, chosen by identity, and the errors run adds directed
+cases past 2^48 - 1 that fail on stepping D's merge stage (run record
+"Stepping E closure").
+
+Layout. Each grade keeps its floorplan, constraints and power grid, and
+both take stepping D's spare plan and electrical repair. Every layout of
+stepping E is a drop-in for the released 850 MHz layout of stepping A of
+its outline, and its clock tree is aimed at that layout while it is built.
+The configurations are ``signoff/tomato_sra_e.toml``,
+``signoff/tomato_sra_narrow_e.toml``, ``signoff/tomato_sra_1g_e.toml`` and
+``signoff/tomato_sra_narrow_1g_e.toml`` with their grade's locked limits.
+
+Status. All four layouts meet their grade's limits and the drop-in: setup
+at SS +50.1 and +47.1 ps at 850 MHz and +44.6 and +35.3 ps at 1 GHz (base,
+revision), hold at FF at least +12.9 ps, static drop at most 1.91%, and the
+mean clock arrival within 7.1 ps of the released 850 MHz layouts. The
+widened sums put the connection word's high bits among the 1 GHz layouts'
+worst endpoints, at +46.6 ps or more in the flow's routed timing (run record
+"Stepping E closure").
 
 Resets
 ------

@@ -268,3 +268,13 @@ standard-cell area.
      - 0
      - 5,137
      - Release 1.5 sign-off
+   * - stepping E, four layouts (850 MHz base, revision, 1 GHz base,
+       revision)
+     - GDS, sign-off pass on all four (recorded)
+     - +50.1, +47.1, +44.6, +35.3
+     - 0
+     - +12.9, +13.6, +15.7, +15.2
+     - 0
+     - 0
+     - 5,149, 5,179, 5,162, 5,172
+     - Stepping E closure

@@ -59,6 +59,21 @@ tomato_sra_1g_d,setup_slack_ns,0.040741
 tomato_sra_1g_d,synth_cells,25172
 tomato_sra_1g_d,timed_endpoints,29947
 tomato_sra_1g_d,wire_length_um,438722
+tomato_sra_1g_e,bench_mops,500
+tomato_sra_1g_e,bench_release_latency_cycles,10
+tomato_sra_1g_e,cell_area_um2,5162.19
+tomato_sra_1g_e,core_area_um2,35154.4
+tomato_sra_1g_e,die_area_um2,36840
+tomato_sra_1g_e,excepted_endpoints,1056
+tomato_sra_1g_e,exceptions,9
+tomato_sra_1g_e,hold_slack_ns,0.015664
+tomato_sra_1g_e,max_delays_ns,1
+tomato_sra_1g_e,period_ns,1
+tomato_sra_1g_e,power_mw,60.4025
+tomato_sra_1g_e,setup_slack_ns,0.044598
+tomato_sra_1g_e,synth_cells,25720
+tomato_sra_1g_e,timed_endpoints,29959
+tomato_sra_1g_e,wire_length_um,442628
 tomato_sra_b,bench_mops,425.17
 tomato_sra_b,bench_release_latency_cycles,10
 tomato_sra_b,cell_area_um2,5121.74
@@ -89,6 +104,21 @@ tomato_sra_c,setup_slack_ns,0.055362
 tomato_sra_c,synth_cells,24821
 tomato_sra_c,timed_endpoints,29823
 tomato_sra_c,wire_length_um,444345
+tomato_sra_e,bench_mops,425.17
+tomato_sra_e,bench_release_latency_cycles,10
+tomato_sra_e,cell_area_um2,5148.9
+tomato_sra_e,core_area_um2,35154.4
+tomato_sra_e,die_area_um2,36840
+tomato_sra_e,excepted_endpoints,1056
+tomato_sra_e,exceptions,9
+tomato_sra_e,hold_slack_ns,0.012867
+tomato_sra_e,max_delays_ns,1.176
+tomato_sra_e,period_ns,1.176
+tomato_sra_e,power_mw,51.6778
+tomato_sra_e,setup_slack_ns,0.05006
+tomato_sra_e,synth_cells,25129
+tomato_sra_e,timed_endpoints,29959
+tomato_sra_e,wire_length_um,443494
 tomato_sra_narrow,bench_mops,425.17
 tomato_sra_narrow,bench_release_latency_cycles,10
 tomato_sra_narrow,cell_area_um2,5097.21
@@ -149,6 +179,21 @@ tomato_sra_narrow_1g_d,setup_slack_ns,0.045839
 tomato_sra_narrow_1g_d,synth_cells,25172
 tomato_sra_narrow_1g_d,timed_endpoints,29947
 tomato_sra_narrow_1g_d,wire_length_um,447158
+tomato_sra_narrow_1g_e,bench_mops,500
+tomato_sra_narrow_1g_e,bench_release_latency_cycles,10
+tomato_sra_narrow_1g_e,cell_area_um2,5172.07
+tomato_sra_narrow_1g_e,core_area_um2,33363.2
+tomato_sra_narrow_1g_e,die_area_um2,34996.4
+tomato_sra_narrow_1g_e,excepted_endpoints,1056
+tomato_sra_narrow_1g_e,exceptions,9
+tomato_sra_narrow_1g_e,hold_slack_ns,0.0152
+tomato_sra_narrow_1g_e,max_delays_ns,1
+tomato_sra_narrow_1g_e,period_ns,1
+tomato_sra_narrow_1g_e,power_mw,60.5107
+tomato_sra_narrow_1g_e,setup_slack_ns,0.03534
+tomato_sra_narrow_1g_e,synth_cells,25720
+tomato_sra_narrow_1g_e,timed_endpoints,29959
+tomato_sra_narrow_1g_e,wire_length_um,445710
 tomato_sra_narrow_b,bench_mops,425.17
 tomato_sra_narrow_b,bench_release_latency_cycles,10
 tomato_sra_narrow_b,cell_area_um2,5097.21
@@ -179,3 +224,18 @@ tomato_sra_narrow_c,setup_slack_ns,0.02277
 tomato_sra_narrow_c,synth_cells,24821
 tomato_sra_narrow_c,timed_endpoints,29823
 tomato_sra_narrow_c,wire_length_um,441422
+tomato_sra_narrow_e,bench_mops,425.17
+tomato_sra_narrow_e,bench_release_latency_cycles,10
+tomato_sra_narrow_e,cell_area_um2,5179.05
+tomato_sra_narrow_e,core_area_um2,33363.2
+tomato_sra_narrow_e,die_area_um2,34996.4
+tomato_sra_narrow_e,excepted_endpoints,1056
+tomato_sra_narrow_e,exceptions,9
+tomato_sra_narrow_e,hold_slack_ns,0.013591
+tomato_sra_narrow_e,max_delays_ns,1.176
+tomato_sra_narrow_e,period_ns,1.176
+tomato_sra_narrow_e,power_mw,51.7128
+tomato_sra_narrow_e,setup_slack_ns,0.047069
+tomato_sra_narrow_e,synth_cells,25129
+tomato_sra_narrow_e,timed_endpoints,29959
+tomato_sra_narrow_e,wire_length_um,451921
