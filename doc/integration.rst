@@ -401,10 +401,10 @@ core inputs (400 ps).
      - 88
      - ``scan_in[16]``, ``scan_out[16]``
 
-Stepping D's layouts carry 56 scan spare flip-flops with their data inputs
-tied low, 54 on the core chains and two on the ring chain, so its core
-chains hold 419 or 420 flip-flops and its ring chain 90. Its 51 plain spare
-flip-flops are not on the chains.
+The layouts of steppings D and E carry 56 scan spare flip-flops with their
+data inputs tied low, 54 on the core chains and two on the ring chain, so
+their core chains hold 419 or 420 flip-flops and their ring chain 90. Their
+51 plain spare flip-flops are not on the chains.
 
 Both outlines have the same chains in the same order. ASAP7's scan
 flip-flop has only an inverted output, so a chain may invert what it shifts.
@@ -674,7 +674,8 @@ The views are written from stepping A. Stepping B has the same cells, pins,
 ports and clock nets, and its change lies between two registers inside the
 block, so the abstract, the timing models and the constraints serve both
 steppings. Stepping B's GDS is ``build/flow-b/6_final.gds`` (revision:
-``build/flow-narrow-b/6_final.gds``), built by ``make stepping-b``.
+``build/flow-narrow-b/6_final.gds``), built by ``make stepping-b`` at commit
+fdcec89 (tag ``v1.5``).
 
 Stepping C changes the window updates of a host return on a stream whose
 final size is known (Tomato-SRA interface, section "Host return
@@ -682,8 +683,9 @@ processing"). It is made in metal alone on the four layouts that ship:
 stepping B's layout of each outline at 850 MHz and the 1 GHz grade's layout
 of each outline. Pins, ports, outline and port budgets are those of the
 layout that it changes, and so are the throughput and the latency.
-``make stepping-c`` builds its layouts into ``build/flow-c``,
-``build/flow-narrow-c``, ``build/flow-1g-c`` and ``build/flow-narrow-1g-c``.
+``make stepping-c`` at commit fdcec89 (tag ``v1.5``) builds its layouts into
+``build/flow-c``, ``build/flow-narrow-c``, ``build/flow-1g-c`` and
+``build/flow-narrow-1g-c``.
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +711,10 @@ layout that it changes, and so are the throughput and the latency.
      - 0x53524104
      - 1 GHz
      - MAX_DATA only
+   * - E
+     - 0x53524105
+     - 850 MHz and 1 GHz
+     - MAX_DATA only
 
 Stepping D takes stepping C's function into new base layers of the 1 GHz
 grade, in both outlines, and replaces stepping C there. Its ports behave as
@@ -722,6 +728,23 @@ and the mean clock arrival of ``clk`` and ``ring_clk`` at SS and FF within
 The port budgets and the power figures are those of the 1 GHz grade.
 ``make stepping-d`` builds its layouts into ``build/flow-1g-d`` and
 ``build/flow-narrow-1g-d``.
+
+Stepping E holds a connection's limit and total in 62 bits (Tomato-SRA
+interface, section "Tables"), and is otherwise stepping D. In steppings A
+to D a connection whose limit is raised past 2^48 - 1 bytes, about three
+hours of one connection at 200 Gb/s, fails every later frame with
+``CONNECTION_FLOW_CONTROL_ERROR``. Stepping E is laid out anew in both
+grades and both outlines, each layout a drop-in for the released 850 MHz
+layout of its outline as stepping D's are, and replaces stepping C at
+850 MHz and stepping D at 1 GHz. A top that takes it changes the views,
+which ``make stepping-e views`` writes into ``build/views/base-e/``,
+``narrow-e/``, ``base-1g-e/`` and ``narrow-1g-e/``, and its software. The
+software writes bits 124:97 of a connection word as the high parts of the
+limit and total, 0 below 2^48, and reads them back there. The transmit side
+extends the 48-bit ``limit`` of a MAX_DATA update from the limit that it
+sent before, in every stepping. ``make stepping-e`` builds the layouts into
+``build/flow-e``, ``build/flow-narrow-e``, ``build/flow-1g-e`` and
+``build/flow-narrow-1g-e``.
 
 RFC 9000, section 13.3, asks an endpoint to stop sending MAX_STREAM_DATA once
 the receiving part of a stream is in the "Size Known" state. Steppings A and
@@ -740,6 +763,14 @@ checkout, and the project's own checks and the views' read-back passed on
 every layout (run record "Release 1.2 sign-off"). Its 850 MHz layouts are
 byte-identical to those of release 1.1 (commit edd1062). Every figure in
 these notes that is not marked otherwise comes from these layouts. Release 1.0 (commit 3680d07) has no spare cells.
+
+Stepping E's four layouts, the ones that ship, are judged by
+``tomato_sra_e``, ``tomato_sra_narrow_e``, ``tomato_sra_1g_e`` and
+``tomato_sra_narrow_1g_e``, each against the released 850 MHz layout of its
+outline or, for a revision, against stepping E's base layout of its grade.
+All four gave SIGNOFF PASS in the recording runs (run record "Stepping E
+closure"), and release 1.6 signs them off with the release bars from a
+clean checkout (run record "Release 1.6 sign-off").
 
 Stepping D's two layouts are judged by ``tomato_sra_1g_d`` and
 ``tomato_sra_narrow_1g_d``. Release 1.5 (commit fdcec89) gave SIGNOFF PASS

@@ -10,43 +10,78 @@ updates. Frames that the block cannot handle leave on a slow path, protocol
 errors as events, and software reaches the tables over an 8-bit register ring.
 It is one flat ASAP7 block, `tomato_sra`, with ten SRAM macros, delivered in
 two speed grades, 850 MHz and 1 GHz, each in a base outline and a revision
-whose east edge is 5% further in. Each 1 GHz layout is a drop-in
-replacement for the 850 MHz layout of the same outline: the same die, core
-and pins, and the same mean clock arrival within 10 ps.
+whose east edge is 5% further in. Each layout of stepping E, the stepping
+that ships, and each 1 GHz layout is a drop-in replacement for the first
+850 MHz layout of the same outline: the same die, core and pins, and the
+same mean clock arrival within 10 ps.
 
-![Routed base outline, 850 MHz](runs/layout.png)
+![Routed base outline of stepping E, 850 MHz](runs/layout-e.png)
 
 ## Targets and results
 
-Release 1.5 takes stepping C's function into new base layers of the 1 GHz
-grade as stepping D (identity 0x53524104), laid out anew in both outlines
-as drop-ins for the released 850 MHz layouts, and signs it off with the
-release bars. Release 1.5 is commit fdcec89, tagged `v1.5`: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it gave SIGNOFF PASS on
-both configurations of stepping D, passed the own checks and the views'
-read-back, and rebuilt the ten earlier layouts with final DEFs and netlists
-byte-identical to release 1.4's (run records "Stepping D closure" and
-"Release 1.5 sign-off"). Stepping D replaces stepping C in the 1 GHz grade.
+Release 1.6 is stepping E (identity 0x53524105), which holds each
+connection's data limit and highest-received total in 62 bits, so that a
+connection whose limit passes 2^48 - 1 bytes is still checked against its
+true limit. Steppings A to D hold both in 48 bits, and a limit raised past
+2^48 - 1 wraps, after which every frame of the connection fails with
+`CONNECTION_FLOW_CONTROL_ERROR`. Stepping E is laid out anew in both grades
+and both outlines, each layout a drop-in for the released 850 MHz layout of
+stepping A of its outline, and replaces stepping C at 850 MHz and stepping
+D at 1 GHz. Its four configurations gave SIGNOFF PASS in the recording runs
+at commit 6c37959 (run record "Stepping E closure"). Release 1.6 signs them off with the release bars: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit tagged `v1.6` (run record "Release 1.6 sign-off").
 
-Release 1.4 is commit b651a4c, tagged `v1.4`. It signs off stepping C, a
-change of the window updates made in metal alone, on its two 850 MHz
-layouts, with the patch rebuilt above the registers' trees (run record
-"Stepping C closure"). `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit gave SIGNOFF PASS on eight configurations: the six
-released ones of steppings A and B and the 1 GHz grade, on layouts
-byte-identical to release 1.2's, and stepping C's two at 850 MHz. Stepping
-C's two 1 GHz configurations gave SIGNOFF OPEN on setup at SS alone (run
+Release 1.5 (commit fdcec89, tagged `v1.5`) signed off stepping D, stepping
+C's function in new base layers of the 1 GHz grade (run record "Release 1.5
+sign-off"). Release 1.4 (commit b651a4c, tagged `v1.4`) signed off stepping
+C, a change of the window updates made in metal alone, on its two 850 MHz
+layouts, and listed its two 1 GHz layouts as missing setup at SS (run
 record "Release 1.4 sign-off"). Release 1.3 (commit 7f362ad, tagged `v1.3`)
-first built stepping C, with a patch that missed setup on all four layouts.
-Release 1.2 (commit 476610a, tagged `v1.2`) added the 1 GHz grade, built
-from stepping B's RTL without change and closed at 1.000 ns in both
-outlines. The 850 MHz grade's
-netlists and layouts are those of release 1.1 (commit edd1062, tagged
-`v1.1`), and release 1.0 stays buildable at its commit 3680d07, tagged
-`v1.0`. SRAM timing and power rest on typical-only views and are
-estimates. Mean clock arrival, insertion delay, skew, SLVT share and the
-own utilization figure are the own checks' (`make check-all`); the rest are
-the sign-off command's.
+first built stepping C. Release 1.2 (commit 476610a, tagged `v1.2`) added
+the 1 GHz grade, built from stepping B's RTL without change. The 850 MHz
+grade's first netlists and layouts are those of release 1.1 (commit
+edd1062, tagged `v1.1`), and release 1.0 stays buildable at its commit
+3680d07, tagged `v1.0`. The metal-only changes of steppings B and C are
+built and signed off at commit fdcec89 (`v1.5`) and are outside this
+checkout's build and CI. SRAM timing and power rest on typical-only views
+and are estimates. Mean clock arrival, insertion delay, skew, SLVT share,
+spares and scan chains are the own checks' (`make check-stepping-e`); the
+rest are the sign-off command's.
+
+### Stepping E, new base layers of both grades
+
+Figures of the recording sign-off runs of `signoff/tomato_sra_e.toml`,
+`signoff/tomato_sra_narrow_e.toml`, `signoff/tomato_sra_1g_e.toml` and
+`signoff/tomato_sra_narrow_1g_e.toml` at commit 6c37959, all SIGNOFF
+PASS, and of the own checks on the same layouts (run record "Stepping E
+closure").
+
+| Target | Specification | 850 MHz base | 850 MHz rev. | 1 GHz base | 1 GHz rev. |
+|---|---|---|---|---|---|
+| Setup slack at SS, 1.176 or 1.000 ns, 5% OCV, 35 ps uncertainty | >= 0 | +50.1 ps | +47.1 ps | +44.6 ps | +35.3 ps |
+| Setup slack at TT, FF | >= 0 | +181.8, +250.0 ps | +179.6, +246.5 ps | +140.2, +191.3 ps | +143.6, +192.4 ps |
+| Hold slack at FF, functional and shift mode | >= 0, 10 ps planned | +12.9 ps | +13.6 ps | +15.7 ps | +15.2 ps |
+| Shift mode at 100 MHz, setup at SS | >= 0 | +933.7 ps | +937.9 ps | +738.2 ps | +732.9 ps |
+| Slew and capacitance, pins over the limit | none | 0 | 0 | 0 | 0 |
+| Mean clock arrival of `clk` at SS, FF against the released 850 MHz layout (own check) | within 10 ps | +1.0, -1.7 ps | -1.6, -1.2 ps | +0.3, +2.1 ps | -5.4, -7.1 ps |
+| Mean clock arrival of `ring_clk` at SS, FF against the same (own check) | within 10 ps | -3.4, +1.9 ps | +2.4, +2.0 ps | -0.3, +3.3 ps | -2.0, -0.7 ps |
+| Die, rows, pins, supply pins, M8 and M9 grid, macro straps against the same (own check) | the same | same, 613 of 613 pins | same, 613 of 613 pins | same, 613 of 613 pins | same, 613 of 613 pins |
+| Clock skew at SS (own check) | <= 80 ps | 24.1 ps | 31.0 ps | 27.9 ps | 25.9 ps |
+| Throughput (`mops`), latency | >= 425 or 500 M/s, <= 12 cycles | 425.17, 10 | 425.17, 10 | 500, 10 | 500, 10 |
+| SLVT share of cells (own check) | <= 35% | 0.4% | 0.4% | 4.3% | 5.7% |
+| Static IR drop, worst rail | <= 2% | 1.62% | 1.63% | 1.90% | 1.91% |
+| Utilization, sign-off | 50%, revision about 55% | 50.63% | 53.43% | 50.66% | 53.41% |
+| Router violations, judged DRC markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Spare cells, largest distance to a grid group (own check) | about 2%, about 25 um | 766 (2.27%), 17.3 um | 766 (2.24%), 16.2 um | 766 (2.24%), 17.6 um | 766 (2.22%), 16.6 um |
+| Scan chains, longest (own check) | 17 chains of at most 500 | 420, 56 scan spares on chains | 420, 56 scan spares on chains | 420, 56 scan spares on chains | 420, 56 scan spares on chains |
+| Cells | at most 50,000 | 25,129 synthesized | same netlist | 25,720 synthesized | same netlist |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Lines and branches covered | >= 90% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.0% |
+| Netlists against stepping E's RTL | equal | synthesized and final proven | synthesized and final proven | synthesized and final proven | synthesized and final proven |
+
+![Routed base outline, stepping E at 1 GHz](runs/layout-1g-e.png)
+
+Earlier layouts. The tables below hold the figures of the layouts that
+stepping E replaces, as their releases signed them off.
 
 ### 850 MHz grade
 
@@ -112,7 +147,7 @@ record "Closure of the 1 GHz grade").
 
 ![Routed base outline, 1 GHz](runs/layout-1g.png)
 
-### Stepping C, metal-only change of the four layouts that ship
+### Stepping C, metal-only change of the four layouts that shipped before stepping E
 
 Figures of the release 1.4 sign-off run (run record "Release 1.4
 sign-off", commit b651a4c), which gave the same figures as the earlier
@@ -176,121 +211,94 @@ beside the ring node.
 
 ## Status
 
-Both steppings of both outlines of the 850 MHz grade, both outlines of
-the 1 GHz grade and stepping C of both outlines of the 850 MHz grade are
-signed off (release 1.4; the first six also in releases 1.2 and 1.3).
-Stepping D of both outlines of the 1 GHz grade is signed off by release
-1.5 and replaces stepping C there. Stepping C of the 1 GHz grade
-is not signed off: setup at SS is open. `make signoff` from a clean
-checkout builds all twelve layouts, compares the ten earlier ones byte for
-byte with release 1.4's final DEFs and netlists, and runs the whole
-sign-off, the own checks and the views on stepping D's two configurations;
-`make signoff-all` runs the whole sign-off on all twelve in the same two
-lanes, with stepping C's two 1 GHz configurations given `--record` where
-the release bars are asked for, and passes when the others give SIGNOFF
-PASS, every own check passes, and those two give SIGNOFF PASS or SIGNOFF
-OPEN on the items of `signoff/pending`. The own checks (floorplan and pins,
-the drop-in comparison with the supply grid, scan flush, four-state reset,
-SLVT share, clock tree with the drop-in's mean arrival, spare cells) pass
-on the twelve layouts and fail on each of their bad inputs, and the
-hand-off views are built and read back at SS, TT and FF within 5 ps of the
-flat block. The RTL is frozen as of commit 631d2c2. Since then only an
-assertion in `sra_queue` has changed, and the identity constant has moved
-into a package of each stepping; steppings C and D are patches on a copy.
-The testbench and the reference model are unchanged since release 1.1.
+Stepping E of both outlines of both grades is signed off by release 1.6
+and is the stepping that ships: it replaces stepping C at 850 MHz and
+stepping D at 1 GHz. `make signoff` from a clean checkout builds the six
+earlier full layouts (stepping A and the 1 GHz grade's first layouts in
+both outlines, and stepping D) and stepping E's four, compares the six
+byte for byte with release 1.5's final DEFs and netlists
+(`runs/release-1.5.md5`), and runs the whole sign-off, the own checks and
+the views on stepping E's four configurations; `make signoff-all` adds the
+whole sign-off and own checks of the six earlier configurations. The own
+checks (floorplan and pins, the drop-in comparison with the supply grid,
+scan flush, four-state reset, SLVT share, clock tree with the drop-in's mean
+arrival, spare cells) pass on stepping E's four layouts and fail on each of
+their bad inputs, and the hand-off views are built and read back at SS, TT
+and FF. The metal-only changes of steppings B and C (`tools/eco.mk`, the
+`flow/eco_*` scripts and their self-tests) stay in the tree and run at
+commit fdcec89 (`v1.5`), where `make stepping-b`, `make stepping-c` and
+`make signoff-all` build and sign them off; this checkout's build and CI no
+longer run them.
 
-Stepping C sends only the connection's window update for a host return on
-a context whose final size is known, and is built in metal on the four
-layouts that ship. Its source, testbench and model are patches in
-`eco/stepping_c/` on a copy of the released sources, and its bench passes
-at both grades (16 of 16 items, `mops` 425.17 and 500, latency 10 cycles).
-The metal-only stage writes each layout's patch from the layout: it forms
-the new select at the inputs of the root buffers of `w9_add`'s and
-`w9_return_update`'s trees, so that the trees' own sized buffers carry it,
-and moves the loads that keep the old function off with the polarity that
-they had. The patch takes 23 spare gates on each 850 MHz layout and 26 and
-25 on the 1 GHz layouts, each patched layout is proven equal to stepping
-C's netlist of its grade, routes clean up to M7 with every other net held,
-and passes the own checks. Both 850 MHz configurations pass every check of
-the command and are signed off by release 1.4. Both 1 GHz configurations
-pass every check but setup at SS, which misses by
-154.6 and 120.8 ps after three structures of patch (run record "Stepping C
-closure"); meeting it needs new base layers.
+Stepping E's source, testbench and model are patches in `eco/stepping_e/`,
+applied after stepping C's and D's to a copy, and the released RTL,
+testbench and model are unchanged. The merge stage keeps the 48-bit
+difference of the low parts with its borrow and compares the 14-bit high
+parts beside it, so the connection check costs no wider subtraction in
+series. Seven directed cases of the errors run cover limits and totals past
+2^48 - 1; they fail on stepping D's merge stage and pass on stepping E at
+both grades (16 of 16 bench items each).
 
-Stepping D takes that function into new base layers of the 1 GHz grade,
-with the push decided by registers of its own in the last merge stage, and
-is signed off in both outlines (table above). Its source, testbench and
-model are patches in `eco/stepping_d/`, applied after stepping C's; the
-bench runs every run and directed case of stepping C on it at the grade's
-periods (run record "Stepping D testbench, mutants and protocol model").
+CI (`make ci`) runs the testbench, coverage and mutants and the benches of
+steppings B, C, D and E. It places stepping A's base outline, the 1 GHz
+grade's, stepping D's and stepping E's of both grades, proves each placed
+netlist equal to its RTL and runs early sign-off on it by the stepping's own
+configuration. The placements of steppings A, D and E also pass the
+floorplan and scan check.
 
 Open items and known weaknesses:
 
+- Stepping E: the seeded mutant draws of the four recording runs put no
+  mutant on the new high-part logic. Twelve hand-written mutants of it were
+  run against the directed cases: eleven are caught, and one, the 14-bit
+  compare of "one above" whose wrap needs the limit's high part at 0 and the
+  total's at 0x3FFF, survives; it is equivalent by a written argument only
+  (the case is already refused by the high part below). The directed case of
+  a limit of 2^48 - 1 with a total of 0 catches only mutants that other
+  cases catch too. Random traffic installs connections below 2^48, so only
+  the directed cases reach the high parts, and no case wraps a host return's
+  limit at 2^62.
+- Steppings A to D keep the 48-bit connection limit: a connection whose
+  limit passes 2^48 - 1 gets false `CONNECTION_FLOW_CONTROL_ERROR` events.
 - Stepping C at 1 GHz: setup at SS misses on the patched paths of both
-  layouts, and it stays a listed miss in `signoff/pending`. The size-known
-  return is the AND of `w9_return_update` and `w9_state[69]`, scan
-  flip-flops of drive 1 36 um apart, and two spare gates of drive 1 stand
-  between it and `w9_add`'s tree, which `w9_add`'s flip-flop of drive 2
-  drove directly. Stepping D is its answer in new base layers.
-- Stepping D: of seven seeded mutant draws, one put a mutant on the three
-  new registers of the last merge stage (caught); six hand-written mutants
-  of the new rule are caught by the bench. Two seeded survivors on the
-  update path got directed cases after the release commit (commit 43c272a),
-  and the other seeded survivors, outside stepping D's change, have no test
-  or proof (run record "Stepping D testbench, mutants and protocol
-  model"). The drop-in check compares the
-  supply pins, the M8 and M9 grid and the macros' straps, not the core
-  grid's M5 to M7 straps.
-- Stepping C: the route held to M3, M4 or M5 stops on pins that a held
-  wire of a later pass covers, so every layout changes M1 to M7.
-- Stepping C at 1 GHz: the ring node answers a refused write and a BUSY
-  read from its own registers and captures a read's data in the cycle after
-  the load, so the ring cases can't show a fault of identity bit 0's
-  qualification; only the equivalence proofs cover it.
+  layouts, and it stays a listed miss in `signoff/pending`, with stepping D
+  and now stepping E as its answer in new base layers. Its configurations
+  are judged at commit fdcec89.
+- Steppings D and E: the drop-in check compares the supply pins, the M8 and
+  M9 grid and the macros' straps, not the core grid's M5 to M7 straps.
+- Stepping D: two seeded survivors on the update path have directed cases
+  (commit 43c272a); the other seeded survivors, outside stepping D's change,
+  have no test or proof (run record "Stepping D testbench, mutants and
+  protocol model").
 - The released testbench's `collide` run fails on correct RTL when the
   simulator's seed orders a frame and a host return of one context around a
-  table read of that context: its scoreboard records the word only in its
-  own commit order, and a read between two operations that commute returns
-  a word that order never holds (`collide` with seeds 13, 17, 23, 37, 38,
-  72, 75 and 77 of 80 fail on steppings B and C). The RTL returns the word
-  that the interface specifies. Stepping C's testbench patch records the
-  words of every order of commuting operations, and passes 80 of 80 seeds.
-  The released testbench also seeds only the thread that reads `+seed`, so
-  the plusarg does not change `collide`'s traffic, and counts one scoreboard
-  error twice.
+  table read of that context (seeds 13, 17, 23, 37, 38, 72, 75 and 77 of 80
+  on steppings B and C). Stepping C's testbench patch, which steppings D and
+  E carry, records the words of every order of commuting operations and
+  passes 80 of 80 seeds. The released testbench also seeds only the thread
+  that reads `+seed`, and counts one scoreboard error twice.
 - Stepping C's seed-3 mutant draw: two survivors are proven equivalent from
   reset (`make check-mutant-equivalence`), two more (the merge sweep flag
   and the ring crossing's write hold) are equivalent by a written argument
   only, a long counter's bit 20 is not reached by any run, and the ring
   crossing's discard is the known equivalent.
-- Gate-level simulation of stepping C ran only as the sign-off command's
-  own check.
-
-- Two drawn mutants survive, both equivalent at the specified clocks: the
-  ring crossing's discard of a request that falls and rises again within two
-  core cycles, and the overflow flag on a range write-back that rewrites the
-  stored word (run record "Surviving mutants, the queue assertion and the
-  range fallback"). The crossing's discard branch is unreachable at these
-  clocks.
+- Two drawn mutants survive in every default draw, both equivalent at the
+  specified clocks: the ring crossing's discard of a request that falls and
+  rises again within two core cycles, and the overflow flag on a range
+  write-back that rewrites the stored word (run record "Surviving mutants,
+  the queue assertion and the range fallback").
 - The sign-off command runs the DRC deck on 80 of the die's 400 windows of
   each layout. Part of each die may be unchecked by the deck.
 - The SRAM macros have typical views only, so every timing and power figure
   that involves them is an estimate.
 - The shift mode's timing models exist at SS and FF only, and are read back
-  there; the functional models are read back at SS, TT and FF. The 850 MHz
-  grade's first views are written from stepping A's layouts, not stepping
-  B's, and each stepping C view folder from its patched layout.
+  there; the functional models are read back at SS, TT and FF.
 - Row points inside the channels between facing macros are up to 94 um from
   a spare group, since the channels hold no spares.
-- The sign-off command counts a V1 via's M1 enclosure as an M1 change, so
-  stepping B's configurations cannot hold M1. The GDS comparison of the
-  metal-only stage shows the M1 mask unchanged.
-- The 1 GHz grade's static drop is 1.90% and 1.91% against 2%. Most of it
-  lies in M8 and M9, which carry the top's grid and the supply pins of a
-  drop-in, and in M7, so the grid was not changed (run record "Closure of
-  the 1 GHz grade").
-- The 1 GHz grade's revision has 15.1 ps of setup at SS, on the
-  `rel_ready` input into the release credits.
+- The 1 GHz grade's static drop is 1.90% against 2%. Most of it lies in M8
+  and M9, which carry the top's grid and the supply pins of a drop-in, and
+  in M7, so the grid was not changed (run record "Closure of the 1 GHz
+  grade").
 
 ## Building and testing
 
@@ -302,28 +310,24 @@ the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: testbench, coverage and mutants, stepping B's testbench, the 1 GHz grade's testbench at its periods stepping C's testbench at both grades on the patched copy and stepping D's testbench; synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, the 1 GHz grade's base outline through placement with early sign-off and the equivalence of its placed netlist, and stepping C's committed base patch proven on stepping B's base layout and refused with the credit counter's pins left on their old nets, and stepping D's base outline placed with its spare plan and its placed netlist proven equal to its RTL |
+| `make ci` | the test command, in two lanes side by side: testbench, coverage and mutants, and the benches of stepping B, the 1 GHz grade, stepping C at both grades, stepping D and stepping E at both grades; synthesis, placement with scan, equivalence of the placed netlist, early sign-off, the floorplan check and the own checks' self-tests, the 1 GHz grade's base outline through placement with early sign-off and equivalence, and the base outline of stepping D and of stepping E in each grade placed with its spare plan, its placed netlist proven equal to its RTL, its early sign-off by its own configuration and the floorplan and scan check of the placement |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make finish picture` | synthesis, layout and GDS of the base outline into `build/flow` |
 | `make narrow` | the revision from the base's netlist into `build/flow-narrow` |
-| `make stepping-b` | stepping B's netlist, and its metal-only change of both outlines into `build/flow-b` and `build/flow-narrow-b` |
-| `make stepping-c-source`, `make synth STEPPING=C` | stepping C's patched sources into `build/stepping-c`, and its netlist (`GRADE=1g` for the 1 GHz grade) |
-| `make stepping-c` | stepping C's netlists of both grades, and the metal-only change of the four layouts that ship, each patch written from its layout and proven, into `build/flow-c`, `build/flow-narrow-c`, `build/flow-1g-c` and `build/flow-narrow-1g-c` |
-| `make stepping-c-record` | the patch tables and stage reports of the four layouts copied into `runs/stepping-c/` |
-| `make check-assertion-c` | stepping C's reservation assertion on a copy whose reservation comes a cycle late, which must fire |
-| `make check-stepping-c` | the own checks of a stepping C layout (`OUTLINE=narrow`, `GRADE=1g`) |
-| `make stepping-d` | stepping D's patched sources, its netlist at 1.000 ns and both outlines laid out anew into `build/synth-1g-d`, `build/flow-1g-d` and `build/flow-narrow-1g-d` (`STEPPING=D` with any layout, check or `synth` target) |
-| `make check-stepping-d` | the own checks of a stepping D layout against the released 850 MHz layout of its outline (`OUTLINE=narrow`) |
-| `make model-d`, `make stepping-d-record` | stepping C's protocol model on stepping D's copy (outside CI), and the closure record's reports and pictures copied into `runs/` |
-| `make check-earlier-layouts` | the ten earlier layouts' final DEFs and netlists and the five earlier synthesized netlists against release 1.4's full checksums (`runs/release-1.4.md5`) |
 | `make grade-1g` | the 1 GHz grade's netlist and both outlines into `build/synth-1g`, `build/flow-1g` and `build/flow-narrow-1g` (`GRADE=1g` with any layout, check or `early` target) |
-| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of both outlines of both grades, as first laid out and with stepping C's change, into `build/views` (each folder's `tomato_sra.manifest` names its stepping, grade and outline), read back against the layouts |
-| `make signoff` | every layout from a clean checkout, the ten earlier ones compared byte for byte with release 1.4's, then the whole sign-off of stepping D's two configurations in two lanes side by side, their own checks, the self-tests and their views with the read-back |
-| `make signoff-all` | the same with the whole sign-off and own checks of all twelve configurations in the same two lanes (stepping C's 1 GHz two with `--record` in place of `--release`) and every view |
+| `make stepping-c-source`, `make synth STEPPING=C` | stepping C's patched sources into `build/stepping-c`, and its netlist (`GRADE=1g` for the 1 GHz grade) |
+| `make check-assertion-c` | stepping C's reservation assertion on a copy whose reservation comes a cycle late, which must fire |
+| `make stepping-d` | stepping D's patched sources, its netlist at 1.000 ns and both outlines into `build/synth-1g-d`, `build/flow-1g-d` and `build/flow-narrow-1g-d` (`STEPPING=D` with any layout, check or `synth` target) |
+| `make stepping-e` | stepping E's patched sources, its netlist of each grade and both outlines of both grades into `build/synth-e`, `build/synth-1g-e`, `build/flow-e`, `build/flow-narrow-e`, `build/flow-1g-e` and `build/flow-narrow-1g-e` (`STEPPING=E`, with `GRADE=1g` for the 1 GHz grade, with any layout, check or `synth` target) |
+| `make check-stepping-d`, `make check-stepping-e` | the own checks of a layout of stepping D or E against the released 850 MHz layout of its outline (`OUTLINE=narrow`, `GRADE=1g`) |
+| `make model-d`, `make stepping-d-record`, `make stepping-e-record` | stepping C's protocol model on stepping D's copy (outside CI), and the closure records' reports and pictures copied into `runs/` |
+| `make check-earlier-layouts` | the six earlier full layouts' final DEFs and netlists and their three synthesized netlists against release 1.5's full checksums (`runs/release-1.5.md5`) |
+| `make views` | GDS, LEF, Liberty (functional at SS, TT, FF, shift at SS, FF), netlists, SPEF and stand-alone SDC of every layout that make builds into `build/views` (each folder's `tomato_sra.manifest` names its stepping, grade and outline), read back against the layouts |
+| `make signoff` | every layout from a clean checkout, the six earlier ones compared byte for byte with release 1.5's, then the whole sign-off of stepping E's four configurations in two lanes side by side, their own checks, the self-tests and their views with the read-back |
+| `make signoff-all` | the same with the whole sign-off and own checks of all ten configurations in the same two lanes and every view |
 | `make ranges` | the testbench at four and five ranges (outside CI) |
 | `make port-margins`, `make pin-map` | the port margins and the pin map of the integration notes |
-| `make model` | the protocol and pipeline models (outside CI) |
-| `make model-c` | stepping C's protocol model on the patched copy (outside CI) |
+| `make model`, `make model-c` | the protocol and pipeline models, and stepping C's protocol model on the patched copy (outside CI) |
 
 `build/` holds every generated file and is never committed.
 
