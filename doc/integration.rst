@@ -13,10 +13,13 @@ Views
 
 Every view is delivered for the base outline and for the revision of each
 grade, each written from the final layout of its outline. ``make views``
-brings the four layouts up to date and writes the views into
-``build/views/base/`` and ``build/views/narrow/`` (850 MHz) and
-``build/views/base-1g/`` and ``build/views/narrow-1g/`` (1 GHz). A view is
-written again only when the content of one of its inputs changes. The
+brings every layout that make builds up to date and writes the views of
+stepping E, the stepping that ships, into ``build/views/base-e/`` and
+``build/views/narrow-e/`` (850 MHz) and ``build/views/base-1g-e/`` and
+``build/views/narrow-1g-e/`` (1 GHz), beside those of the earlier layouts
+(``base``, ``narrow``, ``base-1g``, ``narrow-1g``, ``base-1g-d``,
+``narrow-1g-d``). A view is written again only when the content of one of
+its inputs changes. The
 1 GHz grade's constraints and timing models hold its own period and budgets.
 
 .. list-table::
