@@ -278,3 +278,13 @@ standard-cell area.
      - 0
      - 5,149, 5,179, 5,162, 5,172
      - Stepping E closure
+   * - stepping E's four configurations, release 1.6 (release bars), six
+       earlier layouts rebuilt and compared
+     - GDS, sign-off pass on all four, 15 of 15 earlier files equal
+     - +50.1, +47.1, +44.6, +35.3
+     - 0
+     - +12.9, +13.6, +15.7, +15.2
+     - 0
+     - 0
+     - 5,149, 5,179, 5,162, 5,172
+     - Release 1.6 sign-off
