@@ -648,10 +648,9 @@ the block by two flip-flops of its own clock. The chip must:
    four cycles of each.
 2. Release them in either order.
 3. Wait for the init sweep. ``frm_ready`` and ``hret_ready`` stay low until
-   the 520th rising edge of ``clk`` after ``rst_n`` rises, 517 cycles after
-   the internal release, and ring accesses are answered ``BUSY`` until the
-   sweep has finished. Software can read ``ID`` until the response is
-   ``OK``.
+   the edge given in Tomato-SRA interface, section "Resets", and ring
+   accesses are answered ``BUSY`` until the sweep has finished. Software can
+   read ``ID`` until the response is ``OK``.
 4. Install connections and streams over the ring, in the order given in
    Tomato-SRA interface, section "Tables".
 

@@ -280,9 +280,9 @@ Window update
      - context index for a stream, connection slot for a connection
    * - ``limit``
      - 57:10
-     - new limit, an absolute byte offset; a connection's limit is sent as
-       its low 48 bits, which the transmit side extends from the limit that
-       it sent before (RFC 9000, section 4.1)
+     - new limit, an absolute byte offset; a limit is sent as its low 48
+       bits, which the transmit side extends from the limit that it sent
+       before (RFC 9000, section 4.1)
    * - ``reserved``
      - 63:58
      - 0
@@ -885,7 +885,7 @@ until the init sweep has cleared the valid bits of the tag, connection and
 context state tables, ``frm_ready`` and ``hret_ready`` are low and every output
 valid is low. The reset is synchronized by two flip-flops, so these outputs
 fall at the third rising edge of ``clk`` after ``rst_n`` falls, and
-``frm_ready`` and ``hret_ready`` rise at the 520th rising edge of ``clk``
+``frm_ready`` and ``hret_ready`` rise at the 519th rising edge of ``clk``
 after ``rst_n`` rises. Frames and returns held inside the block are lost.
 Ring accesses are answered ``BUSY`` from the moment the reset reaches the ring
 node until the sweep has finished. Range words are not cleared: software
